@@ -6,7 +6,8 @@ module mdr_combiner (
   input  logic [43:0] significand,
   input  logic [23:0] exponent,
   input  logic [47:0] sample,
-  output logic [67:0] weight,
+  output logic [42:0] square_sum,
+  output logic [37:0] linear_sum,
   output logic [15:0] mean,
   output logic [20:0] inverse,
   output logic [1:0]  inverse_shift
@@ -75,18 +76,34 @@ module mdr_combiner (
     always_ff @(posedge stage_clk[2]) begin
       weight_2[d] <= kept + 17'(round_up);
     end
-
-    assign weight[d*17 +: 17] = weight_2[d];
   end
 
   // weight sum and weighted samples
   logic [18:0] weight_sum_3;
   logic [28:0] product_3 [4];
+  logic [11:0] sample_3 [4];
 
   always_ff @(posedge stage_clk[3]) begin
     weight_sum_3 <= 19'(weight_2[0]) + 19'(weight_2[1]) + 19'(weight_2[2]) + 19'(weight_2[3]);
-    for (int d = 0; d < 4; d++)
+    for (int d = 0; d < 4; d++) begin
       product_3[d] <= weight_2[d] * sample[d*12 +: 12];
+      sample_3[d] <= sample[d*12 +: 12];
+    end
+  end
+
+  // weighted squares
+  logic [40:0] square_4 [4];
+
+  always_ff @(posedge stage_clk[4]) begin
+    for (int d = 0; d < 4; d++)
+      square_4[d] <= product_3[d] * sample_3[d];
+  end
+
+  // weighted square sum
+  logic [42:0] square_5;
+
+  always_ff @(posedge stage_clk[5]) begin
+    square_5 <= 43'(square_4[0]) + 43'(square_4[1]) + 43'(square_4[2]) + 43'(square_4[3]);
   end
 
   // normalizing reciprocal
@@ -109,11 +126,15 @@ module mdr_combiner (
     .result       (reciprocal)
   );
 
-  // weighted sum beside the reciprocal
-  logic [30:0] product_sum [RECIP_FIRST-1:RECIP_LAST];
+  // sums beside the reciprocal
+  logic [30:0] product_line [RECIP_FIRST-1:STAGES-1];
+  logic [18:0] weight_sum_line [RECIP_FIRST-1:STAGES-1];
+  logic [42:0] square_line [5:STAGES];
   logic [1:0]  sum_shift_line [RECIP_FIRST-1:STAGES];
 
-  assign product_sum[RECIP_FIRST-1] = 31'(product_3[0]) + 31'(product_3[1]) + 31'(product_3[2]) + 31'(product_3[3]);
+  assign product_line[RECIP_FIRST-1] = 31'(product_3[0]) + 31'(product_3[1]) + 31'(product_3[2]) + 31'(product_3[3]);
+  assign weight_sum_line[RECIP_FIRST-1] = weight_sum_3;
+  assign square_line[5] = square_5;
   assign sum_shift_line[RECIP_FIRST-1] = sum_shift;
 
   for (genvar i = RECIP_FIRST; i <= STAGES; i++) begin : g_line
@@ -125,14 +146,27 @@ module mdr_combiner (
 
     assign sum_shift_line[i] = shift;
 
-    if (i <= RECIP_LAST) begin : g_product
-      logic [30:0] sum;
+    if (i < STAGES) begin : g_sum
+      logic [30:0] product;
+      logic [18:0] weight;
 
       always_ff @(posedge stage_clk[i]) begin
-        sum <= product_sum[i-1];
+        product <= product_line[i-1];
+        weight <= weight_sum_line[i-1];
       end
 
-      assign product_sum[i] = sum;
+      assign product_line[i] = product;
+      assign weight_sum_line[i] = weight;
+    end
+
+    if (i > 5) begin : g_square
+      logic [42:0] square;
+
+      always_ff @(posedge stage_clk[i]) begin
+        square <= square_line[i-1];
+      end
+
+      assign square_line[i] = square;
     end
   end
 
@@ -141,7 +175,7 @@ module mdr_combiner (
   logic [20:0] reciprocal_9;
 
   always_ff @(posedge stage_clk[9]) begin
-    mean_product_9 <= product_sum[RECIP_LAST] * reciprocal;
+    mean_product_9 <= product_line[RECIP_LAST] * reciprocal;
     reciprocal_9 <= reciprocal;
   end
 
@@ -151,6 +185,7 @@ module mdr_combiner (
   logic        mean_sticky;
   logic        mean_round_up;
   logic [15:0] mean_10;
+  logic [37:0] linear_10;
   logic [20:0] reciprocal_10;
 
   always_comb begin
@@ -175,11 +210,20 @@ module mdr_combiner (
 
   assign mean_round_up = mean_round & (mean_sticky | mean_kept[0]);
 
+  // linear term of the residual, mean * S - 32 * P
+  // the rounding increment enters as one more multiple of S, so the product need not wait for the rounded mean
+  logic [37:0] mean_weight_sum;
+
+  assign mean_weight_sum = mean_kept * weight_sum_line[9] + (mean_round_up ? 38'(weight_sum_line[9]) : 38'd0);
+
   always_ff @(posedge stage_clk[10]) begin
     mean_10 <= mean_kept + 16'(mean_round_up);
+    linear_10 <= mean_weight_sum - 38'({product_line[9], 5'd0});
     reciprocal_10 <= reciprocal_9;
   end
 
+  assign square_sum = square_line[STAGES];
+  assign linear_sum = linear_10;
   assign mean = mean_10;
   assign inverse = reciprocal_10;
   assign inverse_shift = sum_shift_line[STAGES];

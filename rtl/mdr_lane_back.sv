@@ -16,7 +16,7 @@ module mdr_lane_back (
   localparam int WEIGHT_READY = 6;
   localparam int SCALED_READY = WEIGHT_READY + 2;
   localparam int MEAN_READY = WEIGHT_READY + 10;
-  localparam int LATENCY = MEAN_READY + 7;
+  localparam int LATENCY = MEAN_READY + 3;
 
   // advance copy and stage clocks
   logic              advance;
@@ -55,8 +55,9 @@ module mdr_lane_back (
   end
 
   // combiner
-  logic [47:0] sample_line [0:MEAN_READY];
-  logic [67:0] weight_line [SCALED_READY:MEAN_READY];
+  logic [47:0] sample_line [0:SCALED_READY];
+  logic [42:0] square_sum;
+  logic [37:0] linear_sum;
   logic [15:0] mean_line [MEAN_READY:LATENCY];
   logic [20:0] inverse;
   logic [1:0]  inverse_shift;
@@ -69,7 +70,8 @@ module mdr_lane_back (
     .significand   (significand),
     .exponent      (exponent),
     .sample        (sample_line[SCALED_READY]),
-    .weight        (weight_line[SCALED_READY]),
+    .square_sum    (square_sum),
+    .linear_sum    (linear_sum),
     .mean          (mean_line[MEAN_READY]),
     .inverse       (inverse),
     .inverse_shift (inverse_shift)
@@ -83,8 +85,8 @@ module mdr_lane_back (
     .rst           (rst),
     .advance_next  (advance_next),
     .scan_en       (scan_en),
-    .sample        (sample_line[MEAN_READY]),
-    .weight        (weight_line[MEAN_READY]),
+    .square_sum    (square_sum),
+    .linear_sum    (linear_sum),
     .mean          (mean_line[MEAN_READY]),
     .inverse       (inverse),
     .inverse_shift (inverse_shift),
@@ -116,7 +118,7 @@ module mdr_lane_back (
     assign valid_line[i] = valid;
     assign last_line[i] = last;
 
-    if (i <= MEAN_READY) begin : g_sample
+    if (i <= SCALED_READY) begin : g_sample
       logic [47:0] samples;
 
       always_ff @(posedge stage_clk[i]) begin
@@ -124,16 +126,6 @@ module mdr_lane_back (
       end
 
       assign sample_line[i] = samples;
-    end
-
-    if (i > SCALED_READY && i <= MEAN_READY) begin : g_weight
-      logic [67:0] weights;
-
-      always_ff @(posedge stage_clk[i]) begin
-        weights <= weight_line[i-1];
-      end
-
-      assign weight_line[i] = weights;
     end
 
     if (i > MEAN_READY) begin : g_mean
