@@ -1,0 +1,169 @@
+module mdr_output_stage #(
+  parameter int LANES = 2
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+  output logic                  advance_next,
+  input  logic                  res_valid,
+  input  logic                  res_last,
+  input  logic [LANES*40-1:0]   res_data,
+  output logic [79:0]           m_axis_tdata,
+  output logic                  m_axis_tvalid,
+  input  logic                  m_axis_tready,
+  output logic                  m_axis_tlast
+);
+
+  (* keep *)
+  logic        advance;
+  logic        gated_clk;
+  logic        out_valid;
+  logic        out_last;
+  logic [79:0] out_data;
+  logic        push;
+  logic        pop;
+  logic [2:0]  count;
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+  logic [1:0]  next_pointer;
+  logic        head_load;
+  logic        head_clk;
+  logic [79:0] entry_data [4];
+  logic [3:0]  entry_last;
+
+  // own advance copy, kept apart from the equal copies of the other units
+  always_ff @(posedge clk) begin
+    if (rst)
+      advance <= 1'b0;
+    else
+      advance <= advance_next;
+  end
+
+  mdr_clock_gate gate (
+    .clk         (clk),
+    .enable      (advance | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // output register
+  generate
+    if (LANES == 2) begin : two_lanes
+      always_ff @(posedge gated_clk) begin
+        if (rst) begin
+          out_valid <= 1'b0;
+          out_last <= 1'b0;
+        end
+        else begin
+          out_valid <= res_valid;
+          out_last <= res_last;
+        end
+      end
+
+      always_ff @(posedge gated_clk) begin
+        out_data <= res_data;
+      end
+    end
+    else begin : one_lane
+      logic        second;
+      logic [39:0] first_result;
+
+      // two positions make one output beat
+      always_ff @(posedge gated_clk) begin
+        if (rst) begin
+          second <= 1'b0;
+          out_valid <= 1'b0;
+          out_last <= 1'b0;
+        end
+        else begin
+          if (res_valid)
+            second <= !second;
+          out_valid <= res_valid & second;
+          out_last <= res_last;
+        end
+      end
+
+      always_ff @(posedge gated_clk) begin
+        if (res_valid && !second)
+          first_result <= res_data;
+        out_data <= {res_data, first_result};
+      end
+    end
+  endgenerate
+
+  // skid fifo
+  assign push = out_valid & advance;
+  assign pop = m_axis_tvalid & m_axis_tready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= 3'd0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+    end
+    else begin
+      count <= count + {2'd0, push} - {2'd0, pop};
+      if (push)
+        write_pointer <= write_pointer + 2'd1;
+      if (pop)
+        read_pointer <= read_pointer + 2'd1;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : entry
+    logic        entry_clk;
+    logic        stored_last;
+    logic [79:0] stored_data;
+
+    mdr_clock_gate gate (
+      .clk         (clk),
+      .enable      ((push && write_pointer == 2'(i)) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (rst)
+        stored_last <= 1'b0;
+      else
+        stored_last <= out_last;
+    end
+
+    always_ff @(posedge entry_clk) begin
+      stored_data <= out_data;
+    end
+
+    assign entry_last[i] = stored_last;
+    assign entry_data[i] = stored_data;
+  end
+
+  // the head copy drives the port from flops, and m_axis_tready reaches only its gate
+  assign next_pointer = read_pointer + 2'd1;
+  assign head_load = pop || (count == 3'd0 && push);
+
+  mdr_clock_gate head_gate (
+    .clk         (clk),
+    .enable      (head_load || rst),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (rst)
+      m_axis_tlast <= 1'b0;
+    else if (count >= 3'd2)
+      m_axis_tlast <= entry_last[next_pointer];
+    else
+      m_axis_tlast <= out_last;
+  end
+
+  always_ff @(posedge head_clk) begin
+    m_axis_tdata <= (count >= 3'd2) ? entry_data[next_pointer] : out_data;
+  end
+
+  assign m_axis_tvalid = (count != 3'd0);
+
+  // a stall drains to one entry before advance rises again, so latency after it is unchanged
+  assign advance_next = (count <= 3'd1);
+
+endmodule
