@@ -6,18 +6,24 @@ module mdr_column_sums #(
   input  logic                      rst,
   input  logic                      scan_en,
   input  logic                      advance,
+  input  logic                      advance_next,
   input  logic                      gate_enable,
+  input  logic                      source_valid,
+  input  logic [POSITION_BITS-1:0]  source_position,
   input  logic                      read_valid,
   input  logic [POSITION_BITS-1:0]  read_position,
   input  logic [7:0]                read_address,
   input  logic [POSITION_BITS-1:0]  select_position,
+  input  logic [2:0]                base_leak,
   input  logic [LANES*12-1:0]       delta_x,
+  input  logic [2:0]                update_leak,
   input  logic [LANES*12-1:0]       update_x,
   input  logic                      update_restart,
-  input  logic [2:0]                update_leak,
   input  logic [LANES*13-1:0]       grad,
-  input  logic [2:0]                variance_leak,
+  input  logic [2:0]                square_leak,
   input  logic                      round_restart,
+  input  logic                      write_ahead_valid,
+  input  logic [POSITION_BITS-1:0]  write_ahead_position,
   input  logic                      write_valid,
   input  logic [POSITION_BITS-1:0]  write_position,
   input  logic [7:0]                write_address,
@@ -27,7 +33,7 @@ module mdr_column_sums #(
 
   localparam int POSITION_LAST = 4 / LANES - 1;
 
-  logic [7:3]           stage_clk;
+  logic [8:3]           stage_clk;
   logic                 sum_read;
   logic                 write_wanted;
   logic                 sum_write;
@@ -40,30 +46,53 @@ module mdr_column_sums #(
   logic [127:0]         upper_word;
   logic [LANES*60-1:0]  stored;
 
+  logic [4:0]           base_shift [LANES];
+  logic [4:0]           update_shift [LANES];
+  logic [4:0]           square_shift [LANES];
+  logic [4:0]           fall_shift [LANES];
+
   logic [LANES*18-1:0]  dx_next;
+  logic [LANES*17-1:0]  distance_next;
+  logic [LANES*21-1:0]  gradient_base_next;
+  logic [LANES*32-1:0]  variance_base_next;
   logic [LANES*18-1:0]  dx;
+  logic [LANES*17-1:0]  distance;
+  logic [LANES*17-1:0]  distance_copy;
   logic [LANES*17-1:0]  mean_4;
-  logic [LANES*27-1:0]  variance_4;
-  logic [LANES*16-1:0]  gradient_4;
+  logic [LANES*21-1:0]  gradient_base;
+  logic [LANES*32-1:0]  variance_base_4;
 
   logic [LANES*17-1:0]  mean_next;
   logic [LANES*16-1:0]  gradient_next;
-  logic [LANES*34-1:0]  square_next;
   logic [LANES*17-1:0]  mean_5;
+  logic [LANES*17-1:0]  mean_copy;
   logic [LANES*16-1:0]  gradient_5;
-  logic [LANES*27-1:0]  variance_5;
-  logic [LANES*34-1:0]  square_5;
+  logic [LANES*32-1:0]  variance_base_5;
+  logic [LANES*16-1:0]  distance_high;
+  logic [LANES*17-1:0]  distance_cross;
+  logic [LANES*18-1:0]  distance_low;
 
-  logic [LANES*44-1:0]  leaked_next;
-  logic [LANES*34-1:0]  mean_square_next;
-  logic [LANES*44-1:0]  leaked_6;
+  logic [LANES*43-1:0]  rise_next;
+  logic [LANES*43-1:0]  fall_next;
   logic [LANES*17-1:0]  mean_6;
   logic [LANES*16-1:0]  gradient_6;
-  logic [LANES*34-1:0]  mean_square_6;
+  logic [LANES*32-1:0]  variance_base_6;
+  logic [LANES*43-1:0]  rise;
+  logic [LANES*43-1:0]  fall;
+  logic [LANES*16-1:0]  mean_high;
+  logic [LANES*17-1:0]  mean_cross;
+  logic [LANES*18-1:0]  mean_low;
+
+  logic [LANES*43-1:0]  leaked_next;
+  logic [LANES*34-1:0]  mean_square_next;
+  logic [LANES*17-1:0]  mean_7;
+  logic [LANES*16-1:0]  gradient_7;
+  logic [LANES*43-1:0]  leaked;
+  logic [LANES*34-1:0]  mean_square;
 
   logic [LANES*27-1:0]  variance_next;
 
-  for (genvar s = 3; s <= 7; s++) begin : stage
+  for (genvar s = 3; s <= 8; s++) begin : stage
     mdr_clock_gate gate (
       .clk         (clk),
       .enable      (gate_enable),
@@ -73,20 +102,26 @@ module mdr_column_sums #(
   end
 
   // memory schedule
-  assign sum_read = read_valid & (read_position == '0) & advance;
-  assign write_wanted = write_valid & (write_position == POSITION_BITS'(POSITION_LAST)) & advance;
-  assign sum_write = (write_wanted & ~sum_read) | write_pending;
-  assign sum_address = sum_write ? (write_pending ? pending_address : write_address) : read_address;
-
-  // a write that meets a read is held for one cycle, and the next cycle never holds a read
+  // the strobes are registered from the next state of the beats in front of them, so the macros see no decode
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      sum_read <= 1'b0;
+      write_wanted <= 1'b0;
       write_pending <= 1'b0;
-    else
+    end else begin
+      sum_read <= advance_next & (advance ? source_valid & (source_position == '0)
+                                          : read_valid & (read_position == '0));
+      write_wanted <= advance_next & (advance ? write_ahead_valid & (write_ahead_position == POSITION_BITS'(POSITION_LAST))
+                                              : write_valid & (write_position == POSITION_BITS'(POSITION_LAST)));
       write_pending <= write_wanted & sum_read;
+    end
     if (write_wanted)
       pending_address <= write_address;
   end
+
+  // a write that meets a read is held for one cycle, and the next cycle never holds a read
+  assign sum_write = (write_wanted & ~sum_read) | write_pending;
+  assign sum_address = sum_write ? (write_pending ? pending_address : write_address) : read_address;
 
   // the write word comes from the window once the last beat of the quartet has moved on
   for (genvar c = 0; c < 4; c++) begin : write_word
@@ -126,90 +161,178 @@ module mdr_column_sums #(
     stored <= read_columns[select_position*LANES*60 +: LANES*60];
   end
 
-  // distance from the mean
-  for (genvar l = 0; l < LANES; l++) begin : mean_distance
-    assign dx_next[l*18 +: 18] = {1'b0, delta_x[l*12 +: 12], 5'd0} - {1'b0, stored[l*60 +: 17]};
+  // leak as one-hot shift selects, one copy per lane and stage
+  always_ff @(posedge stage_clk[3]) begin
+    for (int l = 0; l < LANES; l++)
+      base_shift[l] <= 5'(1 << (base_leak - 3'd1));
   end
 
   always_ff @(posedge stage_clk[4]) begin
-    dx <= dx_next;
+    for (int l = 0; l < LANES; l++)
+      update_shift[l] <= 5'(1 << (update_leak - 3'd1));
+  end
+
+  always_ff @(posedge stage_clk[5]) begin
     for (int l = 0; l < LANES; l++) begin
-      mean_4[l*17 +: 17] <= stored[l*60 +: 17];
-      variance_4[l*27 +: 27] <= stored[l*60+17 +: 27];
-      gradient_4[l*16 +: 16] <= stored[l*60+44 +: 16];
+      square_shift[l] <= 5'(1 << (square_leak - 3'd1));
+      fall_shift[l] <= 5'(1 << (square_leak - 3'd1));
     end
   end
 
-  // leaky mean and gradient
+  // distance from the mean and leak bases
+  for (genvar l = 0; l < LANES; l++) begin : bases
+    logic [16:0]  pixel;
+    logic [16:0]  mean;
+    logic [26:0]  variance;
+    logic [15:0]  gradient;
+    logic [17:0]  forward;
+    logic [17:0]  backward;
+    logic [20:0]  gradient_scaled;
+    logic [31:0]  variance_scaled;
+
+    assign pixel = {delta_x[l*12 +: 12], 5'd0};
+    assign mean = stored[l*60 +: 17];
+    assign variance = stored[l*60+17 +: 27];
+    assign gradient = stored[l*60+44 +: 16];
+
+    assign forward = {1'b0, pixel} - {1'b0, mean};
+    assign backward = {1'b0, mean} - {1'b0, pixel};
+    assign dx_next[l*18 +: 18] = forward;
+    assign distance_next[l*17 +: 17] = forward[17] ? backward[16:0] : forward[16:0];
+
+    // (g << k) - g with half an output step added, so the update below rounds by truncation
+    always_comb begin
+      gradient_scaled = '0;
+      variance_scaled = '0;
+      for (int k = 1; k <= 5; k++) begin
+        if (base_shift[l][k-1]) begin
+          gradient_scaled |= (21'(gradient) << k) | (21'd1 << (k - 1));
+          variance_scaled |= 32'(variance) << (5 - k);
+        end
+      end
+    end
+
+    assign gradient_base_next[l*21 +: 21] = gradient_scaled - 21'(gradient);
+    assign variance_base_next[l*32 +: 32] = {variance, 5'd0} - variance_scaled;
+  end
+
+  // distance and mean are registered twice to split the load of the multipliers
+  always_ff @(posedge stage_clk[4]) begin
+    dx <= dx_next;
+    distance <= distance_next;
+    distance_copy <= distance_next;
+    gradient_base <= gradient_base_next;
+    variance_base_4 <= variance_base_next;
+    for (int l = 0; l < LANES; l++)
+      mean_4[l*17 +: 17] <= stored[l*60 +: 17];
+  end
+
+  // leaky mean and gradient, squared distance in parts
   for (genvar l = 0; l < LANES; l++) begin : leak_update
-    logic [2:0]          shift;
-    logic signed [17:0]  distance;
-    logic signed [22:0]  mean_sum;
+    logic signed [17:0]  step;
+    logic [16:0]         mean;
+    logic [17:0]         mean_step;
     logic                mean_round;
-    logic signed [16:0]  gradient_step;
-    logic signed [21:0]  gradient_sum;
-    logic                gradient_round;
-    logic [15:0]         gradient_old;
+    logic [21:0]         gradient_sum;
+    logic [15:0]         gradient_step;
+    logic                gradient_tie;
 
-    assign shift = 3'd5 - update_leak;
-    assign distance = dx[l*18 +: 18];
-    assign gradient_old = gradient_4[l*16 +: 16];
+    assign step = dx[l*18 +: 18];
+    assign mean = mean_4[l*17 +: 17];
+    assign gradient_sum = 22'(gradient_base[l*21 +: 21]) + {6'd0, grad[l*13 +: 13], 3'd0};
 
-    assign mean_sum = $signed({1'b0, mean_4[l*17 +: 17], 5'd0}) + (23'(distance) <<< shift);
-    assign mean_round = mean_sum[4] & ((|mean_sum[3:0]) | mean_sum[5]);
+    // round to nearest even from the bits shifted out
+    always_comb begin
+      mean_step = '0;
+      mean_round = 1'b0;
+      gradient_step = '0;
+      gradient_tie = 1'b0;
+      for (int k = 1; k <= 5; k++) begin
+        if (update_shift[l][k-1]) begin
+          mean_step |= 18'(step >>> k);
+          mean_round |= step[k-1] & ((|(step & ((18'd1 << (k - 1)) - 18'd1))) | (mean[0] ^ step[k]));
+          gradient_step |= 16'(gradient_sum >> k);
+          gradient_tie |= ~|(gradient_sum & ((22'd1 << k) - 22'd1));
+        end
+      end
+    end
 
-    assign gradient_step = $signed({1'b0, grad[l*13 +: 13], 3'd0}) - $signed({1'b0, gradient_old});
-    assign gradient_sum = $signed({1'b0, gradient_old, 5'd0}) + (22'(gradient_step) <<< shift);
-    assign gradient_round = gradient_sum[4] & ((|gradient_sum[3:0]) | gradient_sum[5]);
-
-    assign mean_next[l*17 +: 17] = update_restart ? {update_x[l*12 +: 12], 5'd0} : mean_sum[21:5] + 17'(mean_round);
-    assign gradient_next[l*16 +: 16] = update_restart ? {grad[l*13 +: 13], 3'd0} : gradient_sum[20:5] + 16'(gradient_round);
-    assign square_next[l*34 +: 34] = 34'(distance * distance);
+    assign mean_next[l*17 +: 17] = update_restart ? {update_x[l*12 +: 12], 5'd0} : 17'({1'b0, mean} + mean_step + 18'(mean_round));
+    assign gradient_next[l*16 +: 16] = update_restart ? {grad[l*13 +: 13], 3'd0} : {gradient_step[15:1], gradient_step[0] & ~gradient_tie};
   end
 
   always_ff @(posedge stage_clk[5]) begin
     mean_5 <= mean_next;
+    mean_copy <= mean_next;
     gradient_5 <= gradient_next;
-    variance_5 <= variance_4;
-    square_5 <= square_next;
+    variance_base_5 <= variance_base_4;
+    for (int l = 0; l < LANES; l++) begin
+      distance_high[l*16 +: 16] <= distance[l*17+9 +: 8] * distance[l*17+9 +: 8];
+      distance_cross[l*17 +: 17] <= distance_copy[l*17+9 +: 8] * distance_copy[l*17 +: 9];
+      distance_low[l*18 +: 18] <= distance[l*17 +: 9] * distance[l*17 +: 9];
+    end
+  end
+
+  // squared distance, placed for the leak
+  for (genvar l = 0; l < LANES; l++) begin : square_terms
+    logic [33:0]  square;
+
+    assign square = {distance_high[l*16 +: 16], distance_low[l*18 +: 18]} + (34'(distance_cross[l*17 +: 17]) << 10);
+
+    always_comb begin
+      rise_next[l*43 +: 43] = '0;
+      fall_next[l*43 +: 43] = '0;
+      for (int k = 1; k <= 5; k++) begin
+        if (square_shift[l][k-1])
+          rise_next[l*43 +: 43] |= 43'(square) << (10 - k);
+        if (fall_shift[l][k-1])
+          fall_next[l*43 +: 43] |= 43'(square) << (10 - 2 * k);
+      end
+    end
+  end
+
+  always_ff @(posedge stage_clk[6]) begin
+    mean_6 <= mean_5;
+    gradient_6 <= gradient_5;
+    variance_base_6 <= variance_base_5;
+    rise <= rise_next;
+    fall <= fall_next;
+    for (int l = 0; l < LANES; l++) begin
+      mean_high[l*16 +: 16] <= mean_5[l*17+9 +: 8] * mean_5[l*17+9 +: 8];
+      mean_cross[l*17 +: 17] <= mean_copy[l*17+9 +: 8] * mean_copy[l*17 +: 9];
+      mean_low[l*18 +: 18] <= mean_5[l*17 +: 9] * mean_5[l*17 +: 9];
+    end
   end
 
   // leaked variance and mean square
   for (genvar l = 0; l < LANES; l++) begin : variance_leak_sum
-    logic [43:0]  variance;
-    logic [43:0]  square;
-
-    assign variance = 44'(variance_5[l*27 +: 27]);
-    assign square = 44'(square_5[l*34 +: 34]);
-    assign leaked_next[l*44 +: 44] = (variance << 16) - (variance << (5'd16 - 5'(variance_leak)))
-                                   + (square << (4'd10 - 4'(variance_leak)))
-                                   - (square << (4'd10 - {variance_leak, 1'b0}));
-    assign mean_square_next[l*34 +: 34] = 34'(mean_5[l*17 +: 17] * mean_5[l*17 +: 17]);
+    assign leaked_next[l*43 +: 43] = {variance_base_6[l*32 +: 32], 11'd0} + rise[l*43 +: 43] - fall[l*43 +: 43];
+    assign mean_square_next[l*34 +: 34] = {mean_high[l*16 +: 16], mean_low[l*18 +: 18]} + (34'(mean_cross[l*17 +: 17]) << 10);
   end
 
-  always_ff @(posedge stage_clk[6]) begin
-    leaked_6 <= leaked_next;
-    mean_6 <= mean_5;
-    gradient_6 <= gradient_5;
-    mean_square_6 <= mean_square_next;
+  always_ff @(posedge stage_clk[7]) begin
+    leaked <= leaked_next;
+    mean_square <= mean_square_next;
+    mean_7 <= mean_6;
+    gradient_7 <= gradient_6;
   end
 
   // variance rounding
   for (genvar l = 0; l < LANES; l++) begin : variance_round
-    logic [43:0]  leaked;
+    logic [42:0]  value;
     logic         round;
 
-    assign leaked = leaked_6[l*44 +: 44];
-    assign round = leaked[15] & ((|leaked[14:0]) | leaked[16]);
-    assign variance_next[l*27 +: 27] = round_restart ? 27'd0 : leaked[42:16] + 27'(round);
+    assign value = leaked[l*43 +: 43];
+    assign round = value[15] & ((|value[14:0]) | value[16]);
+    assign variance_next[l*27 +: 27] = round_restart ? 27'd0 : value[42:16] + 27'(round);
   end
 
-  always_ff @(posedge stage_clk[7]) begin
+  always_ff @(posedge stage_clk[8]) begin
     for (int l = 0; l < LANES; l++) begin
-      column_state[l*94 +: 17] <= mean_6[l*17 +: 17];
+      column_state[l*94 +: 17] <= mean_7[l*17 +: 17];
       column_state[l*94+17 +: 27] <= variance_next[l*27 +: 27];
-      column_state[l*94+44 +: 16] <= gradient_6[l*16 +: 16];
-      column_state[l*94+60 +: 34] <= mean_square_6[l*34 +: 34];
+      column_state[l*94+44 +: 16] <= gradient_7[l*16 +: 16];
+      column_state[l*94+60 +: 34] <= mean_square[l*34 +: 34];
     end
   end
 

@@ -14,6 +14,7 @@ module mdr_gradient #(
   input  logic [LANES*12-1:0]       in_x,
   input  logic [TRAIL_BITS-1:0]     in_trail_x,
   input  logic [POSITION_BITS-1:0]  read_position,
+  input  logic [LANES*12-1:0]       read_x,
   input  logic [LANES*12-1:0]       up_x,
   input  logic                      up_restart,
   output logic [LANES*13-1:0]       grad
@@ -28,6 +29,8 @@ module mdr_gradient #(
   logic [LANES*12-1:0]  horizontal_next;
   logic [LANES*12-1:0]  horizontal_2;
   logic [LANES*12-1:0]  horizontal_3;
+  logic [LANES*14-1:0]  rise_base;
+  logic [LANES*14-1:0]  fall_base;
   logic [LANES*12-1:0]  up;
   logic [LANES*13-1:0]  grad_next;
 
@@ -58,36 +61,51 @@ module mdr_gradient #(
   for (genvar l = 0; l < LANES; l++) begin : horizontal
     logic [11:0]  pixel;
     logic [11:0]  left;
-    logic [12:0]  difference;
+    logic [12:0]  forward;
+    logic [12:0]  backward;
+    logic [11:0]  magnitude;
 
     assign pixel = in_x[l*12 +: 12];
     if (l == 0) begin : from_previous_beat
-      assign left = in_first ? pixel : in_trail_x[TRAIL_BITS-12 +: 12];
+      assign left = in_trail_x[TRAIL_BITS-12 +: 12];
     end else begin : from_this_beat
       assign left = in_x[(l-1)*12 +: 12];
     end
-    assign difference = {1'b0, pixel} - {1'b0, left};
-    assign horizontal_next[l*12 +: 12] = difference[12] ? 12'(-difference) : difference[11:0];
+    assign forward = {1'b0, pixel} - {1'b0, left};
+    assign backward = {1'b0, left} - {1'b0, pixel};
+    assign magnitude = forward[12] ? backward[11:0] : forward[11:0];
+
+    if (l == 0) begin : line_start
+      assign horizontal_next[l*12 +: 12] = in_first ? 12'd0 : magnitude;
+    end else begin : within_beat
+      assign horizontal_next[l*12 +: 12] = magnitude;
+    end
   end
 
   always_ff @(posedge stage_clk[2]) begin
     horizontal_2 <= horizontal_next;
   end
 
-  // line memory word of this beat
+  // line memory word, and the horizontal term added to the pixel for either sign of the difference
   always_ff @(posedge stage_clk[3]) begin
     horizontal_3 <= horizontal_2;
     up <= line_word[read_position*LANES*12 +: LANES*12];
+    for (int l = 0; l < LANES; l++) begin
+      rise_base[l*14 +: 14] <= 14'(horizontal_2[l*12 +: 12]) + 14'(read_x[l*12 +: 12]);
+      fall_base[l*14 +: 14] <= 14'(horizontal_2[l*12 +: 12]) - 14'(read_x[l*12 +: 12]);
+    end
   end
 
   // vertical term and sum
   for (genvar l = 0; l < LANES; l++) begin : vertical
+    logic [13:0]  rising;
+    logic [13:0]  falling;
     logic [12:0]  difference;
-    logic [11:0]  magnitude;
 
     assign difference = {1'b0, up_x[l*12 +: 12]} - {1'b0, up[l*12 +: 12]};
-    assign magnitude = difference[12] ? 12'(-difference) : difference[11:0];
-    assign grad_next[l*13 +: 13] = {1'b0, horizontal_3[l*12 +: 12]} + (up_restart ? 13'd0 : {1'b0, magnitude});
+    assign rising = rise_base[l*14 +: 14] - 14'(up[l*12 +: 12]);
+    assign falling = fall_base[l*14 +: 14] + 14'(up[l*12 +: 12]);
+    assign grad_next[l*13 +: 13] = up_restart ? {1'b0, horizontal_3[l*12 +: 12]} : (difference[12] ? falling[12:0] : rising[12:0]);
   end
 
   always_ff @(posedge stage_clk[4]) begin

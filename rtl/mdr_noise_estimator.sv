@@ -25,20 +25,22 @@ module mdr_noise_estimator #(parameter int LANES = 2) (
 
   logic        advance;
   logic        gate_enable;
-  logic [7:1]  stage_clk;
+  logic [8:1]  stage_clk;
 
-  logic [7:1]                valid;
-  logic [7:1]                first;
-  logic [7:1]                last;
-  logic [POSITION_BITS-1:0]  position [7:1];
-  logic [7:0]                address [7:1];
-  logic [7:1]                restart;
-  logic [2:0]                leak [7:1];
-  logic [LANES*12-1:0]       x [7:1];
+  logic [8:1]                valid;
+  logic [8:1]                first;
+  logic [8:1]                last;
+  logic [POSITION_BITS-1:0]  position [8:1];
+  logic [7:0]                address [8:1];
+  logic [8:1]                restart;
+  logic [2:0]                leak [8:1];
+  logic [LANES*12-1:0]       x [8:1];
 
   logic [TRAIL_BITS-1:0]  trail_x;
   logic [7:0]             line_gain;
   logic [15:0]            line_floor;
+  logic [10:0]            scaled_gain;
+  logic [20:0]            scaled_floor;
 
   logic [LANES*13-1:0]                        grad;
   logic [LANES*STATE_BITS-1:0]                column_state;
@@ -48,11 +50,14 @@ module mdr_noise_estimator #(parameter int LANES = 2) (
   logic                 box_last;
   logic [LANES*12-1:0]  box_x;
   logic [LANES*20-1:0]  box_b1;
-  logic [LANES*37-1:0]  box_b2;
-  logic [LANES*30-1:0]  box_bv;
+  logic [LANES*20-1:0]  box_b1_cross;
+  logic [LANES*40-1:0]  box_b2_sum;
+  logic [LANES*40-1:0]  box_b2_carry;
+  logic [LANES*33-1:0]  box_bv_sum;
+  logic [LANES*33-1:0]  box_bv_carry;
   logic [LANES*19-1:0]  box_bg;
-  logic [7:0]           box_gain;
-  logic [15:0]          box_floor;
+  logic [LANES*33-1:0]  box_gain;
+  logic [20:0]          box_floor;
 
   // advance copy
   always_ff @(posedge clk) begin
@@ -64,7 +69,7 @@ module mdr_noise_estimator #(parameter int LANES = 2) (
 
   assign gate_enable = advance | rst;
 
-  for (genvar s = 1; s <= 7; s++) begin : stage
+  for (genvar s = 1; s <= 8; s++) begin : stage
     mdr_clock_gate gate (
       .clk         (clk),
       .enable      (gate_enable),
@@ -83,8 +88,14 @@ module mdr_noise_estimator #(parameter int LANES = 2) (
     end
   end
 
+  // gain and floor scaled by 5 and 25 for the noise sum
+  always_ff @(posedge stage_clk[2]) begin
+    scaled_gain <= {line_gain, 2'd0} + 11'(line_gain);
+    scaled_floor <= {line_floor, 4'd0} + {line_floor, 3'd0} + 21'(line_floor);
+  end
+
   // beat sideband
-  for (genvar s = 1; s <= 7; s++) begin : sideband
+  for (genvar s = 1; s <= 8; s++) begin : sideband
     logic                      stage_valid;
     logic                      stage_first;
     logic                      stage_last;
@@ -160,6 +171,7 @@ module mdr_noise_estimator #(parameter int LANES = 2) (
     .in_x         (x[1]),
     .in_trail_x   (trail_x),
     .read_position (position[2]),
+    .read_x       (x[2]),
     .up_x         (x[3]),
     .up_restart   (restart[3]),
     .grad         (grad)
@@ -168,27 +180,33 @@ module mdr_noise_estimator #(parameter int LANES = 2) (
   mdr_column_sums #(
     .LANES (LANES)
   ) column_sums (
-    .clk             (clk),
-    .rst             (rst),
-    .scan_en         (scan_en),
-    .advance         (advance),
-    .gate_enable     (gate_enable),
-    .read_valid      (valid[1]),
-    .read_position   (position[1]),
-    .read_address    (address[1]),
-    .select_position (position[2]),
-    .delta_x         (x[3]),
-    .update_x        (x[4]),
-    .update_restart  (restart[4]),
-    .update_leak     (leak[4]),
-    .grad            (grad),
-    .variance_leak   (leak[5]),
-    .round_restart   (restart[6]),
-    .write_valid     (valid[7]),
-    .write_position  (position[7]),
-    .write_address   (address[7]),
-    .window_history  (window_history),
-    .column_state    (column_state)
+    .clk                  (clk),
+    .rst                  (rst),
+    .scan_en              (scan_en),
+    .advance              (advance),
+    .advance_next         (advance_next),
+    .gate_enable          (gate_enable),
+    .source_valid         (pix_valid),
+    .source_position      (pix_beat[POSITION_BITS-1:0]),
+    .read_valid           (valid[1]),
+    .read_position        (position[1]),
+    .read_address         (address[1]),
+    .select_position      (position[2]),
+    .base_leak            (leak[2]),
+    .delta_x              (x[3]),
+    .update_leak          (leak[3]),
+    .update_x             (x[4]),
+    .update_restart       (restart[4]),
+    .grad                 (grad),
+    .square_leak          (leak[4]),
+    .round_restart        (restart[7]),
+    .write_ahead_valid    (valid[7]),
+    .write_ahead_position (position[7]),
+    .write_valid          (valid[8]),
+    .write_position       (position[8]),
+    .write_address        (address[8]),
+    .window_history       (window_history),
+    .column_state         (column_state)
   );
 
   mdr_box_window #(
@@ -198,20 +216,23 @@ module mdr_noise_estimator #(parameter int LANES = 2) (
     .rst              (rst),
     .scan_en          (scan_en),
     .gate_enable      (gate_enable),
-    .in_valid         (valid[7]),
-    .in_first         (first[7]),
-    .in_last          (last[7]),
-    .in_x             (x[7]),
+    .in_valid         (valid[8]),
+    .in_first         (first[8]),
+    .in_last          (last[8]),
+    .in_x             (x[8]),
     .in_state         (column_state),
-    .line_gain        (line_gain),
-    .line_floor       (line_floor),
+    .line_gain        (scaled_gain),
+    .line_floor       (scaled_floor),
     .window_history   (window_history),
     .box_valid        (box_valid),
     .box_last         (box_last),
     .box_x            (box_x),
     .box_b1           (box_b1),
-    .box_b2           (box_b2),
-    .box_bv           (box_bv),
+    .box_b1_cross     (box_b1_cross),
+    .box_b2_sum       (box_b2_sum),
+    .box_b2_carry     (box_b2_carry),
+    .box_bv_sum       (box_bv_sum),
+    .box_bv_carry     (box_bv_carry),
     .box_bg           (box_bg),
     .box_gain         (box_gain),
     .box_floor        (box_floor)
@@ -228,8 +249,11 @@ module mdr_noise_estimator #(parameter int LANES = 2) (
     .box_last     (box_last),
     .box_x        (box_x),
     .box_b1       (box_b1),
-    .box_b2       (box_b2),
-    .box_bv       (box_bv),
+    .box_b1_cross (box_b1_cross),
+    .box_b2_sum   (box_b2_sum),
+    .box_b2_carry (box_b2_carry),
+    .box_bv_sum   (box_bv_sum),
+    .box_bv_carry (box_bv_carry),
     .box_bg       (box_bg),
     .box_gain     (box_gain),
     .box_floor    (box_floor),
