@@ -21,13 +21,27 @@
     "rtl/sutlej_mdr.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.7407, "target_ns": 0.7407}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "sutlej_mdr_tb",
-    "files": ["tb/sutlej_mdr_tb.sv"],
+    "files": [
+      "tb/sutlej_mdr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -41,14 +55,29 @@
       "+test=reset_stall",
       "+test=reset_mid",
       "+test=extremes",
-      "+test=random +seed=7 +stall=15"
+      "+test=random +seed=7 +stall=15",
+      "+test=random +seed=2 +stall=35"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mdr_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
