@@ -13,10 +13,10 @@ module mdr_lane_back (
 );
 
   // stage of each partial result, counted from est_*
-  localparam int WEIGHT_READY = 6;
+  localparam int WEIGHT_READY = 5;
   localparam int SCALED_READY = WEIGHT_READY + 2;
-  localparam int MEAN_READY = WEIGHT_READY + 10;
-  localparam int LATENCY = MEAN_READY + 3;
+  localparam int MEAN_READY = WEIGHT_READY + 12;
+  localparam int LATENCY = MEAN_READY + 6;
 
   // advance copy and stage clocks
   logic              advance;
@@ -41,40 +41,45 @@ module mdr_lane_back (
   // weights
   logic [43:0] significand;
   logic [23:0] exponent;
+  logic [3:0]  exponent_carry;
 
   for (genvar d = 0; d < 4; d++) begin : g_weight
     mdr_weight_unit weight_unit (
-      .clk          (clk),
-      .rst          (rst),
-      .advance_next (advance_next),
-      .scan_en      (scan_en),
-      .noise        (est_n25[d*33 +: 33]),
-      .significand  (significand[d*11 +: 11]),
-      .exponent     (exponent[d*6 +: 6])
+      .clk            (clk),
+      .rst            (rst),
+      .advance_next   (advance_next),
+      .scan_en        (scan_en),
+      .noise          (est_n25[d*33 +: 33]),
+      .significand    (significand[d*11 +: 11]),
+      .exponent       (exponent[d*6 +: 6]),
+      .exponent_carry (exponent_carry[d])
     );
   end
 
   // combiner
   logic [47:0] sample_line [0:SCALED_READY];
+  logic [18:0] weight_sum;
+  logic [30:0] product_sum;
   logic [42:0] square_sum;
-  logic [37:0] linear_sum;
   logic [15:0] mean_line [MEAN_READY:LATENCY];
   logic [20:0] inverse;
   logic [1:0]  inverse_shift;
 
   mdr_combiner combiner (
-    .clk           (clk),
-    .rst           (rst),
-    .advance_next  (advance_next),
-    .scan_en       (scan_en),
-    .significand   (significand),
-    .exponent      (exponent),
-    .sample        (sample_line[SCALED_READY]),
-    .square_sum    (square_sum),
-    .linear_sum    (linear_sum),
-    .mean          (mean_line[MEAN_READY]),
-    .inverse       (inverse),
-    .inverse_shift (inverse_shift)
+    .clk            (clk),
+    .rst            (rst),
+    .advance_next   (advance_next),
+    .scan_en        (scan_en),
+    .significand    (significand),
+    .exponent       (exponent),
+    .exponent_carry (exponent_carry),
+    .sample         (sample_line[SCALED_READY]),
+    .weight_sum     (weight_sum),
+    .product_sum    (product_sum),
+    .square_sum     (square_sum),
+    .mean           (mean_line[MEAN_READY]),
+    .inverse        (inverse),
+    .inverse_shift  (inverse_shift)
   );
 
   // residual
@@ -85,8 +90,9 @@ module mdr_lane_back (
     .rst           (rst),
     .advance_next  (advance_next),
     .scan_en       (scan_en),
+    .weight_sum    (weight_sum),
+    .product_sum   (product_sum),
     .square_sum    (square_sum),
-    .linear_sum    (linear_sum),
     .mean          (mean_line[MEAN_READY]),
     .inverse       (inverse),
     .inverse_shift (inverse_shift),

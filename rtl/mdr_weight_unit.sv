@@ -5,10 +5,11 @@ module mdr_weight_unit (
   input  logic        scan_en,
   input  logic [32:0] noise,
   output logic [10:0] significand,
-  output logic [5:0]  exponent
+  output logic [5:0]  exponent,
+  output logic        exponent_carry
 );
 
-  localparam int STAGES = 6;
+  localparam int STAGES = 5;
 
   // advance copy and stage clocks
   logic             advance;
@@ -30,27 +31,27 @@ module mdr_weight_unit (
     );
   end
 
-  // leading one and normalization
-  logic [5:0]  position;
-  logic [32:0] normalized;
+  // leading one and normalization, in shifts of 16, 8, 4, 2 and 1
+  // the noise is at least 25, so the leading one is never shifted out
+  logic [32:0] shifted [6];
+  logic [4:0]  zeros;
   logic [16:0] kept_1;
   logic        sticky_1;
   logic [5:0]  position_1;
 
-  always_comb begin
-    position = '0;
-    for (int i = 0; i < 33; i++) begin
-      if (noise[i])
-        position = 6'(i);
-    end
+  assign shifted[0] = noise;
+
+  for (genvar k = 0; k < 5; k++) begin : g_normalize
+    localparam int SHIFT = 16 >> k;
+
+    assign zeros[4-k] = shifted[k][32 -: SHIFT] == '0;
+    assign shifted[k+1] = zeros[4-k] ? shifted[k] << SHIFT : shifted[k];
   end
 
-  assign normalized = noise << (6'd32 - position);
-
   always_ff @(posedge stage_clk[1]) begin
-    kept_1 <= normalized[32:16];
-    sticky_1 <= |normalized[15:0];
-    position_1 <= position;
+    kept_1 <= shifted[5][32:16];
+    sticky_1 <= |shifted[5][15:0];
+    position_1 <= 6'd32 - 6'(zeros);
   end
 
   // round to 16 significant bits
@@ -80,28 +81,25 @@ module mdr_weight_unit (
   );
 
   // exponent beside the reciprocal
-  // both candidates are formed early, so the packing below is a plain select
-  logic [5:0] exponent_low [1:STAGES];
-  logic [5:0] exponent_high [1:STAGES];
+  logic [5:0] exponent_line [1:STAGES];
 
-  assign exponent_low[1] = position_1 + (overflow ? 6'd7 : 6'd6);
-  assign exponent_high[1] = position_1 + (overflow ? 6'd8 : 6'd7);
+  assign exponent_line[1] = position_1 + (overflow ? 6'd8 : 6'd7);
 
   for (genvar i = 2; i <= STAGES; i++) begin : g_exponent
-    logic [5:0] low;
-    logic [5:0] high;
+    logic [5:0] value;
 
     always_ff @(posedge stage_clk[i]) begin
-      low <= exponent_low[i-1];
-      high <= exponent_high[i-1];
+      value <= exponent_line[i-1];
     end
 
-    assign exponent_low[i] = low;
-    assign exponent_high[i] = high;
+    assign exponent_line[i] = value;
   end
 
   // packing
-  assign significand = reciprocal[11] ? 11'd1024 : reciprocal[10:0];
-  assign exponent = reciprocal[11] ? exponent_low[STAGES] : exponent_high[STAGES];
+  // a reciprocal of 2^11 leaves the low bits zero and stands for 1024 at one exponent less.
+  // the combiner takes the carry apart from the exponent, so no select waits for it here.
+  assign significand = {reciprocal[11] | reciprocal[10], reciprocal[9:0]};
+  assign exponent = exponent_line[STAGES];
+  assign exponent_carry = reciprocal[11];
 
 endmodule

@@ -2,7 +2,7 @@
 
 module back_tb;
 
-  localparam int DEPTH = 19;
+  localparam int DEPTH = 23;
   localparam int MAX_POSITIONS = 1 << 17;
   localparam logic [191:0] IN_END_MARK = '1;
   localparam logic [43:0] OUT_END_MARK = '1;

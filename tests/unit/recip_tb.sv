@@ -2,7 +2,8 @@
 
 module recip_tb;
 
-  localparam int DEPTH = 5;
+  localparam int DEPTH16 = 4;
+  localparam int DEPTH19 = 8;
   localparam int COUNT16 = 1 << 15;
   localparam int COUNT19 = 1 << 18;
   localparam logic [47:0] END_MARK = '1;
@@ -23,8 +24,8 @@ module recip_tb;
 
   int          next16 = 0;
   int          next19 = 0;
-  int          flight16 [DEPTH];
-  int          flight19 [DEPTH];
+  int          flight16 [DEPTH16];
+  int          flight19 [DEPTH19];
   int          checked16 = 0;
   int          checked19 = 0;
   int          errors = 0;
@@ -60,10 +61,10 @@ module recip_tb;
   // bench copy of the pipeline occupancy
   always @(posedge clk) begin
     if (advance) begin
-      for (int k = DEPTH - 1; k > 0; k--) begin
+      for (int k = DEPTH16 - 1; k > 0; k--)
         flight16[k] <= flight16[k-1];
+      for (int k = DEPTH19 - 1; k > 0; k--)
         flight19[k] <= flight19[k-1];
-      end
       flight16[0] <= (next16 < COUNT16) ? next16 : -1;
       flight19[0] <= (next19 < COUNT19) ? next19 : -1;
       if (next16 < COUNT16)
@@ -77,20 +78,20 @@ module recip_tb;
 
   // compare after each step, then drive the next cycle
   always @(negedge clk) begin
-    if (shifted && flight16[DEPTH-1] >= 0) begin
-      if (result16 !== 12'(vectors16[flight16[DEPTH-1]])) begin
+    if (shifted && flight16[DEPTH16-1] >= 0) begin
+      if (result16 !== 12'(vectors16[flight16[DEPTH16-1]])) begin
         if (errors < 10)
-          $display("mismatch recip16 n=%0d: got %0d, expected %0d", vectors16[flight16[DEPTH-1]][47:24],
-                   result16, vectors16[flight16[DEPTH-1]][23:0]);
+          $display("mismatch recip16 n=%0d: got %0d, expected %0d", vectors16[flight16[DEPTH16-1]][47:24],
+                   result16, vectors16[flight16[DEPTH16-1]][23:0]);
         errors++;
       end
       checked16++;
     end
-    if (shifted && flight19[DEPTH-1] >= 0) begin
-      if (result19 !== 21'(vectors19[flight19[DEPTH-1]])) begin
+    if (shifted && flight19[DEPTH19-1] >= 0) begin
+      if (result19 !== 21'(vectors19[flight19[DEPTH19-1]])) begin
         if (errors < 10)
-          $display("mismatch recip19 n=%0d: got %0d, expected %0d", vectors19[flight19[DEPTH-1]][47:24],
-                   result19, vectors19[flight19[DEPTH-1]][23:0]);
+          $display("mismatch recip19 n=%0d: got %0d, expected %0d", vectors19[flight19[DEPTH19-1]][47:24],
+                   result19, vectors19[flight19[DEPTH19-1]][23:0]);
         errors++;
       end
       checked19++;
@@ -103,10 +104,10 @@ module recip_tb;
   end
 
   initial begin
-    for (int k = 0; k < DEPTH; k++) begin
+    for (int k = 0; k < DEPTH16; k++)
       flight16[k] = -1;
+    for (int k = 0; k < DEPTH19; k++)
       flight19[k] = -1;
-    end
     if (!$value$plusargs("vectors=%s", folder)) begin
       $display("FAIL recip_tb: no +vectors=FOLDER given");
       $finish;
