@@ -1,0 +1,30 @@
+import os
+
+import pya
+
+platform = os.environ["PLATFORM_DIR"]
+build = os.environ["BUILD_DIR"]
+
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+config = options.lefdef_config
+
+# cells from the kit's GDS; the memories have none and keep their LEF abstract
+lef = os.path.join(platform, "lef")
+config.lef_files = [os.path.join(lef, name) for name in (
+    "asap7_tech_1x_201209.lef",
+    "asap7sc7p5t_28_R_1x_220121a.lef",
+    "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
+    "fakeram_256x128.lef",
+    "fakeram_256x64.lef",
+)]
+gds = os.path.join(platform, "gds")
+config.macro_layout_files = [os.path.join(gds, "asap7sc7p5t_28_%s_220121a.gds" % vt) for vt in ("R", "L", "SL")]
+config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(os.path.join(build, "routed.def"), options)
+layout.write(os.path.join(build, "final.gds"))
+print("wrote %s with %d cells" % (os.path.join(build, "final.gds"), layout.cells()))

@@ -1,0 +1,100 @@
+import os
+import subprocess
+import sys
+import tempfile
+import textwrap
+import unittest
+
+SCRIPTS = os.path.join(os.path.dirname(__file__), "..", "..", "scripts")
+
+LEF = """
+MACRO AND2x2_ASAP7_75t_SL
+  CLASS CORE ;
+  SIZE 0.324 BY 0.27 ;
+END AND2x2_ASAP7_75t_SL
+MACRO INVx1_ASAP7_75t_R
+  CLASS CORE ;
+  SIZE 0.162 BY 0.27 ;
+END INVx1_ASAP7_75t_R
+"""
+
+LIBERTY = """
+library (tiny) {
+  leakage_power_unit : "1pW";
+  cell (AND2x2_ASAP7_75t_SL) {
+    leakage_power () {
+      value : 9000;
+    }
+  }
+  cell (INVx1_ASAP7_75t_R) {
+    leakage_power () {
+      value : 50;
+    }
+  }
+}
+"""
+
+
+def design(die, components):
+    lines = ["VERSION 5.8 ;", "DESIGN tiny ;", "UNITS DISTANCE MICRONS 1000 ;",
+             "DIEAREA %s ;" % " ".join("( %d %d )" % point for point in die),
+             "ROW ROW_0 asap7sc7p5t 1080 1080 N DO 100 BY 1 STEP 54 0 ;",
+             "COMPONENTS %d ;" % len(components)]
+    for name, master, x, y in components:
+        lines.append("- %s %s + PLACED ( %d %d ) N ;" % (name, master, x, y))
+    lines += ["END COMPONENTS", "END DESIGN", ""]
+    return "\n".join(lines)
+
+
+class LayoutChecks(unittest.TestCase):
+    def setUp(self):
+        self.folder = tempfile.mkdtemp()
+        self.lef = self.write("tiny.lef", LEF)
+        self.flow = os.path.join(self.folder, "flow")
+        os.mkdir(self.flow)
+        self.write("flow/place.tcl", "set_routing_layers -signal M2-M9\n")
+
+    def write(self, name, text):
+        path = os.path.join(self.folder, name)
+        with open(path, "w") as handle:
+            handle.write(textwrap.dedent(text))
+        return path
+
+    def run_script(self, *words):
+        result = subprocess.run([sys.executable] + list(words), capture_output=True, text=True)
+        return result.returncode, result.stdout
+
+    def test_floorplan_fails_on_a_rectangle(self):
+        path = self.write("box.def", design([(0, 0), (160000, 100000)], [("u1", "INVx1_ASAP7_75t_R", 2000, 2000)]))
+        code, output = self.run_script(os.path.join(SCRIPTS, "check_floorplan.py"), path,
+                                       "--stage", "floorplan", "--lef", self.lef, "--flow", self.flow)
+        self.assertEqual(code, 1)
+        self.assertIn("FAIL  outline", output)
+        self.assertIn("FAIL  flow layers", output)
+
+    def test_floorplan_fails_on_a_cell_in_the_notch(self):
+        die = [(0, 0), (160000, 0), (160000, 65000), (96000, 65000), (96000, 100000), (0, 100000)]
+        path = self.write("notch.def", design(die, [("u1", "INVx1_ASAP7_75t_R", 120000, 80000)]))
+        code, output = self.run_script(os.path.join(SCRIPTS, "check_floorplan.py"), path,
+                                       "--stage", "floorplan", "--lef", self.lef, "--flow", self.flow)
+        self.assertEqual(code, 1)
+        self.assertIn("FAIL  notch cells", output)
+
+    def test_utilization_fails_on_an_unknown_cell(self):
+        path = self.write("unknown.def", design([(0, 0), (160000, 100000)], [("u1", "NOSUCHCELL", 2000, 2000)]))
+        code, output = self.run_script(os.path.join(SCRIPTS, "utilization.py"), path, "--lef", self.lef)
+        self.assertEqual(code, 1)
+        self.assertIn("NOSUCHCELL", output)
+
+    def test_vt_mix_fails_on_too_much_slvt(self):
+        cells = [("u%d" % i, "AND2x2_ASAP7_75t_SL" if i % 2 else "INVx1_ASAP7_75t_R", 2000 + 400 * i, 2000)
+                 for i in range(10)]
+        path = self.write("slvt.def", design([(0, 0), (160000, 100000)], cells))
+        liberty = self.write("tiny.lib", LIBERTY)
+        code, output = self.run_script(os.path.join(SCRIPTS, "vt_mix.py"), path, "--liberty", liberty)
+        self.assertEqual(code, 1)
+        self.assertIn("FAIL  SLVT 50.0%", output)
+
+
+if __name__ == "__main__":
+    unittest.main()
