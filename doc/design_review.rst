@@ -1,0 +1,151 @@
+==========================
+Sutlej-MDR design review
+==========================
+
+The design was reviewed twice. The first review covered the architecture
+before design work began. The second covered the column state, configuration
+timing, line counting and flow control as they stood after the first fixes.
+Each row gives the failing case as found, its severity, the fix now in the
+design and the test or run that covers it. A check that does not exist yet is
+marked as not yet run.
+
+Architecture
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - Column mean too coarse for the variance. At 2,000 DN with a standard deviation of 3 DN, one LSB of a 12.4 column mean moves 25 times the variance by 1,250. The rounding error was 115 DN² RMS, and 36% of positions clamped to zero.
+     - serious
+     - More fraction bits for the mean at first (12.11), then the central variance of B1, which removes the error's growth with signal level.
+     - ``model/column_study.py``, bench run ``flat``
+   * - A2
+     - A gap inside a line misaligned samples and weights. With beats B0 to B6 in cycles 0 to 6, a gap in cycle 7 and B7 in cycle 8, the window emitted B6 one cycle late while the sample delay line kept its fixed delay, so B6's weights met the samples of the bubble. A gap of 10 cycles took the latency of B6 to 49.
+     - serious
+     - Samples, line end and valid travel through the window with the column pair, and the stages behind the window follow its valid. Latency is specified back to back and, under gaps, from the beat that completes the window.
+     - bench run ``gaps`` (one-cycle gap mid-line and before the line end), ``tests/unit/estimator_tb.sv``
+   * - A3
+     - New configuration reached the tail of the previous line. At width 32 with a packet before line y+1, the parser switched at the first beat of y+1 while 13 beats of line y had not reached the noise stage. They took the new gain, floor, leak and restart flag.
+     - serious
+     - Configuration is copied per line at column 0 and travels with the line (see B2).
+     - bench run ``config`` (a packet before every line, back to back, at width 32)
+   * - A4
+     - Clock gates blocked the synchronous reset. With ``m_axis_tready`` held low, ``advance`` stayed 0 through reset, so gated valid bits and counters saw no clock edge. Stale beats then wrote the memories and reached the output, and from an unknown start the valid bits stayed X.
+     - serious
+     - The enable of each clock gate is the unit's advance copy OR its reset copy.
+     - bench run ``reset_stall``. A four-state reset simulation is not yet run.
+   * - A5
+     - ``s_axis_tready`` was high in the cycle in which the input stage was reset. ``rst_n`` sampled low at t reached the input stage at the edge ending t+3, while ``s_axis_tready``, reset at that edge, was still high during t+3, so a transfer completed into logic under reset.
+     - serious
+     - ``s_axis_tready`` is the input stage's advance copy AND NOT its reset copy, loaded from their next states, and a pending-reset signal from ``rst_n`` and the first two reset stages holds it low from the cycle that begins at the edge where ``rst_n`` is first sampled low. The interface states the reset delay and what happens to beats in flight.
+     - bench run ``reset_mid``
+   * - A6
+     - A line length other than the width broke the memory schedule. A TLAST one beat early at width 32 made line y+1 read word 0 before line y had written it back. A TLAST on an even beat left a word unwritten and gave two reads in consecutive cycles. A short first line left power-up contents in the column state.
+     - serious
+     - The configured width alone ends a line, and ``s_axis_tlast`` is only compared with the count. A missing TLAST starts a resync (see B3).
+     - bench runs ``tlast`` (early, late, on an even beat and on the first line after reset) and ``widths``
+   * - A7
+     - The skid FIFO added latency after each stall. After six cycles of ``m_axis_tready`` low with gap-free input, pushes and pops balanced with two beats left in the FIFO, and all later beats came out after 41 cycles instead of 39.
+     - serious
+     - ``advance`` falls whenever the FIFO count is above 1 (see B4).
+     - bench run ``stalls``, with the latency checked on the beats after each stall
+   * - A8
+     - The power grid had no layer joining M6 to M8. Both are horizontal, and the grid of M1 and M2, M5 and M6, and M8 and M9 left all rails cut off from the M9 block pins.
+     - serious
+     - Sparse M7 straps join M6 to M8, with the via pitches that the spacing rules need, and the flow gives M8 and M9 their resistance.
+     - sign-off checks ``grid`` and ``ir``
+   * - A9
+     - Two macro rows did not fit the outline that 64% utilization gives. At the size estimate H is 178 µm, which left a band of 10 µm between two rows of 84 µm. With 10,800 µm² of cells the band vanished, and at LANES = 1 (H of 158 µm) the rows overlapped.
+     - serious
+     - The column-state macros form one row of four mirrored pairs on the bottom edge (193.8 µm), and the line memories stand on the top edge. The band is H - 126 µm and keeps 15 µm down to H = 145 µm.
+     - floorplan check in CI
+   * - A10
+     - The LEF abstract could not carry the L. The abstract writer gives the bounding rectangle and obstructs all of it. The hand-off footprint then included the 114 by 62 µm notch meant for the aligner's macros.
+     - serious
+     - A scripted abstract whose obstructions cover the L only. The script is not yet written.
+     - trial placement of a macro in the notch against the abstract, not yet run
+   * - A11
+     - The stage groups were too short for their arithmetic. The residual needed a square tree, a 32-bit adder, a 24-row weight tree and a 45-bit adder, which is four or five stages at SS in LVT rather than three. The variance group needed four rather than three.
+     - serious
+     - The noise is formed 25 times larger without a division. Every wide product is split into a partial-product stage and a final-adder stage. The lane back end takes 23 stages (weight unit 5, combiner 12, residual 6), and the latency is 42 cycles at LANES = 1 and 40 at LANES = 2, within the limit of 48.
+     - ``tests/unit/recip_tb.sv``, ``tests/unit/back_tb.sv``, latency in every bench run. Placed timing at SS is not yet recorded.
+   * - A12
+     - The SRAM hold register lost its word on a stall after a read. With a read in cycle r and ``advance`` low in r+1, a hold register behind the stage's clock gate did not load, ``rd_out`` was X from r+2, and the update used a stale word.
+     - serious
+     - The hold register loads on the registered read strobe, not through ``advance`` or a clock gate.
+     - ``tests/unit/estimator_tb.sv`` (a stall in the cycle after every memory read, at both lane counts) and bench run ``stalls`` at LANES = 2 (21 such stalls). At LANES = 1 a stall from the output port cannot fall in that cycle, so the bench at that setting does not cover the case.
+   * - A13
+     - ``m_axis_tlast`` was unknown after reset, because the FIFO entries had no reset.
+     - minor
+     - The FIFO sideband bits and the output TLAST are reset.
+     - A four-state reset simulation is not yet run.
+   * - A14
+     - A noise floor of zero could be written, which gives a noise of zero on a flat region.
+     - minor
+     - A FLOOR of 0 is stored as 1.
+     - bench runs ``config`` (a packet that writes zero) and ``extremes``
+   * - A15
+     - At LANES = 1, ``s_axis_tready`` equal to ``advance`` took a beat every cycle.
+     - minor
+     - ``s_axis_tready`` also takes an accept phase at LANES = 1.
+     - every bench run, since LANES = 1 is the built setting, and the throughput of 1.0001 positions per lane and cycle in bench run ``workload``. The other lane count is simulated with ``tests/bench/run_bench.py --lanes 2``.
+   * - A16
+     - Column 0 took a false gradient. A left neighbour of zero gave \|x\| at column 0, about 2,000 DN, against 23 DN inside the line.
+     - minor
+     - The pixel serves as its left neighbour at column 0, which makes the horizontal term 0 there.
+     - bench run ``flat``, ``tests/unit/estimator_tb.sv``
+   * - A17
+     - The output port budget was misstated. 740.7 - 370 - 22 leaves 348.7 ps, not 400 ps.
+     - minor
+     - The budgets of 418 ps and 348 ps are stated, and the next state of ``advance`` comes from the registered FIFO count.
+     - sign-off checks ``sdc`` and ``slack``
+   * - A18
+     - The cell ceiling did not protect the sign-off capacity of the machine. Timing-driven mapping can add a quarter to a half to an area-mapped estimate.
+     - minor
+     - The trial synthesis runs with the final Vt list and adder settings before the outline is set, and the capacity of 110,000 cells is kept as a budget.
+     - cell counts in the run record First full-size synthesis and the choice of LANES
+   * - A19
+     - Shift-mode hold could go unrepaired. With SE held at 1 the timer passes no clock through the ICGs. A flow timed with the shift constraints then leaves the scan paths untimed.
+     - minor
+     - The flow times one constraint set with ``scan_en`` left free, and sign-off checks each mode with the constraints of that mode.
+     - sign-off check ``slack`` (shift-mode hold at FF). A scan shift simulation is not yet run.
+
+Column state, configuration, line counting and flow control
+===========================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - A rounding dead band in the 60-bit column means gave equally quiet dies weights 25 to 1 apart. With alpha = 1/16 and a FLOOR of 1 DN², a die that reads 4000 on the first line and 4001 after that keeps its mean 8/2048 short and its mean of x² 7 short, so its variance stays at 24 DN² instead of 0, while a die always at 4001 has 0. Moving bits within the 60 cannot fix it.
+     - serious
+     - The column state holds the central variance (m 12.5, v 23.4, g 13.3). The dead bands remain but stay small. In the same case the weight ratio now ends at 1.000, 0.727, 0.727, 0.842 and 1.000 for leak 1 to 5, and this is the remaining error.
+     - ``model/column_study.py``, bench run ``flat``, ``tests/unit/estimator_tb.sv``
+   * - B2
+     - A configuration packet sent early in a line changed the line in progress, because the units loaded from the shadow registers when the line-start mark reached them.
+     - serious
+     - The input stage copies the shadow registers into the line-configuration register at column 0, and the copy travels with the line.
+     - bench run ``config`` (packets early in a line, mid-line and before the counted last beat)
+   * - B3
+     - After a reset in mid-line, or one beat lost upstream, the line boundaries stayed wrong, because ``s_axis_tlast`` was only compared with the count.
+     - serious
+     - A counted last beat without TLAST starts a resync that discards pixel beats up to and including the next one with TLAST. The next line is a restart line.
+     - bench runs ``tlast`` and ``reset_mid``
+   * - B4
+     - One cycle of ``m_axis_tready`` low added a cycle of latency to all later beats, because ``advance`` fell only when the FIFO could not take the beats in flight.
+     - serious
+     - ``advance`` falls whenever the FIFO count is above its steady value of 1.
+     - bench run ``stalls`` (one-cycle stalls included, latency checked on each beat after each stall)

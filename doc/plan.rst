@@ -1,0 +1,761 @@
+=========================
+Sutlej-MDR specification
+=========================
+
+Design
+======
+
+Sutlej-MDR builds the noise-weighted reference image of one camera tap of a
+wafer inspection image processor. An aligner delivers, for each pixel
+position, the registered 12-bit samples of four neighbouring dies. For each
+die the block estimates the local noise from a gradient, a leaky column
+average of mean and variance and a five-column box sum, and weights the die by
+the reciprocal of that noise. It returns the weighted mean (12.4) and the
+weighted residual variance (20.4, saturating) of the four samples. The defect
+comparator downstream subtracts the mean from the die under test and
+thresholds the difference against the variance.
+
+The block is one flat ASAP7 hard macro (top module ``sutlej_mdr``) on a single
+clock ``clk`` of 1.35 GHz, timed at SS (0.63 V, 100 C). It contains 12
+single-port SRAM macros and about 71,000 to 76,000 standard cells at
+``LANES = 1``. The image processor places 16 copies, one per tap. Ports,
+registers, latency and reset behaviour are specified in the Sutlej-MDR
+interface document.
+
+Data enter as AXI4-Stream beats of two pixel positions (lanes) by four dies.
+Configuration travels in-band as packets of beats with ``s_axis_tuser`` high.
+The data flow is:
+
+1. The input stage registers the stream, separates configuration beats from
+   pixel beats, counts columns against the configured width and copies the
+   configuration into its line-configuration register at column 0.
+2. Four noise estimators, one per die and each ``LANES`` lanes wide, form
+   the gradient, update the column state in their SRAMs and produce the
+   scaled noise ``N25`` of each position.
+3. Four weight units per lane turn ``N25`` into an unsigned float weight with
+   an 11-bit significand.
+4. Per lane, a combiner scales the four weights to a common exponent, forms
+   the weighted sum and its normalizing reciprocal and gives the mean. The
+   residual unit forms the weighted squared deviation and scales it by the same
+   reciprocal.
+5. The output stage registers the result and holds it in a four-entry skid
+   FIFO in front of ``m_axis``.
+
+One position per lane is taken in each cycle, sustained, at a fixed latency. A
+low ``m_axis_tready`` stalls the whole pipeline.
+
+Lane count
+----------
+
+The parameter ``LANES`` sets the number of positions that the datapath
+handles per cycle. The block is built with ``LANES = 1``, the top's default.
+The input stage then takes a beat every other cycle and passes its two
+positions to a one-lane datapath, one per cycle, and the output stage packs
+two results into one output beat. The ports are the same at both settings,
+and each lane carries one position per cycle. The bench run ``workload``
+measures 1.0001 positions per lane and cycle.
+
+The lane count was chosen after the first full-size synthesis (run record
+First full-size synthesis and the choice of LANES).
+
+=======  ==========  ==========
+LANES    cells       registers
+=======  ==========  ==========
+2        118,358     18,371
+1        67,571      11,569
+=======  ==========  ==========
+
+The planned size was about 80,000 cells, and sign-off can run about 110,000
+synthesized cells on one level. Two lanes exceed both, and one lane is the
+nearer to the plan. After the fixes of the long paths found in that run, the
+one-lane block synthesizes to about 71,000 to 76,000 cells. ``LANES = 2``
+remains supported and is simulated with ``tests/bench/run_bench.py --lanes 2``,
+which passes all twelve bench runs.
+
+Arithmetic
+==========
+
+The project's reference model (``model/mdr_model.py``) defines the results bit
+for bit, and the RTL must match it. All quantities are unsigned fixed point
+unless marked signed. A format i.f has i integer and f fraction bits.
+
+Rounding
+--------
+
+All rounding points round to nearest with ties to even (RNE). RNE_f(v)
+rounds v to a multiple of 2^-f. For a value V held as an integer with F
+fraction bits and rounded to f bits, let s = F - f, q = V >> s (arithmetic
+shift), r = V mod 2^s and h = 2^(s-1). The result is q + 1 when r > h, or when
+r = h and q is odd, and q otherwise. The rule also holds for negative V. The
+model implements it as ``rne_shift`` and the rounded quotient as
+``rne_divide``.
+
+Gradient
+--------
+
+For die d, column c and line y, with x = x_d(c, y):
+
+* The horizontal term is h = \|x(c) - x(c-1)\| for c >= 1 and 0 at column 0.
+  The left neighbour of lane 0 is lane 1 of the previous beat of the line.
+* The vertical term is v_t = \|x(c, y) - x(c, y-1)\|, read from the die's
+  line memory, and 0 on a restart line.
+* The gradient is grad = h + v_t, at most 8190 (13 bits).
+
+A restart line is the first line after reset, the first line whose width
+differs from that of the previous line, and the first line after a resync.
+
+Column state
+------------
+
+Each column holds 60 bits per die: the mean m (12.5, 17 bits), the central
+variance v (23.4, 27 bits) and the mean gradient g (13.3, 16 bits). The stored
+word of a column is {g, v, m}, with m at bits [16:0], v at [43:17] and g at
+[59:44]. The update uses k, the leak of the line, with alpha = 2^-k.
+
+On a restart line the state starts from the pixel itself: m' = x, v' = 0 and
+g' = grad. Otherwise, with (m, v, g) as written by the previous line:
+
+====================================  ==========================================
+quantity                              definition
+====================================  ==========================================
+dx (signed, 5 fraction bits)          x - m
+m'                                    RNE_5(m + dx * 2^-k)
+t (exact)                             v + dx^2 * 2^-k
+v'                                    RNE_4(t * (1 - 2^-k))
+g'                                    RNE_3(g + (grad - g) * 2^-k)
+m2' (24.10, 34 bits, exact)           m'^2
+====================================  ==========================================
+
+The results stay in range (m' <= 4095, v' < 2^23 and g' <= 8190) and need
+no saturation.
+
+Box sums
+--------
+
+For column c of a line of width Wd, the window takes the five columns
+j = clamp(c + o, 0, Wd - 1) for o = -2 to 2, repeating the edge columns. It
+forms B1 = sum of m' (15.5, 20 bits), B2 = sum of m2' (27.10, 37 bits),
+BV = sum of v' (26.4, 30 bits) and BG = sum of g' (16.3, 19 bits). The sums use
+the updated state of the current line.
+
+Noise
+-----
+
+The noise is formed 25 times larger than its mean value. The common factor of
+the weights cancels in both the mean and the residual, and no division is
+needed.
+
+* Q = 5 * B2 - B1^2 is exact and not negative (10 fraction bits). It is
+  25 times the spread of the five column means.
+* A = 5 * BV * 2^6 + Q + 5 * GAIN * BG * 2^3 is an integer in units of 2^-10
+  (GAIN * BG has 7 fraction bits).
+* N25 = RNE_4(A) + 25 * FLOOR, an integer in units of 2^-4. The floor term is
+  added after the rounding and is not rounded.
+
+Because FLOOR is at least 1 (1/16 DN²), N25 >= 25. N25 is below 2^33.
+
+Weight
+------
+
+The weight is w = 16 / N25, the reciprocal of the noise in DN², with an 11-bit
+significand.
+
+1. Let p be the position of the leading one of N25 (p >= 4).
+2. If p >= 15, n16 = RNE(N25 / 2^(p-15)). A result of 2^16 is replaced by
+   2^15 with p increased by 1. If p < 15, n16 = N25 * 2^(15-p). In both cases
+   n16 lies in [2^15, 2^16).
+3. q = RNE(2^26 / n16) lies in (2^10, 2^11]. If q = 2^11, then s = 2^10 and
+   e = 6 + p. Otherwise s = q and e = 7 + p.
+4. The weight is w = s * 2^-e. s has 11 bits with its leading one and e has
+   6 bits (at most 40).
+
+Note that 2^26 / n16 cannot be a tie, because 2^27 has no odd factor, so
+the reciprocal needs no tie handling. The same holds for the normalizing
+reciprocal below.
+
+Combiner
+--------
+
+Per lane, over the four dies:
+
+* e_min is the smallest exponent and D_d = e_d - e_min.
+* W_d = RNE_16(s_d * 2^-10 * 2^-D_d) in 1.16 (17 bits). W_d is 0 when the
+  shifted value rounds to 0, which is always the case for D_d >= 18. The die
+  with e_min has W >= 1.
+* S = sum of W_d (3.16, 19 bits), with 1 <= S < 8.
+* P = sum of W_d * x_d (15.16, 31 bits).
+* For the normalizing reciprocal, Si is S as an integer in units of 2^-16 and
+  ps is the position of its leading one (16 to 18). n19 = Si * 2^(18 - ps)
+  lies in [2^18, 2^19), and r = RNE(2^38 / n19) lies in (2^19, 2^20]. Then
+  1/S = r * 2^(-4 - ps).
+* The mean is Mq = RNE(P * r / 2^(16 + ps)) in 12.4 (16 bits). It cannot exceed
+  65520 (4095 in 12.4) and needs no saturation.
+
+Residual
+--------
+
+Per lane:
+
+* Dd = 16 * x_d - Mq (signed, units of 2^-4, 18 bits).
+* E_d = Dd^2 (units of 2^-8, 32 bits).
+* T = sum of W_d * E_d (units of 2^-24, at most 51 bits).
+  The RTL forms it as T = 256 * sum(W_d * x_d^2) - 32 * Mq * P + Mq^2 * S,
+  which is exactly the same sum, so the weights need not wait for the mean.
+* Tq = RNE(T / 2^20) (units of 2^-4).
+* Vq = RNE(Tq * r / 2^(4 + ps)) (units of 2^-4), saturated to 2^24 - 1.
+
+The output lane is {Vq[23:0], Mq[15:0]}.
+
+Column-state split
+==================
+
+The column state keeps the central variance of x rather than the mean of x².
+With a mean of x², the variance is formed as the difference of two large
+recursive means, and each recursion has a rounding dead band. When
+\|x - m\| * 2^-k is below half an LSB of the stored mean, the stored value stops
+moving. The residual error then enters the variance multiplied by about twice
+the signal level. At alpha = 1/16 and a FLOOR of 1 DN², a die that reads 4000 on the
+first line and 4001 after that keeps a mean 8/2048 short and a mean of x² 7
+short, so its variance stays at 24 DN² while a die that always reads 4001 has
+0. The two dies are equally quiet, yet their weights end up 25 to 1 apart.
+Moving bits between the fields within 60 bits cannot remove this, because the
+error grows with the signal level.
+
+The central-variance recursion updates v with the square of the deviation
+from the old mean. A dead band of the mean then enters the variance only as
+the square of a fraction of a DN, independent of the signal level. The split
+of the 60 bits follows from the ranges. The mean needs 12 integer bits, the
+variance 23 and the gradient 13, which leaves 12 fraction bits. The variance
+keeps 1/16 DN², the resolution of FLOOR, and the gradient 1/8 DN. The mean
+takes the other five, because its rounding error enters both dx and the spread
+Q of the box sum.
+
+The study ``model/column_study.py`` (about 6 s) compares the two forms of the
+column state against the exact recursion, on nine flat fields, the
+4000-then-4001 case, two edges and a pattern of lines and spaces. The mean-of-x²
+form uses the split 12.11/24.0/13.0 and the central form the built split
+12.5/23.4/13.3. The figures are errors of 25 times the variance, in DN².
+Clamped counts the flat positions where 5 * B2 - B1^2 is negative.
+
+====  ==========  ==========  =========  ==========  ==========  ==============
+leak  x² means                           central variance
+----  ---------------------------------  --------------------------------------
+k     flat RMS    flat worst  clamped    flat RMS    flat worst  structure RMS
+====  ==========  ==========  =========  ==========  ==========  ==============
+1     9.82        61.1        10.6%      0.755       5.98        90.3
+2     47.76       170.4       2.5%       1.220       7.64        147.4
+3     69.51       315.7       3.9%       1.967       9.53        161.5
+4     34.90       331.4       8.5%       1.636       12.07       240.9
+5     32.74       300.0       9.0%       3.008       13.29       520.2
+====  ==========  ==========  =========  ==========  ==========  ==============
+
+The error on structure is negligible against the term itself, which is about
+1e7 DN² there. The dead bands below are the largest stuck errors for a
+constant input.
+
+====  ===========  =========  ======  ==========  ===========  ======
+leak  x² means                        central variance
+----  ------------------------------  -------------------------------
+k     m (DN)       x² (DN²)   g (DN)  m (DN)      v (DN²)      g (DN)
+====  ===========  =========  ======  ==========  ===========  ======
+1     0            0          0       0           0            0
+2     0.00098      2          2       0.0625      0.125        0.25
+3     0.00195      4          4       0.125       0.25         0.5
+4     0.00391      8          8       0.25        0.5          1.0
+5     0.00781      16         16      0.5         1.1875       2.0
+====  ===========  =========  ======  ==========  ===========  ======
+
+Six other splits of the 12 fraction bits were tried (4/5/3, 4/4/4, 5/3/4,
+5/5/2, 6/4/2 and 6/3/3 for m/v/g). None is clearly better, and the built 5/4/3
+has the lowest flat-field error of the noise term 25 * (var + mean g), 2.10 DN²
+RMS at leak 4.
+
+The central form keeps the dead bands small but does not remove them. In the
+case above, with the reset gain and floor, the weight of the die that read
+4000 on its first line ends at 1.000, 0.727, 0.727, 0.842 and 1.000 times that
+of the die always at 4001, for leak 1 to 5. With the mean of x² it was about
+1/25. This is the remaining error, and it comes from the stuck v and g of the
+dead bands above.
+
+Units and pipeline
+==================
+
+Units
+-----
+
+=======================  ===========  ===========  ==============================================================
+module                   LANES = 1    LANES = 2    function
+=======================  ===========  ===========  ==============================================================
+``sutlej_mdr``           1            1            top level, instances and wiring only
+``mdr_reset_tree``       1            1            registers ``rst_n`` and drives the per-unit reset copies
+``mdr_input_stage``      1            1            input registers, beat decode, column count, resync, line-configuration register, ``s_axis_tready``
+``mdr_config_parser``    1            1            packet decode, staging and shadow registers
+``mdr_noise_estimator``  4            4            one per die, gradient, column state, window and ``N25``
+``mdr_gradient``         4            4            line memory, horizontal and vertical terms
+``mdr_column_sums``      4            4            column-state memory schedule and leak update
+``mdr_box_window``       4            4            five-column window and box sums
+``mdr_noise_calc``       4            4            Q, A and ``N25``
+``mdr_lane_back``        1            2            one per lane, the back end of the lane
+``mdr_weight_unit``      4            8            one per die and lane, ``N25`` to (s, e)
+``mdr_combiner``         1            2            W, S, P, the sum of W x², r and Mq
+``mdr_residual``         1            2            T, Tq and Vq
+``mdr_recip``            5            10           one per weight unit and combiner
+``mdr_output_stage``     1            1            output register, skid FIFO and the next state of ``advance``
+``mdr_sram_256x128``     8            8            column-state macro, read hold register, scan-safe enables
+``mdr_sram_256x64``      4            4            line-memory macro, read hold register, scan-safe enables
+``mdr_clock_gate``       per group    per group    kit ICG with its test enable on ``scan_en``
+=======================  ===========  ===========  ==============================================================
+
+Pipeline stages
+---------------
+
+All stages advance together on the registered enable ``advance``. A bubble is
+an invalid beat, and a stall (``advance`` low) freezes all stages. The
+five-column window shifts only on valid positions and waits for the right
+neighbours of its centre column. At the counted last beat of a line the
+window emits the last columns by itself. The samples, the line-end mark and
+the valid bit travel through the window with the columns, so the stages
+behind the window follow the window's valid, and the output has no bubble at
+a line change. The estimators and the lane back ends have fixed depths.
+
+The latency is counted from the accept of an input beat to the first cycle in
+which its output beat is valid, with a back-to-back stream and
+``m_axis_tready`` high. The bench measures it in every run.
+
+==============================================  ===========  ===========
+part                                            LANES = 1    LANES = 2
+==============================================  ===========  ===========
+input stage                                     2            2
+second position of the beat                     1            0
+noise estimator                                 12           12
+window wait for the right neighbours            2            1
+lane back end                                   23           23
+output stage                                    2            2
+latency                                         42           40
+limit                                           48           48
+==============================================  ===========  ===========
+
+At ``LANES = 1`` an output beat is complete when its second position (column
+2b + 1) leaves the back end. That position leaves the input stage one cycle
+after the first, and its window needs columns 2b + 2 and 2b + 3, which arrive
+in the next two cycles. At ``LANES = 2`` the window waits one cycle for the
+next beat. The built block keeps six cycles under the limit for wire stages
+between the macros and the combiners and for splitting a long path found in
+placement. The limit itself cannot move, because the comparator's test-die
+delay line is sized for it.
+
+The stages of a noise estimator, counted from the registered outputs of the
+input stage, are listed below.
+
+=====  ===========================================================================
+stage  content
+=====  ===========================================================================
+1      beat registered, column-state and line-memory reads issued
+2      macro outputs, horizontal gradient term
+3      column word selected, line-memory word, leak selects
+4      gradient, dx and \|dx\|, leak bases of v and g
+5      m' and g', partial products of dx²
+6      dx² * 2^-k terms of the variance, partial products of m'²
+7      leaked variance before rounding, m'²
+8      v' rounded, updated column state
+wait   window history, one register per position waited for
+9      box sums, with 5 * B2 and 5 * BV in carry-save form
+10     adders of 5 * B2 and 5 * BV, partial products of B1² and GAIN * BG
+11     Q and the sum of the other terms of A
+12     N25 with the floor, rounded
+=====  ===========================================================================
+
+The lane back end has 23 stages.
+
+=============  =======  ==================================================================
+unit           stages   content
+=============  =======  ==================================================================
+weight unit    1        leading one of N25 and normalizing shift
+               2 to 5   rounding to n16, then the weight reciprocal (seed, interpolation, remainder tree, last bit)
+combiner       1        common exponent
+               2        scaled weights W_d
+               3        S, partial products of W * x
+               4        adders of W * x
+               5        P, partial products of W * x²
+               6        adders of W * x²
+               7        sum of W * x²
+               3 to 10  normalizing reciprocal, 8 stages
+               11       partial products of P * r
+               12       mean adder and rounding of Mq
+residual       1        partial products of Mq * S - 32 * P
+               2        its adder
+               3        partial products of T
+               4        adder of T, rounding of Tq
+               5        partial products of Tq * r
+               6        adder, rounding and saturation of Vq
+=============  =======  ==================================================================
+
+Each stage holds at most one multiplier partial-product tree or one
+carry-propagate adder wider than 24 bits, so every wide product is split into
+a partial-product and carry-save stage and a final-adder stage.
+
+Reciprocals
+-----------
+
+Both reciprocals give the RNE result for every operand in their range. The
+weight reciprocal (16-bit operand, 11-bit result) seeds from a 64-entry table
+with linear interpolation. The seed is biased so that it is the correctly
+rounded value or one below, and a remainder test settles the last bit. It
+needs no Newton-Raphson step. The normalizing reciprocal (19-bit operand,
+20-bit result) seeds from an interpolated table, takes one Newton-Raphson
+step and is settled by the same remainder test. Both are checked over every
+operand against the model (``tests/unit/recip_tb.sv``).
+
+Configuration
+=============
+
+Configuration beats are decoded by the parser into staging registers and
+committed together to the shadow registers when the packet ends. At the first
+pixel beat of each line the input stage copies the shadow registers into its
+line-configuration register. The copy travels with the beats of the line, so
+each unit uses the configuration of the line that a beat belongs to, whatever
+the shadow registers hold by then. One copy per unit is enough, because a line
+is at least 16 beats long. The packet format, the registers and the line from
+which a packet applies are specified in the Sutlej-MDR interface document.
+
+Flow control
+============
+
+The output stage holds a four-entry skid FIFO in front of ``m_axis``. Its
+registered occupancy is count(t). A push is a valid beat that leaves the last
+pipeline stage while advance(t) = 1, and a pop is a cycle with
+``m_axis_tvalid`` and ``m_axis_tready`` both high. ``m_axis_tvalid`` is high
+whenever count is not 0.
+
+``advance`` is a register whose next state is
+
+   advance(t+1) = (count(t) <= 1) and not in reset.
+
+At ``LANES = 2`` a back-to-back stream runs at count = 1, with one push and
+one pop per cycle. When ``m_axis_tready`` falls, the beat pushed in that cycle
+raises count to 2. If the ready stays low, the beat pushed in the next cycle,
+while ``advance`` is still high, raises it to 3. From then on ``advance`` is
+low until count is back at 1 or below. The count therefore stays at 3 or
+below, and the fourth entry is spare. At ``LANES = 1`` a beat is pushed every
+other cycle, and the count alternates between 1 and 0. Because ``advance``
+falls as soon as count rises above 1, a stall of any length, one cycle
+included, adds no latency to the beats accepted after it.
+
+The next state of ``advance`` comes from the registered count only and not
+combinationally from ``m_axis_tready``, which reaches only the read side of the
+FIFO. Each unit registers a copy of ``advance`` from that next state.
+The copy drives the unit's clock gates, valid bits and SRAM enables. The
+fan-out is thus split at the copies, and the next-state net has a full cycle
+to cross the block. ``s_axis_tready`` is a register beside the input pins, loaded
+from the next states of the input stage's advance copy and reset copy, and
+equal to the advance copy AND NOT the reset copy. It is also held low by a
+pending-reset signal that the reset tree forms from ``rst_n`` and its first
+two register stages, so no beat is accepted while a reset is on its way. At
+``LANES = 1`` it also follows an accept phase that toggles in every advancing
+cycle, so that a beat is taken every other advancing cycle.
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low. It is registered at the left edge,
+passes a second register stage and then loads one reset copy per unit. Each
+unit resets its control state with its copy: valid bits, counters, the parser,
+the FIFO pointers and sideband bits, the output ``m_axis_tlast``, the
+configuration registers, the advance copies and ``s_axis_tready``. Datapath
+and delay-line registers have no reset, because the values they hold are
+qualified by valid bits.
+
+The enable of each clock gate is the unit's advance copy OR its reset copy.
+A synchronous reset then reaches the gated registers even while ``advance`` is
+low, for example during a long output stall. No input handshake completes
+from the cycle that begins at the edge where ``rst_n`` is first sampled low
+until the block leaves reset. The cycle counts of
+the reset sequence and the fate of beats in flight are given in the Sutlej-MDR
+interface document.
+
+Memories
+========
+
+Each die owns two ``fakeram_256x128`` for its column state and one
+``fakeram_256x64`` for its previous line, 12 macros in all. Because the kit's
+behavioural model ORs a write into the old word, the project simulates each
+macro with a project model of the same ports (``clk``, ``ce_in``, ``we_in``,
+``addr_in[7:0]``, ``wd_in``, ``rd_out``). In that model ``rd_out`` is the word
+at ``addr_in`` registered at the clock edge when ``ce_in`` is 1 (the old word
+in a write cycle), a write replaces the word, and ``rd_out`` is X after a cycle
+with ``ce_in`` at 0.
+
+Organization
+------------
+
+The column-state pair acts as one 256 by 256-bit memory. Word a holds columns
+4a to 4a+3 at 60 bits each, columns 4a and 4a+1 in the first macro at bits
+[59:0] and [119:60] and columns 4a+2 and 4a+3 in the second macro in the same
+places. The remaining bits are written as 0. Four columns of 60 bits use 240
+of the 256 bits, and 256 words of four columns cover the largest width of
+1024 pixels.
+
+Word a of the line memory holds the pixels of columns 4a to 4a+3 at bits
+[11:0], [23:12], [35:24] and [47:36]. Bits [63:48] are written as 0.
+
+Schedule
+--------
+
+A beat carries two columns, so a word serves an even beat (2a) and the odd
+beat after it (2a + 1). The estimator issues both reads when the first
+position of beat 2a enters it, 3 cycles after that beat is accepted.
+
+============  ===================================  ===============================================
+memory        read                                 write
+============  ===================================  ===============================================
+column state  first position of beat 2a            when the last position of beat 2a + 1 has been updated
+line memory   first position of beat 2a            last position of beat 2a + 1
+============  ===================================  ===============================================
+
+The line memory's read and write fall on different positions and do not
+meet. A column-state write can meet the read of the next word in one cycle.
+The write then waits one cycle in a holding register. Reads come at least four
+cycles apart at ``LANES = 1`` and two at ``LANES = 2``, so one holding
+register is enough and the delayed write always finds a free cycle.
+
+The last position of a quartet leaves the update seven cycles after it
+entered the estimator. The write of word a therefore leaves at most 11 cycles
+after its read at ``LANES = 1`` (three later positions, seven update stages
+and one cycle in the holding register) and at most 9 at ``LANES = 2``. A line
+has at least 32 positions (width 32), so the same word is read again at least
+32 cycles later at ``LANES = 1`` and 16 at ``LANES = 2``. At least 21 and 7
+cycles then separate the write from the next read, and no forwarding is
+needed. Stalls freeze both and gaps only widen the distance. A restart line
+ignores what it reads. Memory contents are therefore not used before they
+have been written under the current width.
+
+SRAM wrapper
+------------
+
+Each wrapper keeps the last word read in a hold register and selects it when
+no read was issued in the previous cycle. A stall then does not expose X. The
+hold register loads on the registered read strobe, not through ``advance`` or
+a stage's clock gate, and keeps the word through a stall in the cycle after
+the read. ``ce_in`` and ``we_in`` are forced low while ``scan_en`` is high.
+
+At ``LANES = 1`` no stall from the output port can fall in the cycle right
+after a column-state read at this pipeline depth, because the output beats,
+whose pushes lower ``advance``, leave in the other phase. The bench notes
+this. The case is covered by
+``tests/unit/estimator_tb.sv``, which stalls the estimator in the cycle after
+every memory read at both lane counts, and by the ``LANES = 2`` bench run
+``stalls``, which has 21 such stalls.
+
+Clocks, modes and test
+======================
+
+There is one clock, ``clk``, and one synchronous reset. The modes are:
+
+=======  ========  ===========  ================================================
+mode     period    ``scan_en``  notes
+=======  ========  ===========  ================================================
+func     740.7 ps  0            capture mode, 22 ps setup and 8 ps hold uncertainty
+shift    10 ns     1            scan shift at 100 MHz, ``rst_n`` held inactive
+=======  ========  ===========  ================================================
+
+All flip-flops are scan flops. The kit scan flop (``SDFH*``) has only an
+inverting output, and the chains invert. The flops are stitched by location
+after the first global placement into 16 chains balanced to within one flop,
+between ``scan_in[15:0]`` and ``scan_out[15:0]``. In the RTL the scan inputs
+are unused and ``scan_out`` is tied to 0. ``scan_en`` has a separate buffer tree.
+
+Each pipeline register group is clocked through ``mdr_clock_gate``, which
+instantiates the kit cell ``ICGx1_ASAP7_75t_R`` with ENA the unit's advance
+copy OR reset copy and SE on ``scan_en``. The SRAM hold registers, the FIFO and
+the flow-control and reset registers run on the free clock.
+
+Synthesis does no retiming, and registers keep their RTL names, so that
+equivalence checking pairs them directly. The layout flow times a single
+constraint set at the functional period with ``scan_en`` left unconstrained,
+so that the timer propagates clocks through the clock gates and the shift
+paths get hold repair. Sign-off reads one constraint set per mode.
+
+The SRAM clock pins are on the register clock tree. Because the macro inputs
+need 50 ps of hold at all corners, their drivers are registers beside the
+pins, and the tree may clock the macros early to save hold buffers. Port
+registers sit at the mean clock arrival.
+
+Timing budgets
+==============
+
+Stage budget
+------------
+
+At SS an RVT scan flop has a clock-to-output delay of about 100 ps (40 ps
+clock slew, 3 fF load) and a setup time of about 45 ps. A 5% on-chip variation
+derate costs 37 ps of the period. The logic of one stage then has
+
+   740.7 - 100 - 45 - 22 - 37 = 537 ps,
+
+which is five to seven levels of 3:2 compression in LVT. This is the basis of
+the rule of one partial-product tree or one wide carry-propagate adder per
+stage.
+
+The macros have a typical-only timing model with 218 ps clock-to-output and
+50 ps setup and hold, derated by 10%. A path from ``rd_out`` has
+740.7 - 240 - 45 - 22 - 37 = 397 ps, which is enough for the hold-register
+multiplexer and the wire to the channel's first register. A path into the
+macro has 740.7 - 100 - 55 - 22 - 37 = 527 ps. Figures based on the macro
+model are estimates.
+
+Port budgets
+------------
+
+The input stream faces the adjacent aligner and is given 300 ps (40% of the
+period) of external input and output delay. The output stream crosses the tap
+to the comparator and is given 370 ps (50%). After 22 ps of uncertainty the
+block keeps the time below for its part of each path.
+
+=================  ===============  ==========  ==============================================
+ports              external delay   remaining   path inside the block
+=================  ===============  ==========  ==============================================
+``s_axis_*``       300 ps           418 ps      pin to input register, or ``s_axis_tready`` register to pin
+``m_axis_*``       370 ps           348 ps      output register to pin, or ``m_axis_tready`` to the FIFO read side
+=================  ===============  ==========  ==============================================
+
+Each stream port has a register beside its pin. The budgets then hold only
+wire, buffers and, for ``m_axis_tready``, the FIFO's read pointer and count
+update. A fan-out of ``m_axis_tready`` to the pipeline would not fit into
+348 ps, which is why ``advance`` is computed from the registered count.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L. Its bounding rectangle is W by H with W = 1.6 H, and the
+top-right notch of 0.4 W by 0.35 H is removed for the aligner's frame-store
+macros. The notch gets no rows, cells, wires or vias. The area of the L is
+
+   A_L = W * H - 0.14 W * H = 0.86 W * H = 1.376 H^2.
+
+The outline is set from the first synthesized netlist at 64% starting
+utilization, counting standard cells after scan replacement, tap cells and
+macros:
+
+   A_L = (A_cells + A_macros) / 0.64,   H = sqrt(A_L / 1.376),   W = 1.6 H.
+
+The macros take A_macros = 8 * 16.72 * 84 + 4 * 16.72 * 42 = 14,045 µm².
+The outline is frozen with the RTL.
+
+The floorplan script applies this rule to the synthesized netlist, with a
+1.08 µm margin between the die and the core edge and the tap cells estimated
+from the row count, and rounds H to two row pitches and W to the site. For
+the netlist of commit 44196b4 (74,170 cells) it gives the following outline.
+These figures are recomputed from every new netlist until the freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells after scan replacement
+     - 12,043.7 µm²
+   * - tap cells (estimate)
+     - 120.1 µm²
+   * - bounding rectangle W x H
+     - 279.990 x 174.960 µm (48,987 µm²)
+   * - notch
+     - x from 167.994 to 279.990 µm, y from 113.670 to 174.960 µm
+   * - core of the L
+     - 41,144.8 µm²
+   * - utilization at the floorplan
+     - 64.0%
+   * - band between the memory rows
+     - 46.8 µm (from y = 85.08 to 131.88 µm)
+
+Macro placement
+---------------
+
+The macro pins are on one long edge. The eight column-state macros stand
+upright in one row on the bottom edge, from the left corner, as four mirrored
+pairs in die order. In each pair the left macro is mirrored about the vertical
+axis, and both pin edges face a shared channel of at least 15 µm. The channel
+holds the pair's read-modify-write logic and hold registers and is wide enough
+for tap cells. A pair is 2 * 16.72 + 15 = 48.44 µm wide and the row
+4 * 48.44 = 193.8 µm.
+
+The four line memories (16.72 by 42 µm) stand on the top edge of the long leg
+as two mirrored pairs with the same channel, 96.9 µm together, beside the
+input region at the notch's inner edge.
+
+The band between the two macro rows is H - 84 - 42 = H - 126 µm high. It holds
+each die's estimator above its pair, the weight units and the clock trunk and
+must stay at least 15 µm high. That needs H >= 141 µm, and the floorplan
+keeps H >= 145 µm to leave 4 µm for the macro halos. An L of that height has
+1.376 * 145^2 = 28,930 µm², so the condition holds whenever the standard cells
+take more than 4,470 µm² at 64%. The floorplan check in CI holds the placed
+design to it.
+
+The row runs under the short leg by 193.8 - 0.6 W µm. The short leg is
+0.65 H high and clears the 84 µm macros for any H above 129 µm. The short leg
+holds the combiners, the residual units and the output stage next to the
+output pins.
+
+Pins
+----
+
+=============================================================  =====  ==========================================
+ports                                                          pins   edge
+=============================================================  =====  ==========================================
+``s_axis_*``                                                   100    upper four fifths of the notch's inner vertical edge
+``m_axis_*``                                                   83     bottom edge, right of the macro row
+``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``     35     left edge, in the band
+=============================================================  =====  ==========================================
+
+The input pins face the aligner and stay away from the notch's inner corner,
+which keeps the corner clear of both the input fan-out and the combiners. At
+H = 145 µm the input edge offers 0.28 H = 40.6 µm, or 0.4 µm per pin, and the
+bottom edge right of the row offers 1.6 H - 193.8 = 38.2 µm, or 0.46 µm per
+pin. The clock and reset pins enter the band where the clock trunk starts.
+
+The LEF abstract carries the L. Its obstructions cover the L only and leave
+the notch free for the aligner's macros.
+
+Power grid and IR drop
+======================
+
+Signal routing uses M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps,
+sparse M7 straps that join M6 to M8, and M8 and M9 straps that carry only
+power. The block power pins are on M9. M6 and M8 run in the same direction,
+so the M7 straps are needed to connect them. The M6 to M7 and M8 to M9
+connections use the via pitches that the spacing rules need. The macros
+connect from their M4 pins to M5.
+
+Static IR drop is limited to 3% of the supply on each rail at the power of the
+sustained workload. For the analysis each ``fakeram_256x128`` is given 4 mW and
+each ``fakeram_256x64`` 2.5 mW, 42 mW in all, added to the power that their
+Liberty gives. The figure is therefore slightly pessimistic.
+
+Threshold voltage mix
+=====================
+
+The final database must have at most 32% SLVT and at least 30% RVT cells,
+which is the tap's share of the product's leakage budget over its 16 copies.
+Closure aims at 28% and 34% to leave room for ECO cells. Synthesis maps with
+LVT as the base, SLVT on critical paths and RVT elsewhere. Flops, hold buffers
+and delay-line registers are RVT.
+
+After routing, a recovery script swaps cells with positive slack toward RVT
+within the same footprint, SLVT to LVT first and then LVT to RVT, and times
+the design again after each batch. Timing must close with that mix in place.
+If the mix is still missed, the next steps are, in order:
+
+1. synthesis of the control units (parser, input and output stages, SRAM
+   wrappers) with RVT only,
+2. one more stage in a reciprocal, taken from the six spare latency cycles,
+3. a new partition of the weight scaling and residual groups.
+
+Hierarchy
+=========
+
+The design is one flat level. The flat timing of a hierarchy therefore has
+nothing to judge, and the full 3% IR-drop limit belongs to this level. There
+is one clock domain and one reset, so a reset of one domain alone is a reset
+of the whole block.
