@@ -23,11 +23,11 @@ module mdr_output_stage #(
   logic        push;
   logic        pop;
   logic [2:0]  count;
+  logic [2:0]  count_next;
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [1:0]  next_pointer;
   logic        head_load;
-  logic        head_clk;
   logic [79:0] entry_data [4];
   logic [3:0]  entry_last;
 
@@ -95,14 +95,18 @@ module mdr_output_stage #(
   assign push = out_valid & advance;
   assign pop = m_axis_tvalid & m_axis_tready;
 
+  assign count_next = count + {2'd0, push} - {2'd0, pop};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= 3'd0;
+      m_axis_tvalid <= 1'b0;
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
     end
     else begin
-      count <= count + {2'd0, push} - {2'd0, pop};
+      count <= count_next;
+      m_axis_tvalid <= (count_next != 3'd0);
       if (push)
         write_pointer <= write_pointer + 2'd1;
       if (pop)
@@ -137,31 +141,23 @@ module mdr_output_stage #(
     assign entry_data[i] = stored_data;
   end
 
-  // the head copy drives the port from flops, and m_axis_tready reaches only its gate
+  // head copy on the free clock
+  // m_axis_tready arrives 370 ps into the cycle, too late for a clock gate's enable, so it only
+  // selects between holding and loading the head
   assign next_pointer = read_pointer + 2'd1;
   assign head_load = pop || (count == 3'd0 && push);
 
-  mdr_clock_gate head_gate (
-    .clk         (clk),
-    .enable      (head_load || rst),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
+  always_ff @(posedge clk) begin
     if (rst)
       m_axis_tlast <= 1'b0;
-    else if (count >= 3'd2)
-      m_axis_tlast <= entry_last[next_pointer];
-    else
-      m_axis_tlast <= out_last;
+    else if (head_load)
+      m_axis_tlast <= (count >= 3'd2) ? entry_last[next_pointer] : out_last;
   end
 
-  always_ff @(posedge head_clk) begin
-    m_axis_tdata <= (count >= 3'd2) ? entry_data[next_pointer] : out_data;
+  always_ff @(posedge clk) begin
+    if (head_load)
+      m_axis_tdata <= (count >= 3'd2) ? entry_data[next_pointer] : out_data;
   end
-
-  assign m_axis_tvalid = (count != 3'd0);
 
   // a stall drains to one entry before advance rises again, so latency after it is unchanged
   assign advance_next = (count <= 3'd1);
