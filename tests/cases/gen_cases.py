@@ -2,6 +2,7 @@ import math
 import os
 import random
 import sys
+from collections import Counter
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
@@ -104,6 +105,402 @@ NO_TLAST = -1
 
 def width_packet(width):
     return [(model.ADDRESS_WIDTH, width)]
+
+
+# rounding census
+
+VARIANCE_LIMIT = 1 << 24
+CLASSES = ("tie even", "tie odd", "sticky even", "sticky odd")
+
+
+def rounding_class(value, shift):
+    if shift <= 0:
+        return None
+    quotient = value >> shift
+    remainder = value & ((1 << shift) - 1)
+    half = 1 << (shift - 1)
+    parity = "odd" if quotient & 1 else "even"
+    if remainder == half:
+        return "tie " + parity
+    above = remainder - half
+    if above > 0 and above & (above - 1) == 0:
+        return "sticky " + parity
+    return None
+
+
+def two_adic(value):
+    return (value & -value).bit_length() - 1
+
+
+def back_end_events(n25s, samples):
+    events = []
+    significands = []
+    exponents = []
+    for n25 in n25s:
+        p = n25.bit_length() - 1
+        if p >= 16:
+            events.append(("n16", rounding_class(n25, p - 15)))
+            if model.rne_shift(n25, p - 15) == 1 << 16:
+                events.append(("n16", "carry"))
+        s, e = model.weight(n25)
+        significands.append(s)
+        exponents.append(e)
+
+    # weight scaling, with the distance of a lone sticky bit below the round bit
+    lowest = min(exponents)
+    for s, e in zip(significands, exponents):
+        difference = e - lowest
+        events.append(("weight shift", difference))
+        if difference > 6:
+            kind = rounding_class(s, difference - 6)
+            events.append(("weight", (difference, kind)))
+            if kind == "sticky even":
+                above = (s & ((1 << (difference - 6)) - 1)) - (1 << (difference - 7))
+                events.append(("weight sticky bit", difference - 7 - two_adic(above)))
+
+    terms = model.lane_terms(significands, exponents, samples)
+    events.append(("mean", (terms.ps, rounding_class(terms.product_sum * terms.r, 16 + terms.ps))))
+    events.append(("residual", rounding_class(terms.residual, 20)))
+    scaled = terms.residual_rounded * terms.r
+    unsaturated = model.rne_shift(scaled, 4 + terms.ps)
+    if unsaturated < VARIANCE_LIMIT:
+        events.append(("variance", (terms.ps, rounding_class(scaled, 4 + terms.ps))))
+    if unsaturated in (VARIANCE_LIMIT - 1, VARIANCE_LIMIT):
+        events.append(("saturation", unsaturated))
+    return events
+
+
+def noise_events(b1, b2, bv, bg, gain, floor):
+    total = ((5 * bv) << 6) + 5 * b2 - b1 * b1 + ((5 * gain * bg) << 3)
+    kind = rounding_class(total, 6)
+    events = [("n25", kind)]
+
+    # a tie only shows when the neighbouring n25 gives another weight
+    if kind and kind.startswith("tie"):
+        n25 = model.rne_shift(total, 6) + 25 * floor
+        other = n25 - 1 if kind == "tie odd" else n25 + 1
+        if model.weight(other) != model.weight(n25):
+            events.append(("n25 visible", kind))
+    return events
+
+
+class Census(model.StreamModel):
+    def __init__(self):
+        super().__init__()
+        self.counts = Counter()
+
+    def update_column(self, line, c, samples):
+        if not line.restart:
+            k = line.configuration["leak"]
+            for die in range(model.DIES):
+                x = samples[die]
+                x_left = line.pixels[die][c - 1] if c > 0 else x
+                grad = model.gradient(x, x_left, self.line_memory[die][c], c == 0, False)
+                m, v, g = self.column_state[die][c]
+                dx = (x << 5) - m
+                t = (v << (6 + k)) + dx * dx
+                self.counts[("m", rounding_class((m << k) + dx, k))] += 1
+                self.counts[("v", rounding_class(t * ((1 << k) - 1), 6 + 2 * k))] += 1
+                self.counts[("g", rounding_class((g << k) + (grad << 3) - g, k))] += 1
+        super().update_column(line, c, samples)
+
+    def emit(self, line, beat):
+        configuration = line.configuration
+        for lane in range(model.LANES):
+            c = 2 * beat + lane
+            n25s = []
+            for die in range(model.DIES):
+                sums = model.box_sums(line.columns[die], c, configuration["width"])
+                self.counts.update(noise_events(*sums, configuration["gain"], configuration["floor"]))
+                n25s.append(model.noise25(*sums, configuration["gain"], configuration["floor"]))
+            self.counts.update(back_end_events(n25s, [line.pixels[die][c] for die in range(model.DIES)]))
+        super().emit(line, beat)
+
+
+def census_of(events):
+    census = Census()
+    for index, event in enumerate(events):
+        census.feed(index, event)
+    return census.counts
+
+
+WEIGHT_WANTED = [(7, "tie even"), (7, "tie odd"), (16, "tie odd"), (16, "sticky odd"), (17, "tie even"),
+                 (17, "sticky even")]
+WEIGHT_WANTED += [(shift, kind) for shift in range(8, 16) for kind in CLASSES]
+WANTED = ([(point, kind) for point in ("m", "v", "g", "n25", "n16", "residual") for kind in CLASSES]
+          + [("n25 visible", "tie even"), ("n25 visible", "tie odd"), ("n16", "carry")]
+          + [("weight", wanted) for wanted in WEIGHT_WANTED]
+          + [("weight shift", shift) for shift in range(21)]
+          + [("weight sticky bit", bit) for bit in range(1, 11)]
+          + [(point, (ps, kind)) for point in ("mean", "variance") for ps in (16, 17, 18)
+             for kind in CLASSES[:2]]
+          + [(point, (ps, kind)) for point in ("mean", "variance") for ps in (16, 17, 18)
+             for kind in CLASSES[2:]]
+          + [("saturation", VARIANCE_LIMIT - 1), ("saturation", VARIANCE_LIMIT)])
+
+
+def print_census(counts):
+    print("rounding point         tie even  tie odd  sticky even  sticky odd")
+    for point in ("m", "v", "g", "n25", "n16", "residual"):
+        print(f"{point:<22} " + "  ".join(f"{counts[(point, kind)]:>8}" for kind in CLASSES))
+    for point in ("mean", "variance"):
+        for ps in (16, 17, 18):
+            row = "  ".join(f"{counts[(point, (ps, kind))]:>8}" for kind in CLASSES)
+            print(f"{point + ' ps ' + str(ps):<22} {row}")
+    print("n25 ties that move the weight: "
+          f"{counts[('n25 visible', 'tie even')]} even, {counts[('n25 visible', 'tie odd')]} odd")
+    print(f"n16 carries to 2^16: {counts[('n16', 'carry')]}")
+    for shift in range(21):
+        row = "  ".join(f"{counts[('weight', (shift, kind))]:>8}" for kind in CLASSES)
+        print(f"weight shift {shift:<9} {row}   of {counts[('weight shift', shift)]}")
+    print("weight lone sticky bit below the round bit: "
+          + ", ".join(f"{bit}: {counts[('weight sticky bit', bit)]}" for bit in range(1, 11)))
+    print(f"variance at 2^24 - 1: {counts[('saturation', VARIANCE_LIMIT - 1)]}, "
+          f"at 2^24: {counts[('saturation', VARIANCE_LIMIT)]}")
+    missing = [wanted for wanted in WANTED if not counts[wanted]]
+    print("missing: " + (", ".join(map(str, missing)) if missing else "none"))
+
+
+# tie gadgets
+# on a restart line a die that is level at L over columns c-3..c+2 except for L + delta at c
+# has m = 32x, v = 0 and g = 8h, so n25 at c is exactly 25 floor + 64 delta^2 + 10 gain |delta|.
+
+GADGET_SPAN = 6
+DELTA_LIMIT = 2047
+
+
+def gadget_n25(floor, gain, delta):
+    return 25 * floor + 64 * delta * delta + 10 * gain * delta
+
+
+class NoiseTable:
+    def __init__(self, floor, gain):
+        self.floor = floor
+        self.gain = gain
+        self.n25 = [gadget_n25(floor, gain, delta) for delta in range(DELTA_LIMIT + 1)]
+        self.weights = [model.weight(n25) for n25 in self.n25]
+        lowest = self.weights[0][1]
+        self.by_weight = {}
+        self.by_n16 = {}
+        self.by_sticky_bit = {}
+        self.by_exponent = {}
+        for delta, (s, e) in enumerate(self.weights):
+            difference = e - lowest
+            kind = rounding_class(s, difference - 6) if difference > 6 else None
+            self.by_weight.setdefault((difference, kind), []).append(delta)
+            self.by_exponent.setdefault(e, []).append(delta)
+            if kind == "sticky even":
+                above = (s & ((1 << (difference - 6)) - 1)) - (1 << (difference - 7))
+                self.by_sticky_bit.setdefault(difference - 7 - two_adic(above), []).append(delta)
+            for event in back_end_events([self.n25[delta]] * 4, [0] * 4):
+                if event[0] == "n16" and event[1]:
+                    self.by_n16.setdefault(event[1], []).append(delta)
+
+
+def solve_mean(generator, weights, r, ps, target, tries=4000):
+    a = two_adic(r)
+    if target & ((1 << a) - 1):
+        return None
+    bits = 16 + ps - a
+    modulus = 1 << bits
+    residue = (target >> a) * pow(r >> a, -1, modulus) % modulus
+    order = sorted(range(4), key=lambda d: two_adic(weights[d]))
+    free, solved = order[1:], order[0]
+    b = two_adic(weights[solved])
+    step = modulus >> b
+    inverse = pow(weights[solved] >> b, -1, step) if step > 1 else 0
+    for _ in range(tries):
+        samples = [0] * 4
+        for die in free:
+            samples[die] = generator.randrange(4096)
+        rest = (residue - sum(weights[d] * samples[d] for d in free)) % modulus
+        if rest & ((1 << b) - 1):
+            continue
+        base = (rest >> b) * inverse % step if step > 1 else 0
+        if base > 4095:
+            continue
+        choices = list(range(base, 4096, step)) if step else [base]
+        samples[solved] = generator.choice(choices)
+        product = sum(w * x for w, x in zip(weights, samples))
+        if (product * r) % (1 << (16 + ps)) == target:
+            return samples
+    return None
+
+
+class GadgetSearch:
+    def __init__(self, generator, counts):
+        self.generator = generator
+        self.counts = counts
+
+    def deficit(self, events):
+        return sum(1.0 / (1 + self.counts[event]) for event in dict.fromkeys(events) if event in WANTED_SET)
+
+    def evaluate(self, table, deltas, samples):
+        return back_end_events([table.n25[delta] for delta in deltas], samples)
+
+    def near_samples(self, deltas, spread):
+        level = self.generator.randrange(spread, 4096 - spread)
+        return [level] + [level + self.generator.choice((-1, 1)) * self.generator.randrange(spread // 3, spread)
+                          for _ in deltas[1:]]
+
+    def weight_candidate(self, table):
+        deltas = [0]
+        for _ in range(3):
+            if self.generator.random() < 0.3 and table.by_sticky_bit:
+                choices = table.by_sticky_bit[self.generator.choice(sorted(table.by_sticky_bit))]
+            else:
+                rare = [wanted for wanted in WEIGHT_WANTED if self.counts[("weight", wanted)] < 3]
+                difference, kind = self.generator.choice(rare or WEIGHT_WANTED + [(d, None) for d in range(21)])
+                choices = table.by_weight.get((difference, kind))
+            deltas.append(self.generator.choice(choices) if choices else 0)
+        return deltas, self.near_samples(deltas, 900)
+
+    def n16_candidate(self, table):
+        kinds = [kind for kind in table.by_n16 if kind]
+        deltas = [0] + [self.generator.choice(table.by_n16[self.generator.choice(kinds)]) if kinds else 0
+                        for _ in range(3)]
+        return deltas, self.near_samples(deltas, 900)
+
+    def random_deltas(self, table):
+        ps = self.generator.choice((16, 17, 18))
+        crowded = [e for e, group in table.by_exponent.items() if len(group) >= 4]
+        best = None
+        for _ in range(40):
+            lowest = self.generator.choice(crowded)
+            heads = 1 + max(ps - 16, 0) + (ps == 18)
+            deltas = [self.generator.choice(table.by_exponent[lowest]) for _ in range(heads)]
+            for _ in range(4 - heads):
+                above = [e for e in table.by_exponent if lowest < e <= lowest + 11]
+                deltas.append(self.generator.choice(table.by_exponent[self.generator.choice(above)])
+                              if above else deltas[0])
+            s, e = zip(*(table.weights[delta] for delta in deltas))
+            terms = model.lane_terms(list(s), list(e), [0] * 4)
+            rank = (terms.ps == ps, two_adic(terms.r))
+            if best is None or rank > best[0]:
+                best = (rank, deltas)
+        return best[1]
+
+    def mean_candidate(self, table):
+        for _ in range(6):
+            deltas = self.random_deltas(table)
+            s, e = zip(*(table.weights[delta] for delta in deltas))
+            terms = model.lane_terms(list(s), list(e), [0] * 4)
+            if two_adic(terms.r) < 5:
+                continue
+            half = 1 << (15 + terms.ps)
+            sticky = 1 << self.generator.randrange(two_adic(terms.r), 15 + terms.ps)
+            target = half + self.generator.choice((0, sticky))
+            samples = solve_mean(self.generator, terms.weights, terms.r, terms.ps, target)
+            if samples:
+                return deltas, samples
+        return self.weight_candidate(table)
+
+    def residual_candidate(self, table):
+        deltas = self.random_deltas(table)
+        best = None
+        for _ in range(300):
+            samples = self.near_samples(deltas, self.generator.choice((40, 200, 900)))
+            score = self.deficit(self.evaluate(table, deltas, samples))
+            if best is None or score > best[0]:
+                best = (score, samples)
+        return deltas, best[1]
+
+    def saturation_candidate(self, table, limit):
+        fine = table.by_weight.get((14, None)) or [0]
+        medium = table.by_weight.get((10, None)) or [0]
+        deltas = [0, self.generator.choice(fine), 0, self.generator.choice(medium)]
+        low = self.generator.randrange(0, 200)
+        samples = [low, low, low, low]
+        s, e = zip(*(table.weights[delta] for delta in deltas))
+
+        def variance(die, value):
+            samples[die] = value
+            terms = model.lane_terms(list(s), list(e), samples)
+            return model.rne_shift(terms.residual_rounded * terms.r, 4 + terms.ps)
+
+        # the heavy third die comes close, the medium fourth closer, the light second sweeps the rest
+        samples[2] = max((x for x in range(low, 4096) if variance(2, x) < limit), default=low)
+        below = sorted((variance(3, x), x) for x in range(4096))
+        below = [x for value, x in below if value < limit][-30:]
+        for outlier in reversed(below):
+            samples[3] = outlier
+            for x in range(4096):
+                if variance(1, x) == limit:
+                    return deltas, list(samples)
+        return deltas, list(samples)
+
+    def best_gadget(self, table):
+        makers = [self.weight_candidate, self.n16_candidate, self.mean_candidate, self.residual_candidate]
+        best = None
+        for maker in makers * 2:
+            deltas, samples = maker(table)
+            events = self.evaluate(table, deltas, samples)
+            score = self.deficit(events)
+            if best is None or score > best[0]:
+                best = (score, deltas, samples, events)
+        return best
+
+
+WANTED_SET = set(WANTED)
+
+
+def gadget_dies(gadgets, width):
+    patterns = [[0] * width for _ in range(4)]
+    for index, (deltas, samples) in enumerate(gadgets):
+        center = GADGET_SPAN * index + 3
+        for die in range(4):
+            delta = deltas[die]
+            if samples[die] < delta:
+                delta = -delta
+            level = samples[die] - delta
+            end = width if index == len(gadgets) - 1 else center + 3
+            for column in range(center - 3, end):
+                patterns[die][column] = level
+            patterns[die][center] = samples[die]
+    return [Die(0.0, level=lambda c, y, pattern=pattern: float(pattern[c])) for pattern in patterns]
+
+
+def tie_segments(stream, generator, budget):
+    counts = census_of(stream.events + [Event(0, FLAG_END, 0)])
+    search = GadgetSearch(generator, counts)
+    floors = (1, 1, 2, 5, 16, 100)
+    widths = (40, 36)
+    used = 0
+    line = 0
+    while used + 20 <= budget:
+        width = widths[line % 2]
+        table = NoiseTable(floors[line % len(floors)], generator.randrange(256))
+        gadgets = []
+        for _ in range(width // GADGET_SPAN):
+
+            # saturation edge
+            if line in (4, 13) and len(gadgets) < 2:
+                limit = VARIANCE_LIMIT - 1 + len(gadgets)
+                deltas, samples = search.saturation_candidate(table, limit)
+                events = search.evaluate(table, deltas, samples)
+            else:
+                _, deltas, samples, events = search.best_gadget(table)
+            counts.update(events)
+            gadgets.append((deltas, samples))
+        stream.packet(width_packet(width) + [(model.ADDRESS_GAIN, table.gain),
+                                             (model.ADDRESS_FLOOR, table.floor)])
+        stream.lines(gadget_dies(gadgets, width), width, 1)
+        used += width // 2
+        line += 1
+
+
+def leak_segments(stream, generator, lines):
+    stream.packet(width_packet(36) + [(model.ADDRESS_GAIN, 3), (model.ADDRESS_FLOOR, 1),
+                                      (model.ADDRESS_LEAK, 5)])
+    levels = [generator.randrange(500, 3500) for _ in range(4)]
+    for line in range(lines):
+        amplitude = (1, 2, 3, 12, 40)[line % 5]
+        rows = [[levels[die] + generator.randrange(-amplitude, amplitude + 1) for _ in range(36)]
+                for die in range(4)]
+        dies = [Die(0.0, level=lambda c, y, row=row: float(row[c])) for row in rows]
+        stream.lines(dies, 36, 1)
+        stream.packet([(model.ADDRESS_LEAK, 1 + line % 5),
+                       (model.ADDRESS_GAIN, 0 if line % 5 < 2 else generator.randrange(8))])
 
 
 # cases
@@ -347,6 +744,11 @@ def case_extremes():
     saturated = Die(0.0, level=constant(4095.0))
     stream.lines([Die(1.5), Die(3.0), saturated, Die(6.0)], 32, 4)
     stream.lines([Die(0.0, level=lambda c, y: 4095.0 if c < 16 else 0.0)] * 4, 32, 2)
+
+    # exact ties and lone sticky bits at every rounding point
+    generator = random.Random(310)
+    leak_segments(stream, generator, 10)
+    tie_segments(stream, generator, 1260)
     stream.end()
     return stream.events
 
@@ -414,6 +816,7 @@ CASES = {
 
 def main():
     names = sys.argv[1:] or list(CASES)
+    censuses = []
     print(f"{'case':<12} {'events':>7} {'beats in':>9} {'pixel':>6} {'outputs':>8} {'resets':>7}")
     for name in names:
         events = CASES[name]()
@@ -426,6 +829,11 @@ def main():
         resets = sum(1 for e in events if e.flags & FLAG_RESET)
         results = sum(1 for o in outputs if not o.flags & (model.FLAG_END | model.FLAG_SEGMENT_BREAK))
         print(f"{name:<12} {len(events):>7} {len(beats):>9} {len(pixel_beats):>6} {results:>8} {resets:>7}")
+        if name == "extremes":
+            censuses.append(census_of(events))
+    for counts in censuses:
+        print()
+        print_census(counts)
 
 
 if __name__ == "__main__":
