@@ -1,0 +1,64 @@
+# equivalence and gate-level simulation of the flow's netlists
+
+NETLIST ?= $(FLOW)/routed.v
+CHECKS := build/vtools
+outer_goal := $(.DEFAULT_GOAL)
+
+.PHONY: equiv reset-x scan-shift
+
+define check
+	@mkdir -p $(dir $(2))
+	$(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
+	@grep -H ': pass' $(2)
+endef
+
+# equivalence with the RTL, scan held off
+EQUIV := $(CHECKS)/equiv
+EQUIV_LIBRARIES := $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+$(EQUIV)/in/hints/hints.lec: $(wildcard rtl/*.sv) design.json tools/synth.tcl tools/equiv_hints.tcl constraints/flow.sdc constraints/functional.sdc
+	@mkdir -p $(EQUIV)/synth $(EQUIV)/in
+	rm -rf $(EQUIV)/in/hints
+	gatesyn tools/equiv_hints.tcl $(EQUIV)/in/hints $(EQUIV)/synth/synth.v $(EQUIV)/synth $(RTL) \
+		> $(EQUIV)/synth/hints.log 2>&1 || (tail -20 $(EQUIV)/synth/hints.log; exit 1)
+
+# eqcheck refuses inputs in its working folder and paths through a link, so it runs in the
+# real folder with its inputs in in/
+equiv: $(EQUIV)/in/hints/hints.lec
+	gatesyn ref --top sutlej_mdr $(EQUIV_LIBRARIES:%=--lib %) --remove-port scan_out --threads 4 \
+		--findings $(EQUIV)/in/ref.v.found -o $(EQUIV)/in/ref.v $(RTL) > $(EQUIV)/ref.log 2>&1 \
+		|| (tail -20 $(EQUIV)/ref.log; exit 1)
+	python3 tools/equiv_job.py $(NETLIST) $(EQUIV) $(EQUIV_LIBRARIES)
+	cd "$$(realpath $(EQUIV))" && eqcheck --config job.yaml > run.log 2>&1 || (tail -20 run.log; exit 1)
+	@grep -h Verdict $(EQUIV)/run.log
+
+# kit cell models for netlists
+# The kit models only the RVT cells, so the LVT and SLVT names get renamed copies, without
+# the primitives that the RVT files define already.
+KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+NETLIST_MODELS := $(KIT_MODELS) $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v $(MACRO_MODELS)
+
+$(CHECKS)/cells/asap7_%.v: $(KIT_MODELS)
+	@mkdir -p $(@D)
+	for model in $(KIT_MODELS); do \
+		sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' -e '/^primitive/,/^endprimitive/d' $$model; \
+	done > $@
+
+# reset from x, on the RTL and on the netlist
+reset-x: $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
+	$(call check,poppy sim $(RTL) $(MACRO_MODELS) tb/models/icg_cell.sv tests/reset/reset_x_tb.sv \
+		--top reset_x_tb --threads 4,$(CHECKS)/reset/rtl.log)
+	$(call check,poppy sim $(NETLIST_MODELS) $(NETLIST) tests/reset/reset_x_tb.sv \
+		--top reset_x_tb -nospecify --threads 4,$(CHECKS)/reset/netlist.log)
+
+# scan shift through all chains of the netlist
+scan-shift: $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
+	@mkdir -p $(CHECKS)/scan
+	python3 tests/scan/scan_flops.py $(NETLIST) $(CHECKS)/scan/scan_flops.txt
+	$(call check,poppy sim $(NETLIST_MODELS) $(NETLIST) tests/scan/scan_shift_tb.sv \
+		--top scan_shift_tb -nospecify --threads 4 +scan_flops=$(CHECKS)/scan/scan_flops.txt,$(CHECKS)/scan/netlist.log)
+
+# the including makefile keeps its own default goal
+.DEFAULT_GOAL := $(outer_goal)
