@@ -28,23 +28,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after the first placement"
 
-# feed points on the M9 straps, one bump every fourth strap of a net, about 43 by 50 um apart
+# feed points on the M9 straps, a bump array of 43.2 by 50 um centred on the block's height,
+# VDD and VSS columns 18 um apart; the top row stands only over the long part of the L
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 8.68, 25.0], ["M9", 8.68, 75.0], ["M9", 8.68, 125.0],
-  ["M9", 51.88, 25.0], ["M9", 51.88, 75.0], ["M9", 51.88, 125.0],
-  ["M9", 95.08, 25.0], ["M9", 95.08, 75.0], ["M9", 95.08, 125.0],
-  ["M9", 138.28, 25.0], ["M9", 138.28, 75.0], ["M9", 138.28, 125.0],
-  ["M9", 181.48, 25.0], ["M9", 181.48, 75.0],
-  ["M9", 224.68, 25.0], ["M9", 224.68, 75.0],
-  ["M9", 267.88, 25.0], ["M9", 267.88, 75.0],
+  ["M9", 8.68, 12.5], ["M9", 8.68, 62.5], ["M9", 8.68, 112.5],
+  ["M9", 8.68, 162.5], ["M9", 51.88, 12.5], ["M9", 51.88, 62.5],
+  ["M9", 51.88, 112.5], ["M9", 51.88, 162.5], ["M9", 95.08, 12.5],
+  ["M9", 95.08, 62.5], ["M9", 95.08, 112.5], ["M9", 95.08, 162.5],
+  ["M9", 138.28, 12.5], ["M9", 138.28, 62.5], ["M9", 138.28, 112.5],
+  ["M9", 138.28, 162.5], ["M9", 181.48, 12.5], ["M9", 181.48, 62.5],
+  ["M9", 181.48, 112.5], ["M9", 224.68, 12.5], ["M9", 224.68, 62.5],
+  ["M9", 224.68, 112.5], ["M9", 267.88, 12.5], ["M9", 267.88, 62.5],
+  ["M9", 267.88, 112.5],
 ]
 sources.VSS = [
-  ["M9", 26.68, 25.0], ["M9", 26.68, 75.0], ["M9", 26.68, 125.0],
-  ["M9", 69.88, 25.0], ["M9", 69.88, 75.0], ["M9", 69.88, 125.0],
-  ["M9", 113.08, 25.0], ["M9", 113.08, 75.0], ["M9", 113.08, 125.0],
-  ["M9", 156.28, 25.0], ["M9", 156.28, 75.0], ["M9", 156.28, 125.0],
-  ["M9", 199.48, 25.0], ["M9", 199.48, 75.0],
-  ["M9", 242.68, 25.0], ["M9", 242.68, 75.0],
+  ["M9", 26.68, 12.5], ["M9", 26.68, 62.5], ["M9", 26.68, 112.5],
+  ["M9", 26.68, 162.5], ["M9", 69.88, 12.5], ["M9", 69.88, 62.5],
+  ["M9", 69.88, 112.5], ["M9", 69.88, 162.5], ["M9", 113.08, 12.5],
+  ["M9", 113.08, 62.5], ["M9", 113.08, 112.5], ["M9", 113.08, 162.5],
+  ["M9", 156.28, 12.5], ["M9", 156.28, 62.5], ["M9", 156.28, 112.5],
+  ["M9", 156.28, 162.5], ["M9", 199.48, 12.5], ["M9", 199.48, 62.5],
+  ["M9", 199.48, 112.5], ["M9", 242.68, 12.5], ["M9", 242.68, 62.5],
+  ["M9", 242.68, 112.5],
 ]
