@@ -644,11 +644,12 @@ macros:
 The macros take A_macros = 8 * 16.72 * 84 + 4 * 16.72 * 42 = 14,045 µm².
 The outline is frozen with the RTL.
 
-The floorplan script applies this rule to the synthesized netlist, with a
-1.08 µm margin between the die and the core edge and the tap cells estimated
-from the row count, and rounds H to two row pitches and W to the site. For
-the netlist of commit 44196b4 (74,170 cells) it gives the following outline.
-These figures are recomputed from every new netlist until the freeze.
+The RTL was frozen at commit fbe98d8, and the outline with it. The rule
+above was applied to the netlist of that RTL (74,768 cells) with a 1.08 µm
+margin between the die and the core edge and the tap cells estimated from
+the row count, and H was rounded up to two row pitches and W to the site.
+The floorplan script now holds these figures as constants, and
+``signoff/sutlej_mdr.toml`` bounds the die area by them.
 
 .. list-table::
    :header-rows: 1
@@ -656,17 +657,17 @@ These figures are recomputed from every new netlist until the freeze.
    * - item
      - value
    * - standard cells after scan replacement
-     - 12,043.7 µm²
+     - 12,101.9 µm²
    * - tap cells (estimate)
-     - 120.1 µm²
-   * - bounding rectangle W x H
-     - 279.990 x 174.960 µm (48,987 µm²)
+     - 120.4 µm²
+   * - die, bounding rectangle W x H
+     - (0, 0) to (279.990, 174.960) µm, 48,987 µm²
    * - notch
-     - x from 167.994 to 279.990 µm, y from 113.670 to 174.960 µm
+     - (167.994, 113.670) to (279.990, 174.960) µm, 111.996 x 61.290 µm
    * - core of the L
-     - 41,144.8 µm²
-   * - utilization at the floorplan
-     - 64.0%
+     - the die less 1.08 µm on every edge, 41,144.8 µm²
+   * - utilization over the L at the floorplan
+     - 63.8%
    * - band between the memory rows
      - 46.8 µm (from y = 85.08 to 131.88 µm)
 

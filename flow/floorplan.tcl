@@ -25,29 +25,19 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# L outline at the starting utilization
-# Taps stand every 50 um along a row (staggered at 25 um) with an end cap at each row end.
-set utilization 0.64
+# L outline, frozen with the RTL
+# The outline was sized from the netlist of the frozen RTL at 64% utilization over the L, counting
+# scan flops, taps and macros; the same sum is reported below so that a later netlist shows its own
+# utilization against the frozen outline.
 set margin 1.08
 set site 0.054
 set row 0.27
 set tap [$db findMaster TAPCELL_ASAP7_75t_R]
 set tap_area [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
-set low 50.0
-set high 2000.0
-for {set i 0} {$i < 60} {incr i} {
-  set height [expr {($low + $high) / 2}]
-  set width [expr {1.6 * $height}]
-  set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - 0.4 * $width * 0.35 * $height}]
-  set tap_total [expr {$core_area / $row * (1.0 / 50 + 2.0 / $width) * $tap_area}]
-  if {$cell_area + $macro_area + $tap_total > $utilization * $core_area} {
-    set low $height
-  } else {
-    set high $height
-  }
-}
-set height [expr {ceil($high / (2 * $row)) * 2 * $row}]
-set width [expr {ceil(1.6 * $height / $site) * $site}]
+set height 174.960
+set width 279.990
+set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - 0.4 * $width * 0.35 * $height}]
+set tap_total [expr {$core_area / $row * (1.0 / 50 + 2.0 / $width) * $tap_area}]
 set notch_x [expr {round(0.6 * $width / $site) * $site}]
 set notch_y [expr {round(0.65 * $height / $row) * $row}]
 set inner [expr {$width - $margin}]
@@ -61,6 +51,7 @@ source $platform/openRoad/make_tracks.tcl
 set report [open $build/floorplan.rpt w]
 puts $report [format "outline %.3f x %.3f um, notch corner at %.3f %.3f" $width $height $notch_x $notch_y]
 puts $report [format "cells after scan %.1f um2, macros %.1f um2, taps about %.1f um2" $cell_area $macro_area $tap_total]
+puts $report [format "utilization over the L %.1f%%" [expr {100.0 * ($cell_area + $macro_area + $tap_total) / $core_area}]]
 close $report
 
 # column-sum memories

@@ -53,3 +53,8 @@ sources.VSS = [
   ["M9", 199.48, 112.5], ["M9", 242.68, 12.5], ["M9", 242.68, 62.5],
   ["M9", 242.68, 112.5],
 ]
+
+# outline frozen with the RTL: the bounding rectangle of the L, 279.990 x 174.960 um
+[[goal]]
+figure = "die_area_um2"
+max = 48987.1
