@@ -1,0 +1,79 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst at the
+slow corner (setup) and at the fast corner (hold); flow rows are the flow's
+own estimates with the flow constraints, sign-off rows are the sign-off
+command's extracted figures. Area is the standard-cell area (without
+macros) of the stage's netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (commit)
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - trial synthesis, two lanes (9fedb06)
+     - synthesis
+     - -98.7 (ideal clock)
+     - not recorded
+     - not timed
+     - not run
+     - not run
+     - 16,046
+     - synthesis-trial.rst
+   * - trial synthesis, one lane (b406e08)
+     - synthesis
+     - -98.7 (ideal clock)
+     - not recorded
+     - not timed
+     - not run
+     - not run
+     - 9,189
+     - synthesis-trial.rst
+   * - first placement (b406e08)
+     - placement
+     - -37.9
+     - -1,943
+     - not timed
+     - not run
+     - not run
+     - 11,818 after scan
+     - placement.rst
+   * - placement after the long-path fixes (44196b4)
+     - detailed routing
+     - +6.8 (+17.3 placed)
+     - 0
+     - +8.7
+     - 1 gcell edge over its adjusted capacity, free tracks left
+     - 0
+     - 12,044 after scan
+     - placement.rst
+   * - first whole sign-off (44196b4 layout)
+     - sign-off
+     - +7.5
+     - 0
+     - +7.9
+     - as above
+     - 0
+     - 13,051
+     - signoff-first.rst
+   * - whole sign-off, frozen RTL (4c9177f)
+     - sign-off, PASS
+     - +13.4
+     - 0
+     - +6.3
+     - 4 gcell edges over their adjusted capacity, free tracks left
+     - 0
+     - 13,177
+     - signoff-pass.rst
+
+``signoff.csv`` is written by the sign-off command's ``--record`` option
+and holds the figures of the passing run, against which the record check
+compares later runs.
