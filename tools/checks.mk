@@ -1,6 +1,6 @@
 # equivalence and gate-level simulation of the flow's netlists
 
-NETLIST ?= $(FLOW)/routed.v
+NETLIST ?= $(FLOW)/final.v
 CHECKS := build/vtools
 outer_goal := $(.DEFAULT_GOAL)
 
