@@ -7,7 +7,8 @@ export BUILD_DIR := $(FLOW)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LIBRARIES := flow/libraries.tcl tools/tools.mk
 
-.PHONY: all synth floorplan place clock-tree route gds picture check-floorplan utilization vt-mix early test-checks ci clean FORCE
+.PHONY: all synth floorplan place clock-tree route eco gds lef abstract-check views picture check-floorplan utilization vt-mix \
+	flow-gate early model-test bench test-checks ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds picture
@@ -63,7 +64,7 @@ $(FLOW)/clock_tree.odb $(FLOW)/clock_tree.def &: $(FLOW)/clock_tree.sums
 clock-tree: $(FLOW)/clock_tree.def
 
 # global and detailed routing
-$(FLOW)/route.sums: $(FLOW)/clock_tree.odb flow/route.tcl constraints/flow.sdc constraints/functional.sdc $(LIBRARIES) FORCE
+$(FLOW)/route.sums: $(FLOW)/clock_tree.odb flow/route.tcl flow/checks.tcl constraints/flow.sdc constraints/functional.sdc $(LIBRARIES) FORCE
 	$(stamp)
 
 $(FLOW)/routed.odb $(FLOW)/routed.def &: $(FLOW)/route.sums
@@ -71,23 +72,77 @@ $(FLOW)/routed.odb $(FLOW)/routed.def &: $(FLOW)/route.sums
 
 route: $(FLOW)/routed.def
 
-# GDS of the routed design with the kit's cells merged in
-$(FLOW)/gds.sums: $(FLOW)/routed.def flow/stream.py tools/tools.mk FORCE
+# last repairs and threshold recovery on the routed design
+$(FLOW)/eco.sums: $(FLOW)/routed.odb flow/eco.tcl flow/checks.tcl constraints/flow.sdc constraints/functional.sdc $(LIBRARIES) FORCE
+	$(stamp)
+
+$(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v &: $(FLOW)/eco.sums
+	$(call run,$(LAYOUT) flow/eco.tcl,eco)
+
+eco: $(FLOW)/final.def
+
+# GDS of the final design with the kit's cells merged in
+$(FLOW)/gds.sums: $(FLOW)/final.def flow/stream.py tools/tools.mk FORCE
 	$(stamp)
 
 $(FLOW)/final.gds: $(FLOW)/gds.sums
-	$(call run,$(GDS_MERGE) flow/stream.py,gds)
+	$(call run,LAYOUT_DEF=$(FLOW)/final.def $(GDS_MERGE) flow/stream.py,gds)
 
 gds: $(FLOW)/final.gds
 
-# picture of the placed design
+# abstract with the L outline
+$(FLOW)/abstract.sums: $(FLOW)/final.odb flow/abstract.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(FLOW)/sutlej_mdr.lef: $(FLOW)/abstract.sums
+	$(call run,$(LAYOUT) flow/abstract.tcl,abstract)
+
+lef: $(FLOW)/sutlej_mdr.lef
+
+# a frame-store memory placed in the notch against the abstract (ABSTRACT=file tries another)
+abstract-check: $(FLOW)/sutlej_mdr.lef
+	$(call run,$(LAYOUT) flow/abstract_check.tcl,abstract_check)
+	@tail -1 $(FLOW)/abstract_check.log
+
+# hand-off views: Liberty at each corner, netlist, parasitics, constraints of each mode, GDS and LEF
+VIEWS := $(FLOW)/views
+VIEW_FILES := $(addprefix $(VIEWS)/sutlej_mdr,_ss.lib _ff.lib _func.sdc _shift.sdc .v .spef)
+
+$(FLOW)/views.sums: $(FLOW)/final.odb flow/mode_sdc.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc \
+		constraints/functional.sdc $(LIBRARIES) FORCE
+	$(stamp)
+
+$(VIEW_FILES) &: $(FLOW)/views.sums
+	@mkdir -p $(VIEWS)/work
+	$(call run,VIEW_MODE=func $(LAYOUT) flow/mode_sdc.tcl,views_func)
+	$(call run,VIEW_MODE=shift $(LAYOUT) flow/mode_sdc.tcl,views_shift)
+	$(call run,VIEW_CORNER=slow $(LAYOUT) flow/views.tcl,views_slow)
+	$(call run,VIEW_CORNER=fast $(LAYOUT) flow/views.tcl,views_fast)
+	cp $(VIEWS)/work/sutlej_mdr_slow.v $(VIEWS)/sutlej_mdr.v
+	cp $(VIEWS)/work/sutlej_mdr_slow.spef $(VIEWS)/sutlej_mdr.spef
+
+$(VIEWS)/sutlej_mdr.gds: $(FLOW)/final.gds
+	cp $< $@
+
+$(VIEWS)/sutlej_mdr.lef: $(FLOW)/sutlej_mdr.lef
+	cp $< $@
+
+views: $(VIEW_FILES) $(VIEWS)/sutlej_mdr.gds $(VIEWS)/sutlej_mdr.lef
+
+# pictures of the placed and the final design
 $(FLOW)/picture.sums: $(FLOW)/placed.def flow/picture.tcl tools/tools.mk FORCE
 	$(stamp)
 
 $(FLOW)/placed.png: $(FLOW)/picture.sums
-	$(call run,$(PICTURE) flow/picture.tcl,picture)
+	$(call run,PICTURE_DEF=$(FLOW)/placed.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 $(PICTURE) flow/picture.tcl,picture)
 
-picture: $(FLOW)/placed.png
+$(FLOW)/routed_picture.sums: $(FLOW)/final.def flow/picture.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(FLOW)/routed.png: $(FLOW)/routed_picture.sums
+	$(call run,PICTURE_DEF=$(FLOW)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=900 $(PICTURE) flow/picture.tcl,routed_picture)
+
+picture: $(FLOW)/placed.png $(FLOW)/routed.png
 
 # checks of the placed design
 check-floorplan: $(FLOW)/placed.def
@@ -96,8 +151,16 @@ check-floorplan: $(FLOW)/placed.def
 utilization: $(FLOW)/placed.def
 	python3 scripts/utilization.py $<
 
-vt-mix: $(FLOW)/placed.def
-	python3 scripts/vt_mix.py $<
+# threshold classes and typical leakage of the final design
+$(FLOW)/vt_mix.rpt: $(FLOW)/final.def scripts/vt_mix.py
+	python3 scripts/vt_mix.py $< > $@ || (cat $@; exit 1)
+	@cat $@
+
+vt-mix: $(FLOW)/vt_mix.rpt
+
+# the flow's own reports at the last stage reached, against signoff/pending
+flow-gate:
+	python3 scripts/flow_gate.py $(FLOW)
 
 early: $(FLOW)/placed.def
 	$(SIGNOFF) run signoff/sutlej_mdr.toml --early $< --out $(FLOW)/signoff-early
@@ -105,7 +168,27 @@ early: $(FLOW)/placed.def
 test-checks:
 	python3 -m unittest discover -s tests/checks -v
 
-ci: test-checks route check-floorplan early
+# the reference model's own tests
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+# sign-off's checks of the sources: lock, design, testbench and mutants
+bench:
+	$(SIGNOFF) run signoff/sutlej_mdr.toml --only lock,design,bench,mutants --out build/signoff-bench
+
+ci: model-test test-checks bench eco flow-gate check-floorplan early equiv
+
+# whole sign-off of the final design, then the project's own checks of its netlist
+# Every part runs even when one before it fails, so that one run lists all that is open. The
+# sign-off line stays apart from the lines that call make, which run even under make -n.
+signoff: gds views
+	@rm -f $(FLOW)/signoff.failed
+	$(SIGNOFF) run signoff/sutlej_mdr.toml || echo signoff >> $(FLOW)/signoff.failed
+	$(MAKE) --no-print-directory vt-mix || echo vt-mix >> $(FLOW)/signoff.failed
+	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW)/final.v || echo equiv >> $(FLOW)/signoff.failed
+	$(MAKE) --no-print-directory reset-x NETLIST=$(FLOW)/final.v || echo reset-x >> $(FLOW)/signoff.failed
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW)/final.v || echo scan-shift >> $(FLOW)/signoff.failed
+	@if [ -s $(FLOW)/signoff.failed ]; then echo "failed: $$(tr '\n' ' ' < $(FLOW)/signoff.failed)"; exit 1; fi
 
 clean:
 	rm -rf $(FLOW)

@@ -1,5 +1,4 @@
 set platform $::env(PLATFORM_DIR)
-set build $::env(BUILD_DIR)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -7,7 +6,8 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
-read_def $build/placed.def
+read_def $::env(PICTURE_DEF)
 
-# cells and macros, without the supply grid
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/placed.png
+# cells, macros and signal wires, without the supply grid
+save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)

@@ -48,3 +48,6 @@ report_wns > $build/route_timing.rpt
 report_tns >> $build/route_timing.rpt
 report_worst_slack -min >> $build/route_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/route_timing.rpt
+
+set stage route
+source flow/checks.tcl

@@ -25,6 +25,6 @@ config.macro_layout_files = [os.path.join(gds, "asap7sc7p5t_28_%s_220121a.gds" %
 config.read_lef_with_def = False
 
 layout = pya.Layout()
-layout.read(os.path.join(build, "routed.def"), options)
+layout.read(os.environ.get("LAYOUT_DEF", os.path.join(build, "routed.def")), options)
 layout.write(os.path.join(build, "final.gds"))
 print("wrote %s with %d cells" % (os.path.join(build, "final.gds"), layout.cells()))

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/routed.def"
+def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
 [[mode]]
