@@ -6,8 +6,7 @@ The design was reviewed twice. The first review covered the architecture
 before design work began. The second covered the column state, configuration
 timing, line counting and flow control as they stood after the first fixes.
 Each row gives the failing case as found, its severity, the fix now in the
-design and the test or run that covers it. A check that does not exist yet is
-marked as not yet run.
+design and the test or run that covers it.
 
 Architecture
 ============
@@ -40,7 +39,7 @@ Architecture
      - Clock gates blocked the synchronous reset. With ``m_axis_tready`` held low, ``advance`` stayed 0 through reset, so gated valid bits and counters saw no clock edge. Stale beats then wrote the memories and reached the output, and from an unknown start the valid bits stayed X.
      - serious
      - The enable of each clock gate is the unit's advance copy OR its reset copy.
-     - bench run ``reset_stall``. A four-state reset simulation is not yet run.
+     - bench run ``reset_stall``, four-state reset simulation (``make reset-x``) on the RTL and the final netlist
    * - A5
      - ``s_axis_tready`` was high in the cycle in which the input stage was reset. ``rst_n`` sampled low at t reached the input stage at the edge ending t+3, while ``s_axis_tready``, reset at that edge, was still high during t+3, so a transfer completed into logic under reset.
      - serious
@@ -69,13 +68,13 @@ Architecture
    * - A10
      - The LEF abstract could not carry the L. The abstract writer gives the bounding rectangle and obstructs all of it. The hand-off footprint then included the 114 by 62 µm notch meant for the aligner's macros.
      - serious
-     - A scripted abstract whose obstructions cover the L only. The script is not yet written.
-     - trial placement of a macro in the notch against the abstract, not yet run
+     - A scripted abstract (``flow/abstract.tcl``) whose obstructions cover the L only, with the L also on the OVERLAP layer, and an integration note.
+     - ``make abstract-check``, a ``fakeram_256x64`` placed in the notch against the abstract (``runs/abstract-notch.rst``)
    * - A11
      - The stage groups were too short for their arithmetic. The residual needed a square tree, a 32-bit adder, a 24-row weight tree and a 45-bit adder, which is four or five stages at SS in LVT rather than three. The variance group needed four rather than three.
      - serious
      - The noise is formed 25 times larger without a division. Every wide product is split into a partial-product stage and a final-adder stage. The lane back end takes 23 stages (weight unit 5, combiner 12, residual 6), and the latency is 42 cycles at LANES = 1 and 40 at LANES = 2, within the limit of 48.
-     - ``tests/unit/recip_tb.sv``, ``tests/unit/back_tb.sv``, latency in every bench run. Placed timing at SS is not yet recorded.
+     - ``tests/unit/recip_tb.sv``, ``tests/unit/back_tb.sv``, latency in every bench run. Placed timing at SS in ``runs/placement.rst`` (+17.3 ps after the long-path fixes).
    * - A12
      - The SRAM hold register lost its word on a stall after a read. With a read in cycle r and ``advance`` low in r+1, a hold register behind the stage's clock gate did not load, ``rd_out`` was X from r+2, and the update used a stale word.
      - serious
@@ -85,7 +84,7 @@ Architecture
      - ``m_axis_tlast`` was unknown after reset, because the FIFO entries had no reset.
      - minor
      - The FIFO sideband bits and the output TLAST are reset.
-     - A four-state reset simulation is not yet run.
+     - four-state reset simulation (``make reset-x``) on the RTL and the final netlist
    * - A14
      - A noise floor of zero could be written, which gives a noise of zero on a flat region.
      - minor
@@ -115,7 +114,7 @@ Architecture
      - Shift-mode hold could go unrepaired. With SE held at 1 the timer passes no clock through the ICGs. A flow timed with the shift constraints then leaves the scan paths untimed.
      - minor
      - The flow times one constraint set with ``scan_en`` left free, and sign-off checks each mode with the constraints of that mode.
-     - sign-off check ``slack`` (shift-mode hold at FF). A scan shift simulation is not yet run.
+     - sign-off check ``slack`` (shift-mode hold at FF). Scan shift simulation through all 16 chains (``make scan-shift``).
 
 Column state, configuration, line counting and flow control
 ===========================================================
