@@ -172,9 +172,9 @@ test-checks:
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
-# sign-off's checks of the sources: lock, design, testbench and mutants
+# sign-off's checks of the sources: lock, design, testbench, mutants and coverage
 bench:
-	$(SIGNOFF) run signoff/sutlej_mdr.toml --only lock,design,bench,mutants --out build/signoff-bench
+	$(SIGNOFF) run signoff/sutlej_mdr.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 ci: model-test test-checks bench eco flow-gate check-floorplan early equiv
 
