@@ -73,6 +73,15 @@ macros) of the stage's netlist.
      - 0
      - 13,177
      - signoff-pass.rst
+   * - make signoff from a clean clone, ECO stage (1e828b1)
+     - sign-off, PASS
+     - +13.3
+     - 0
+     - +6.3
+     - 4 gcell edges over their adjusted capacity, free tracks left
+     - 0
+     - 13,177
+     - signoff-final.rst, eco-recovery.rst
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures of the passing run, against which the record check

@@ -20,47 +20,68 @@ stand in four mirrored pairs on the bottom edge, the line memories in two
 pairs on the top edge, and the notch at the top right is left to the
 aligner's frame-store macros.
 
-**Status.** A whole sign-off run passed on the layout of commit 4c9177f
-(`SIGNOFF PASS sutlej_mdr: 28 passed`, [runs/signoff-pass.rst](runs/signoff-pass.rst)).
+**Status.** Signed off: `make signoff` from a clean clone of commit 1e828b1
+rebuilt the block through the ECO stage and gave
+`SIGNOFF PASS sutlej_mdr: 29 passed`, and the project's own checks of the
+final netlist passed ([runs/signoff-final.rst](runs/signoff-final.rst)).
 The RTL and the outline are frozen at commit fbe98d8.
 
 ## Targets and results
 
-| target | required | measured | run, commit |
+All figures are from the release run of commit 1e828b1 on the final
+database, unless the row says otherwise.
+
+| target | required | measured | source |
 |---|---|---|---|
-| setup slack, func, SS with 5% OCV | >= 0 | +13.4 ps | sign-off, 4c9177f |
-| hold slack, func and shift, SS and FF | >= 0 | +6.3 ps (FF), +23.8 ps (SS) | sign-off, 4c9177f |
-| setup slack, shift (10 ns), SS | >= 0 | +5.66 ns | sign-off, 4c9177f |
-| input stream budget, 300 ps in and out | met | met (sdc, slack) | sign-off, 4c9177f |
-| output stream budget, 370 ps in and out | met | met (sdc, slack) | sign-off, 4c9177f |
-| positions per lane per cycle | >= 0.999 | 1.0001 | bench workload, fbe98d8 |
-| latency, input beat to output beat | <= 48 cycles | 42 cycles | bench, fbe98d8 |
-| SLVT share of cells | <= 32% | 9.2% | scripts/vt_mix.py on the routed DEF, 4c9177f |
-| RVT share of cells | >= 30% | 60.2% | scripts/vt_mix.py on the routed DEF, 4c9177f |
-| static IR drop, each rail | <= 3% | 1.65% (worst rail) | sign-off, 4c9177f |
-| starting utilization over the L | 64% | 63.8% | floorplan, fbe98d8 |
-| router violations, DRC | 0 | 0, 0 | sign-off, 4c9177f |
-| scan chains | 16, balanced within one flop | 16 of 958 to 959 flops | scripts/check_floorplan.py, make scan-shift |
-| standard cells | about 80,000 (estimate) | 74,756 synthesized, 86,462 placed | sign-off, 4c9177f |
+| setup slack, func, SS with 5% OCV | >= 0 | +13.3 ps | sign-off slack |
+| hold slack, func and shift, SS and FF | >= 0 | +6.3 ps (FF), +23.7 ps (SS) | sign-off slack |
+| setup slack, shift (10 ns), SS | >= 0 | +5.59 ns | sign-off slack |
+| input stream budget, 300 ps in and out | met | met | sign-off sdc and slack |
+| output stream budget, 370 ps in and out | met | met | sign-off sdc and slack |
+| positions per lane per cycle | >= 0.999 | 1.0001 | bench workload (sign-off goals) |
+| latency, input beat to output beat | <= 48 cycles | 42 cycles | bench (sign-off goals) |
+| SLVT share of cells | <= 32% | 6.1% | scripts/vt_mix.py on the final DEF |
+| RVT share of cells | >= 30% | 76.4% | scripts/vt_mix.py on the final DEF |
+| static IR drop, each rail | <= 3% | 1.64% VDD, 1.32% VSS | sign-off ir |
+| starting utilization over the L | 64% | 63.8% | floorplan report, frozen netlist |
+| router violations, DRC | 0 | 0, 0 | sign-off routing and drc |
+| scan chains | 16, balanced within one flop | 16 of 958 to 959 flops | scripts/check_floorplan.py, scan shift simulation |
+| standard cells | about 80,000 (estimate) | 74,756 synthesized, 86,462 placed | sign-off size and placement |
 
-Power at the bench's workload is 160.9 mW at TT, 87.7 mW of it in the
+Power at the bench's workload is 160.2 mW at TT, 87.7 mW of it in the
 memories (their Liberty power plus 4 mW per 256x128 and 2.5 mW per 256x64).
-Timing and power of paths through the memories rest on their typical-only
-views and are estimates.
+Cell leakage at TT, by threshold class, is 75.2 µW in SLVT, 31.3 µW in LVT
+and 10.3 µW in RVT (116.9 µW in all, 162.1 µW before the ECO stage's
+recovery). Timing and power of paths through the memories rest on their
+typical-only views and are estimates.
 
-## What is open
+The block is built with one lane (`LANES = 1`): the first full-size
+synthesis gave 118,358 cells at two lanes and 67,571 at one, and one lane
+is the nearer to the planned 80,000 and fits what sign-off can run on one
+level ([runs/synthesis-trial.rst](runs/synthesis-trial.rst)). An input beat
+is taken every other cycle, and each lane carries one position per cycle.
+Two lanes still build and pass every bench run in the project's own
+simulation (`tests/bench/run_bench.py --lanes 2`).
 
-- The ECO stage with the threshold recovery, the LEF abstract with the L
-  outline and its trial placement in the notch, and the Liberty views at SS
-  and FF are scripted in `flow/` but have not been signed off; the passing
-  run is on the routed database before the ECO stage.
+## Known limits
+
 - The rtl check rests 1,054 of its 47,724 compare points on random cycles
   rather than a proof; the equivalence check proves them all.
 - At one lane, a stall from the output port can never fall in the cycle
   right after a column-sum read, so the bench cannot make that case; the
   estimator's unit test and the two-lane simulation cover it.
-- The outline is frozen in the project's sign-off configuration as a bound
-  on the die area; the locked limits do not carry it yet.
+- Three mutants survive within the bars: a bit of the N25 tie detection
+  that can never change the rounding, sticky bit 7 of the weight scaling,
+  and the write-pending register of the column sums, whose mutant only
+  delays a write where at one lane no read can follow.
+- A die whose column state sits in a rounding dead band keeps a small
+  stuck variance: in the case of the second review, weights of two equally
+  quiet dies end 1.0 to 1.4 apart depending on the leak, against 25 apart
+  before the central-variance state (doc/plan.rst).
+- The outline is bounded in the project's sign-off configuration; the
+  locked limits do not carry it.
+- The kit has no LVS deck and no layout for the memories: LVS traced the
+  metal to the cells' pins, and the GDS has the memories as empty cells.
 
 ## Building and testing
 
@@ -69,8 +90,8 @@ The test command, which CI runs from a clean clone, is
     make ci
 
 It runs the model's and the checks' own tests, the sign-off command's lock,
-design, bench and mutation checks, the flow at full size through detailed
-routing, the flow gate (unconstrained endpoints, unmatched constraints,
+design, bench, mutation and coverage checks, the flow at full size through
+detailed routing and the ECO stage, the flow gate (unconstrained endpoints, unmatched constraints,
 illegal macros, unconnected supplies, unrouted nets, router DRC and
 negative slack, each unless `signoff/pending` lists it), the floorplan
 check, `signoff run --early` on the placed design, and the equivalence of
@@ -79,6 +100,7 @@ synthesis to the GDS and the hand-off views and runs the whole sign-off and
 the project's own scripts (four-state reset simulation, scan shift
 simulation, equivalence). Every stage keeps a database and a DEF in
 `build/flow/` and reruns only when the content of its inputs changes.
+CI took 9 minutes and the release run 17 minutes on this machine.
 
 The project needs the installed tools for synthesis, place and route,
 simulation and equivalence (their command lines and versions are in
