@@ -50,9 +50,18 @@ database, unless the row says otherwise.
 
 Power at the bench's workload is 160.2 mW at TT, 87.7 mW of it in the
 memories (their Liberty power plus 4 mW per 256x128 and 2.5 mW per 256x64).
-Cell leakage at TT, by threshold class, is 75.2 µW in SLVT, 31.3 µW in LVT
-and 10.3 µW in RVT (116.9 µW in all, 162.1 µW before the ECO stage's
-recovery). Timing and power of paths through the memories rest on their
+
+Cells and leakage at TT by threshold class, from the final database
+(`make vt-mix`; 162.1 µW of cell leakage before the ECO stage's recovery):
+
+| class | cells | share | leakage at TT |
+|---|---|---|---|
+| SLVT | 5,240 | 6.1% | 75.2 µW |
+| LVT | 15,136 | 17.5% | 31.3 µW |
+| RVT | 66,086 | 76.4% | 10.3 µW |
+| all | 86,462 | | 116.9 µW |
+
+Timing and power of paths through the memories rest on their
 typical-only views and are estimates.
 
 The block is built with one lane (`LANES = 1`): the first full-size
