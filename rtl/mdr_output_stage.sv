@@ -3,6 +3,7 @@ module mdr_output_stage #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  reset_pending,
   input  logic                  scan_en,
   output logic                  advance_next,
   input  logic                  res_valid,
@@ -106,7 +107,7 @@ module mdr_output_stage #(
     end
     else begin
       count <= count_next;
-      m_axis_tvalid <= (count_next != 3'd0);
+      m_axis_tvalid <= (count_next != 3'd0) & ~reset_pending;
       if (push)
         write_pointer <= write_pointer + 2'd1;
       if (pop)

@@ -6,6 +6,7 @@ module mdr_reset_tree #(
   (* keep *)
   output logic             input_reset,
   output logic             input_reset_pending,
+  output logic             output_reset_pending,
   (* keep *)
   output logic [3:0]       estimator_reset,
   (* keep *)
@@ -34,5 +35,9 @@ module mdr_reset_tree #(
   // s_axis_tready falls in the cycle after rst_n is sampled low, so a beat offered right after a short
   // reset pulse waits for the end of the reset rather than being accepted and then dropped by it
   assign input_reset_pending = ~(rst_n & pin_stage & tree_stage);
+
+  // m_axis_tvalid falls in that cycle too, so that a receiver leaving a short reset pulse with the
+  // block never sees a beat withdrawn when the reset reaches the output stage
+  assign output_reset_pending = ~(rst_n & pin_stage & tree_stage);
 
 endmodule

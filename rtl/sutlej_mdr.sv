@@ -19,6 +19,7 @@ module sutlej_mdr #(
 
   logic                  input_reset;
   logic                  input_reset_pending;
+  logic                  output_reset_pending;
   logic [3:0]            estimator_reset;
   logic [LANES-1:0]      lane_reset;
   logic                  output_reset;
@@ -53,6 +54,7 @@ module sutlej_mdr #(
     .rst_n               (rst_n),
     .input_reset         (input_reset),
     .input_reset_pending (input_reset_pending),
+    .output_reset_pending (output_reset_pending),
     .estimator_reset     (estimator_reset),
     .lane_reset          (lane_reset),
     .output_reset        (output_reset)
@@ -143,6 +145,7 @@ module sutlej_mdr #(
   ) output_stage (
     .clk           (clk),
     .rst           (output_reset),
+    .reset_pending (output_reset_pending),
     .scan_en       (scan_en),
     .advance_next  (advance_next),
     .res_valid     (res_valid[0]),

@@ -551,8 +551,11 @@ module sutlej_mdr_tb #(
                        cycle - reset_fall - 1, READY_LOW));
     end
 
-    if ((out_valid || out_last) && cycle > reset_fall + RESET_EFFECT)
-      fail($sformatf("m_axis_tvalid or m_axis_tlast high in cycle %0d after rst_n was sampled low, after the reset took effect",
+    if (out_valid && cycle >= reset_fall + 1 + READY_LOW)
+      fail($sformatf("m_axis_tvalid high in cycle %0d after rst_n was sampled low, expected low from cycle %0d",
+                     cycle - reset_fall - 1, READY_LOW));
+    if (out_last && cycle > reset_fall + RESET_EFFECT)
+      fail($sformatf("m_axis_tlast high in cycle %0d after rst_n was sampled low, after the reset took effect",
                      cycle - reset_fall - 1));
     if (!in_ready || cycle < reset_fall + 1 + READY_LOW)
       return;
@@ -756,7 +759,8 @@ module sutlej_mdr_tb #(
     if (test_name == "workload" && stall_cycles == 0) begin
       if (measured_latency < 0)
         fail("no back-to-back beat to measure the latency on");
-      throughput = real'(2 * output_beats) / (real'(LANES) * real'(last_output - first_output + 1));
+      // the last beat stands for a whole beat spacing, not for one cycle
+      throughput = real'(2 * output_beats) / (real'(LANES) * real'(last_output - first_output + BEAT_SPACING));
       $display("FIGURE positions_per_lane_cycle %.4f", throughput);
       if (throughput < MIN_THROUGHPUT)
         fail($sformatf("throughput %.4f positions per lane and cycle, below %.3f", throughput, MIN_THROUGHPUT));
