@@ -199,7 +199,8 @@ event                                                              when
 ``rst_n`` first sampled low                                        edge 0
 ``s_axis_tready`` low                                              from cycle 0
 control registers load their reset values (reset takes effect)     edge 3
-``m_axis_tvalid`` and ``m_axis_tlast`` low, FIFO empty             from edge 3 on
+``m_axis_tvalid`` low                                              from cycle 0
+``m_axis_tlast`` low, FIFO empty                                   from edge 3 on
 =================================================================  =======================
 
 =================================================================  =======================
@@ -210,16 +211,18 @@ event                                                              when
 =================================================================  =======================
 
 ``s_axis_tready`` stays low from cycle 0 until the block leaves reset, so no
-beat is accepted while a reset is on its way or in effect, and
-``m_axis_tvalid`` stays low from edge 3 until new beats come through. One cycle
+beat is accepted while a reset is on its way or in effect. ``m_axis_tvalid``
+also falls in cycle 0 and stays low until new beats come through, so a
+receiver that shares the reset never sees a beat withdrawn after a short
+reset pulse. One cycle
 of ``rst_n`` low is a full reset. Reset returns the configuration registers to
 their reset values, discards an open packet, ends a resync and starts the
 column count at 0. The next pixel beat accepted is column 0 of a restart line.
 ``rst_n`` must be held high in shift mode.
 
 Beats accepted before the reset takes effect are discarded if their output
-beats have not been transferred. An output beat transferred at edge 3 is delivered. The
-output beats still in the FIFO after that edge are lost.
+beats have not been transferred. An output beat transferred at edge 0 is
+delivered. The output beats still in the FIFO after that edge are lost.
 
 Special cases
 =============
@@ -323,7 +326,7 @@ Reset
    * - reset in mid-traffic
      - As described in Reset.
    * - reset while ``m_axis_tready`` is held low
-     - The reset takes effect at the same edge as without the stall. The FIFO is emptied and ``m_axis_tvalid`` falls.
+     - ``m_axis_tvalid`` falls in cycle 0 and the reset takes effect at the same edge as without the stall, where the FIFO is emptied.
    * - beat offered in the first cycle after ``rst_n`` is sampled high
      - The sender holds it until ``s_axis_tready`` first rises (see Reset), and it is accepted at the end of that cycle. A pixel beat is column 0 of a restart line with the reset configuration. A configuration beat starts a packet.
    * - ``rst_n`` low for one cycle

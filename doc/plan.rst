@@ -164,7 +164,8 @@ significand.
 2. If p >= 15, n16 = RNE(N25 / 2^(p-15)). A result of 2^16 is replaced by
    2^15 with p increased by 1. If p < 15, n16 = N25 * 2^(15-p). In both cases
    n16 lies in [2^15, 2^16).
-3. q = RNE(2^26 / n16) lies in (2^10, 2^11]. If q = 2^11, then s = 2^10 and
+3. q = RNE(2^26 / n16) lies in [2^10, 2^11] (2^10 for n16 from 65505 up).
+   If q = 2^11, then s = 2^10 and
    e = 6 + p. Otherwise s = q and e = 7 + p.
 4. The weight is w = s * 2^-e. s has 11 bits with its leading one and e has
    6 bits (at most 40).
@@ -186,7 +187,9 @@ Per lane, over the four dies:
 * P = sum of W_d * x_d (15.16, 31 bits).
 * For the normalizing reciprocal, Si is S as an integer in units of 2^-16 and
   ps is the position of its leading one (16 to 18). n19 = Si * 2^(18 - ps)
-  lies in [2^18, 2^19), and r = RNE(2^38 / n19) lies in (2^19, 2^20]. Then
+  lies in [2^18, 2^19), and r = RNE(2^38 / n19) lies in (2^19, 2^20], so r
+  is carried in 21 bits. r = 2^20 for n19 = 2^18 alone, which is the case
+  whenever S is exactly 1, 2 or 4 (four equal weights). Then
   1/S = r * 2^(-4 - ps).
 * The mean is Mq = RNE(P * r / 2^(16 + ps)) in 12.4 (16 bits). It cannot exceed
   65520 (4095 in 12.4) and needs no saturation.
@@ -402,7 +405,7 @@ weight reciprocal (16-bit operand, 11-bit result) seeds from a 64-entry table
 with linear interpolation. The seed is biased so that it is the correctly
 rounded value or one below, and a remainder test settles the last bit. It
 needs no Newton-Raphson step. The normalizing reciprocal (19-bit operand,
-20-bit result) seeds from an interpolated table, takes one Newton-Raphson
+21-bit result) seeds from an interpolated table, takes one Newton-Raphson
 step and is settled by the same remainder test. Both are checked over every
 operand against the model (``tests/unit/recip_tb.sv``).
 
@@ -414,8 +417,13 @@ committed together to the shadow registers when the packet ends. At the first
 pixel beat of each line the input stage copies the shadow registers into its
 line-configuration register. The copy travels with the beats of the line, so
 each unit uses the configuration of the line that a beat belongs to, whatever
-the shadow registers hold by then. One copy per unit is enough, because a line
-is at least 16 beats long. The packet format, the registers and the line from
+the shadow registers hold by then. A unit that uses a field at more than one
+stage holds the tail of one line and the head of the next at once, so the
+fields travel with every beat through those stages (the leak with the column
+update) or are loaded once, at the stage where a line's first pair enters the
+unit, and carried with the position from there (the gain and the floor, from
+the box sums on). The ``config`` bench run changes the leak, gain and floor
+between back-to-back lines to show it. The packet format, the registers and the line from
 which a packet applies are specified in the Sutlej-MDR interface document.
 
 Flow control
@@ -616,6 +624,7 @@ ports              external delay   remaining   path inside the block
 =================  ===============  ==========  ==============================================
 ``s_axis_*``       300 ps           418 ps      pin to input register, or ``s_axis_tready`` register to pin
 ``m_axis_*``       370 ps           348 ps      output register to pin, or ``m_axis_tready`` to the FIFO read side
+``rst_n``          300 ps           418 ps      pin to its first register, and to the ``s_axis_tready`` and ``m_axis_tvalid`` registers
 =================  ===============  ==========  ==============================================
 
 Each stream port has a register beside its pin. The budgets then hold only

@@ -590,6 +590,19 @@ def case_config():
     stream.lines(dies, 32, 1)
     stream.packet([(model.ADDRESS_FLOOR, 1000)])
     stream.lines(dies, 32, 1)
+
+    # packets in mid-line before back-to-back lines, so each unit holds the tail of one line and
+    # the head of the next, under different leak, gain and floor, in the same cycles
+    changes = [
+        [(model.ADDRESS_LEAK, 5), (model.ADDRESS_GAIN, 0), (model.ADDRESS_FLOOR, 65535)],
+        [(model.ADDRESS_LEAK, 1), (model.ADDRESS_GAIN, 255), (model.ADDRESS_FLOOR, 1)],
+        [(model.ADDRESS_LEAK, 3), (model.ADDRESS_GAIN, 16), (model.ADDRESS_FLOOR, 300)],
+        [(model.ADDRESS_LEAK, 2), (model.ADDRESS_GAIN, 100), (model.ADDRESS_FLOOR, 7)],
+    ]
+    stream.lines(dies, 32, 1)
+    for change in changes:
+        stream.line_beats(dies, 16, hooks={6: lambda change=change: stream.packet(change)})
+    stream.lines(dies, 32, 1)
     stream.end()
     return stream.events
 
