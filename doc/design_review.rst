@@ -2,11 +2,17 @@
 Sutlej-MDR design review
 ==========================
 
-The design was reviewed twice. The first review covered the architecture
+The design was reviewed three times. The first review covered the architecture
 before design work began. The second covered the column state, configuration
 timing, line counting and flow control as they stood after the first fixes.
-Each row gives the failing case as found, its severity, the fix now in the
-design and the test or run that covers it.
+The third covered the changes made since (one lane, the central-variance
+state, the line configuration, the resync, the advance rule, the residual
+sum, the weight reciprocal, the frozen outline, the feed points, the ECO
+stage and the abstract), once on function and limits and once on budgets,
+floorplan, clock and power, against the frozen design and its final
+database. Each row gives the failing case as found, its severity, the fix
+now in the design or the reason for none, and the test or run that covers
+it.
 
 Architecture
 ============
@@ -148,3 +154,81 @@ Column state, configuration, line counting and flow control
      - serious
      - ``advance`` falls whenever the FIFO count is above its steady value of 1.
      - bench run ``stalls`` (one-cycle stalls included, latency checked on each beat after each stall)
+
+Changes after the freeze
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The specification gave the normalizing reciprocal a 20-bit result, but r = RNE(2^38 / n19) reaches 2^20 at n19 = 2^18, which is the case whenever S is exactly 1, 2 or 4 (for example four dies with equal flat fields and a FLOOR of 1311).
+     - serious
+     - None in the RTL, which carries r in 21 bits. The specification now gives r its 21 bits.
+     - ``tests/unit/recip_tb.sv`` (every operand, n19 = 2^18 included), bench run ``extremes`` (equal weights)
+   * - C2
+     - The specification said that one configuration copy per unit is enough, which cannot hold for a unit that holds the tail of one line and the head of the next at different stages in the same cycle.
+     - serious
+     - None in the RTL, whose leak travels with every beat and whose gain and floor are loaded when a line's first pair enters the box sums and carried with the position. The specification now says so.
+     - bench run ``config`` (new leak, gain and floor in mid-line before four back-to-back lines)
+   * - C3
+     - After a one-cycle reset pulse with ``m_axis_tready`` low, ``m_axis_tvalid`` stayed high while ``rst_n`` was high again and fell at edge 3 with no transfer, which a receiver sharing the reset sees as a withdrawn beat.
+     - minor
+     - ``m_axis_tvalid`` falls in the cycle after ``rst_n`` is sampled low, from the same pending-reset term as ``s_axis_tready``.
+     - bench runs ``reset_mid`` and ``reset_stall`` (fail on the old output stage)
+   * - C4
+     - No budget was stated for the path from the ``rst_n`` pin to the ``s_axis_tready`` register at the notch.
+     - minor
+     - The constraints always gave ``rst_n`` 300 ps of input delay and sign-off timed it. The specification's port budgets now list it.
+     - sign-off checks ``sdc`` and ``slack``
+   * - C5
+     - The specification gave q the range (2^10, 2^11], but q = 2^10 for n16 from 65505 up.
+     - minor
+     - The range is now [2^10, 2^11]. s keeps its leading one at bit 10 either way.
+     - ``tests/unit/recip_tb.sv`` (every operand)
+   * - C6
+     - The throughput figure read 1.0001, above the possible 1, because the bench counted the last output beat as one cycle instead of a beat spacing.
+     - minor
+     - The bench counts a beat spacing for the last beat and reads 1.0000.
+     - bench run ``workload``
+   * - C7
+     - At one lane the four-entry skid FIFO never holds more than two beats, so two entries (about 160 flops) serve no case.
+     - minor
+     - None yet. The four entries are needed at two lanes, and sizing the FIFO by the lane count is an RTL change left open.
+     - not covered
+   * - C8
+     - The static drop passes only where the feed array falls: with the rows at 25, 75 and 125 µm instead of 12.5, 62.5, 112.5 and 162.5 µm, VSS read 3.26%. The block's share of the 3% was not stated.
+     - serious
+     - The specification and the integration notes now state the block's drop (1.64% and 1.32%), the 1.36% left to the chip, and that the chip's bump plan must give the block a feed row within 25 µm of every point. The grid is unchanged.
+     - sign-off check ``ir``; the offset case was a review rerun, not a run of the project
+   * - C9
+     - Each memory clock hangs on the nearest ungated tree buffer, trunk buffers included, with no target arrival: the macro clocks arrive from 112 to 390 ps at SS against a register mean of 337 ps, slews reach 152 ps at SS and 108 ps at TT (8 of 12 over 60 ps at TT), and the line memories come late and need hold buffers.
+     - serious
+     - None yet. Every macro path meets setup and hold (worst input setup +25 ps at SS). A leaf buffer of its own for each memory pair, with a target arrival, is left open.
+     - sign-off check ``slack`` covers the macro paths; the macro clock slews are not judged by any check
+   * - C10
+     - The 10% derate on the memories reached their delays but not their setup and hold checks.
+     - minor
+     - The constraints now derate the memories' checks too.
+     - sign-off checks ``sdc`` and ``slack``
+   * - C11
+     - No signed-off mode times a transition of ``scan_en``, and the timing views have no arc for it. Its tree takes about 1.5 ns at SS.
+     - minor
+     - None in the modes. The specification and the integration notes give the insertion delay and what the chip must allow for it.
+     - not covered by a signed-off mode; the flow times it with its 13-cycle multicycle
+   * - C12
+     - The specification said that every flop is RVT, while the final database has 3,272 LVT flops.
+     - minor
+     - The specification now says that layout repair may move flops to LVT.
+     - ``scripts/vt_mix.py`` on the final database
+   * - C13
+     - The README compared the one-lane cell count with the two-lane estimate of 80,000; the one-lane estimate was about 45,000, and the block has 74,756.
+     - minor
+     - The README gives both estimates and the reason for the difference.
+     - sign-off check ``size``

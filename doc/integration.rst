@@ -86,14 +86,17 @@ on M1 to M7. M8 and M9 carry only the block's supplies.
 Power
 =====
 
-At the testbench's sustained workload the block draws 160.9 mW at TT, of
+At the testbench's sustained workload the block draws 160.2 mW at TT, of
 which 87.7 mW is in the memories (their Liberty power plus 4 mW for each
-256x128 and 2.5 mW for each 256x64). Its own static drop is 1.65% of the
-supply on the worse rail, measured with feed points on the M9 straps in an
-array of 43.2 by 50 µm (rows at 12.5, 62.5, 112.5 and, over the long part
-of the L, 162.5 µm). The drops of the levels add, so the chip's grid must
-deliver the supply to those points within the remaining share of the 3%
-allowed for each rail.
+256x128 and 2.5 mW for each 256x64). Its own static drop is 1.64% of the
+supply on VDD and 1.32% on VSS, measured from feed points on the M9 straps
+in an array of 43.2 by 50 µm for each rail (rows at 12.5, 62.5, 112.5 and,
+over the long part of the L, 162.5 µm). The drops of the levels add, so the
+chip's grid must bring the supply to those points within 1.36% of the
+supply, the rest of the 3% allowed for each rail. The figure rests on a feed
+row within 25 µm of every point of the block: with the rows at 25, 75 and
+125 µm, which leave the top 50 µm of the long part without one, VSS read
+3.26%.
 
 Clock, reset and scan
 =====================
@@ -111,4 +114,8 @@ In the shift mode ``clk`` runs at 100 MHz with ``scan_en`` at 1 and
 ``rst_n`` held at 1. There are 16 chains of 958 or 959 flops, from
 ``scan_in[i]`` to ``scan_out[i]``. Every scan flop gives its inverted state
 to the next, so a chain inverts once per flop. ``scan_en`` must be held at 0
-in the functional mode, where the constraints hold it by case analysis.
+in the functional mode, where the constraints hold it by case analysis. Its
+buffer tree takes about 1.5 ns at SS from the pin to the farthest scan flop,
+and no mode of the timing views times a transition of ``scan_en`` (the
+views hold it constant), so the chip must give it at least 1.5 ns plus its
+own delay before the first shift or capture edge.

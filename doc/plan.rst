@@ -579,14 +579,27 @@ the flow-control and reset registers run on the free clock.
 
 Synthesis does no retiming, and registers keep their RTL names, so that
 equivalence checking pairs them directly. The layout flow times a single
-constraint set at the functional period with ``scan_en`` left unconstrained,
-so that the timer propagates clocks through the clock gates and the shift
-paths get hold repair. Sign-off reads one constraint set per mode.
+constraint set at the functional period with ``scan_en`` free of case
+analysis, so that the timer propagates clocks through the clock gates and the
+shift paths get hold repair. Its setup from ``scan_en`` is a multicycle of 13
+functional cycles (9.6 ns), because ``scan_en`` changes only on the tester's
+10 ns cycle. Sign-off reads one constraint set per mode and holds ``scan_en``
+constant in each, so no signed-off mode times a transition of ``scan_en``.
+Its buffer tree takes about 1.5 ns at SS from the pin to the farthest SE pin,
+which fits the 6 ns that the shift mode leaves after its 4 ns input delay.
 
-The SRAM clock pins are on the register clock tree. Because the macro inputs
-need 50 ps of hold at all corners, their drivers are registers beside the
-pins, and the tree may clock the macros early to save hold buffers. Port
-registers sit at the mean clock arrival.
+The SRAM clock pins are on the register clock tree. The tree is built with
+them disconnected, so that the builder does not give them a tree of their
+own, and each is then hung on the nearest tree buffer that no clock gate
+drives. Because the macro inputs need 50 ps of hold at all corners, an early
+clock at a macro spares hold buffers. The nearest buffer is not chosen for
+its arrival or its load, though, and in the final database of the release
+run (commit 1e828b1) the macro clocks
+arrive from 112 to 390 ps at SS against a register mean of 337 ps, with
+slews of up to 152 ps at SS and 108 ps at TT (over the 60 ps that sign-off
+holds the register clock pins to). Every macro path still meets its setup
+and hold checks, with +25 ps on the worst input path at SS. Port registers
+sit at the mean clock arrival.
 
 Timing budgets
 ==============
@@ -605,11 +618,12 @@ the rule of one partial-product tree or one wide carry-propagate adder per
 stage.
 
 The macros have a typical-only timing model with 218 ps clock-to-output and
-50 ps setup and hold, derated by 10%. A path from ``rd_out`` has
+50 ps setup and hold, derated by 10% (delays and checks both). A path from ``rd_out`` has
 740.7 - 240 - 45 - 22 - 37 = 397 ps, which is enough for the hold-register
 multiplexer and the wire to the channel's first register. A path into the
-macro has 740.7 - 100 - 55 - 22 - 37 = 527 ps. Figures based on the macro
-model are estimates.
+macro has 740.7 - 100 - 55 - 22 - 37 = 527 ps when the macro's clock comes
+with the registers' clock; an earlier macro clock takes its lead off that
+figure. Figures based on the macro model are estimates.
 
 Port budgets
 ------------
@@ -749,8 +763,9 @@ Threshold voltage mix
 The final database must have at most 32% SLVT and at least 30% RVT cells,
 which is the tap's share of the product's leakage budget over its 16 copies.
 Closure aims at 28% and 34% to leave room for ECO cells. Synthesis maps with
-LVT as the base, SLVT on critical paths and RVT elsewhere. Flops, hold buffers
-and delay-line registers are RVT.
+LVT as the base, SLVT on critical paths and RVT elsewhere. Synthesis maps the
+flops to RVT. Layout repair may move a flop to LVT but never to SLVT, and the
+final database has 3,272 LVT flops of 15,343.
 
 After routing, a recovery script swaps cells with positive slack toward RVT
 within the same footprint, SLVT to LVT first and then LVT to RVT, and times
@@ -766,6 +781,14 @@ Hierarchy
 =========
 
 The design is one flat level. The flat timing of a hierarchy therefore has
-nothing to judge, and the full 3% IR-drop limit belongs to this level. There
+nothing to judge. The block sits inside the chip's grid, whose drop adds to
+its own, so the 3% per rail is shared between the two levels. The block's own
+drop, measured from feed points on its M9 straps in an array of 43.2 by 50 µm
+for each rail, is 1.64% on VDD and 1.32% on VSS, which leaves the chip 1.36%
+for the path to those points. The figure depends on where the array falls: a
+review rerun of sign-off's drop analysis with the rows at 25, 75 and 125 µm
+instead of 12.5, 62.5, 112.5 and 162.5 µm read 3.26% on VSS, because the top
+50 µm of the long part then has no feed row. The chip's bump plan must
+therefore give the block a feed row within 25 µm of every point of it. There
 is one clock domain and one reset, so a reset of one domain alone is a reset
 of the whole block.

@@ -46,7 +46,7 @@ database, unless the row says otherwise.
 | starting utilization over the L | 64% | 63.8% | floorplan report, frozen netlist |
 | router violations, DRC | 0 | 0, 0 | sign-off routing and drc |
 | scan chains | 16, balanced within one flop | 16 of 958 to 959 flops | scripts/check_floorplan.py, scan shift simulation |
-| standard cells | about 80,000 (estimate) | 74,756 synthesized, 86,462 placed | sign-off size and placement |
+| standard cells | about 45,000 at one lane, 80,000 at two (estimates) | 74,756 synthesized, 86,462 placed | sign-off size and placement |
 
 Power at the bench's workload is 160.2 mW at TT, 87.7 mW of it in the
 memories (their Liberty power plus 4 mW per 256x128 and 2.5 mW per 256x64).
@@ -69,6 +69,10 @@ synthesis gave 118,358 cells at two lanes and 67,571 at one, and one lane
 is the nearer to the planned 80,000 and fits what sign-off can run on one
 level ([runs/synthesis-trial.rst](runs/synthesis-trial.rst)). An input beat
 is taken every other cycle, and each lane carries one position per cycle.
+The one-lane block is 1.66 times the architects' estimate of about 45,000
+cells: the estimates were area-mapped, while the block is mapped for
+740.7 ps at SS with 15,343 flops, many of them in the stages that split the
+wide products and sums.
 Two lanes still build and pass every bench run in the project's own
 simulation (`tests/bench/run_bench.py --lanes 2`).
 
@@ -87,6 +91,17 @@ simulation (`tests/bench/run_bench.py --lanes 2`).
   stuck variance: in the case of the second review, weights of two equally
   quiet dies end 1.0 to 1.4 apart depending on the leak, against 25 apart
   before the central-variance state (doc/plan.rst).
+- The static drop rests on a feed row within 25 µm of every point of the
+  block; with the bump rows shifted so that the top 50 µm of the long part
+  has none, VSS read 3.26% in a review rerun. The chip keeps 1.36% of the
+  3% for its own grid ([doc/integration.rst](doc/integration.rst)).
+- The memory clocks hang on the nearest ungated tree buffer with no target
+  arrival: they arrive from 112 to 390 ps at SS against a register mean of
+  337 ps, with slews up to 108 ps at TT, which no check judges. Every memory
+  path meets setup and hold.
+- No signed-off mode times a transition of `scan_en` (about 1.5 ns through
+  its tree at SS); the flow times it with a 13-cycle multicycle.
+- At one lane two of the four skid FIFO entries serve no case.
 - The outline is bounded in the project's sign-off configuration; the
   locked limits do not carry it.
 - The kit has no LVS deck and no layout for the memories: LVS traced the
