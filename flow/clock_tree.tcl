@@ -28,8 +28,10 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # memories onto the register tree
-# Each memory takes the output of the nearest tree buffer that no clock gate drives. Its clock then
-# comes ahead of the registers around it, which spares hold buffers at the memory inputs.
+# Each memory takes a buffer of its own, placed beside the nearest tree buffer that no clock gate
+# drives. Its clock then comes ahead of the registers around it, which spares hold buffers at the
+# memory inputs, and the long wire to the memory hangs on its own buffer, not on the leaf net of
+# the registers, whose clock slew it would spoil.
 set free_buffers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -50,6 +52,8 @@ foreach net [$block getNets] {
   lassign [$driver getAvgXY] found x y
   lappend free_buffers [list $x $y $net]
 }
+set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set index 0
 foreach pin $memory_clocks {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
@@ -59,12 +63,22 @@ foreach pin $memory_clocks {
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best $net
+      set best $candidate
     }
   }
-  $pin connect $best
-  puts "[[$pin getInst] getName] clock on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
+  lassign $best x y net
+  set buffer [odb::dbInst_create $block $memory_buffer memory_clock_buffer_$index]
+  set memory_net [odb::dbNet_create $block memory_clock_$index]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $memory_net
+  $pin connect $memory_net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "[[$pin getInst] getName] clock on [$net getName] through [$buffer getName], [format %.1f [expr {$best_distance / 1000.0}]] um"
+  incr index
 }
+global_connect
 
 # port budgets against the built tree
 set ::clock_tree_built 1
