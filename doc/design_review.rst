@@ -205,13 +205,13 @@ Changes after the freeze
    * - C8
      - The static drop passes only where the feed array falls: with the rows at 25, 75 and 125 µm instead of 12.5, 62.5, 112.5 and 162.5 µm, VSS read 3.26%. The block's share of the 3% was not stated.
      - serious
-     - The specification and the integration notes now state the block's drop (1.64% and 1.32%), the 1.36% left to the chip, and that the chip's bump plan must give the block a feed row within 25 µm of every point. The grid is unchanged.
+     - The specification and the integration notes now state the block's drop (1.62% and 1.27% at commit cd51ba3), the 1.38% left to the chip, and that the chip's bump plan must give the block a feed row within 25 µm of every point. The grid is unchanged.
      - sign-off check ``ir``; the offset case was a review rerun, not a run of the project
    * - C9
      - Each memory clock hangs on the nearest ungated tree buffer, trunk buffers included, with no target arrival: the macro clocks arrive from 112 to 390 ps at SS against a register mean of 337 ps, slews reach 152 ps at SS and 108 ps at TT (8 of 12 over 60 ps at TT), and the line memories come late and need hold buffers.
      - serious
-     - None yet. Every macro path meets setup and hold (worst input setup +25 ps at SS). A leaf buffer of its own for each memory pair, with a target arrival, is left open.
-     - sign-off check ``slack`` covers the macro paths; the macro clock slews are not judged by any check
+     - Each memory now has a BUFx8 of its own beside the chosen tree buffer (commit cd51ba3). At TT the memory clock slews are 25 to 42 ps, the column-sum memories come 16 to 55 ps before the register mean and the line memories about 60 ps after it. A target arrival for each memory is left open.
+     - sign-off checks ``clocks`` (register pins, which this fault pushed over 60 ps in the release run of 9471939) and ``slack``; the memory clock pins are measured in ``runs/signoff-review-fixes.rst``, not judged by a check
    * - C10
      - The 10% derate on the memories reached their delays but not their setup and hold checks.
      - minor

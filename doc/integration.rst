@@ -86,13 +86,13 @@ on M1 to M7. M8 and M9 carry only the block's supplies.
 Power
 =====
 
-At the testbench's sustained workload the block draws 160.2 mW at TT, of
+At the testbench's sustained workload the block draws 158.4 mW at TT, of
 which 87.7 mW is in the memories (their Liberty power plus 4 mW for each
-256x128 and 2.5 mW for each 256x64). Its own static drop is 1.64% of the
-supply on VDD and 1.32% on VSS, measured from feed points on the M9 straps
+256x128 and 2.5 mW for each 256x64). Its own static drop is 1.62% of the
+supply on VDD and 1.27% on VSS, measured from feed points on the M9 straps
 in an array of 43.2 by 50 µm for each rail (rows at 12.5, 62.5, 112.5 and,
 over the long part of the L, 162.5 µm). The drops of the levels add, so the
-chip's grid must bring the supply to those points within 1.36% of the
+chip's grid must bring the supply to those points within 1.38% of the
 supply, the rest of the 3% allowed for each rail. The figure rests on a feed
 row within 25 µm of every point of the block: with the rows at 25, 75 and
 125 µm, which leave the top 50 µm of the long part without one, VSS read
@@ -101,7 +101,7 @@ row within 25 µm of every point of the block: with the rows at 25, 75 and
 Clock, reset and scan
 =====================
 
-``clk`` reaches the registers after about 337 ps at SS and 192 ps at FF, and
+``clk`` reaches the registers after about 305 ps at SS and 179 ps at FF, and
 the Liberty views carry that insertion delay in their arcs. Port budgets
 count from the mean clock arrival at the port registers: 300 ps outside the
 block on the input stream and 370 ps on the output stream, both ways.

@@ -590,16 +590,17 @@ which fits the 6 ns that the shift mode leaves after its 4 ns input delay.
 
 The SRAM clock pins are on the register clock tree. The tree is built with
 them disconnected, so that the builder does not give them a tree of their
-own, and each is then hung on the nearest tree buffer that no clock gate
-drives. Because the macro inputs need 50 ps of hold at all corners, an early
-clock at a macro spares hold buffers. The nearest buffer is not chosen for
-its arrival or its load, though, and in the final database of the release
-run (commit 1e828b1) the macro clocks
-arrive from 112 to 390 ps at SS against a register mean of 337 ps, with
-slews of up to 152 ps at SS and 108 ps at TT (over the 60 ps that sign-off
-holds the register clock pins to). Every macro path still meets its setup
-and hold checks, with +25 ps on the worst input path at SS. Port registers
-sit at the mean clock arrival.
+own. Each is then driven by a BUFx8 of its own, placed beside the nearest
+tree buffer that no clock gate drives, so that the long wire to the memory
+hangs on that buffer and not on the leaf net of the registers. Because the
+macro inputs need 50 ps of hold at all corners, an early clock at a macro
+spares hold buffers. In the release build of commit cd51ba3, timed at TT
+with the flow's own extraction, the column-sum memories are clocked at 170
+to 209 ps against a register mean of 225 ps, the line memories at 283 to
+290 ps (their nearest ungated buffers are leaf buffers, so they come about
+60 ps late and their inputs take hold buffers), and every memory clock slew
+is 25 to 42 ps. The arrival is not set to a target. Port registers sit at
+the mean clock arrival.
 
 Timing budgets
 ==============
@@ -784,7 +785,7 @@ The design is one flat level. The flat timing of a hierarchy therefore has
 nothing to judge. The block sits inside the chip's grid, whose drop adds to
 its own, so the 3% per rail is shared between the two levels. The block's own
 drop, measured from feed points on its M9 straps in an array of 43.2 by 50 µm
-for each rail, is 1.64% on VDD and 1.32% on VSS, which leaves the chip 1.36%
+for each rail, is 1.62% on VDD and 1.27% on VSS (commit cd51ba3), which leaves the chip 1.38%
 for the path to those points. The figure depends on where the array falls: a
 review rerun of sign-off's drop analysis with the rows at 25, 75 and 125 µm
 instead of 12.5, 62.5, 112.5 and 162.5 µm read 3.26% on VSS, because the top

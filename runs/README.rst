@@ -82,7 +82,25 @@ macros) of the stage's netlist.
      - 0
      - 13,177
      - signoff-final.rst, eco-recovery.rst
+   * - make signoff after the review fixes (9471939)
+     - sign-off, FAIL (clocks, sdc)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - signoff-review-fixes.rst
+   * - make signoff and --record, own memory clock buffers (cd51ba3)
+     - sign-off, PASS
+     - +14.1
+     - 0
+     - +7.5
+     - 1 gcell edge over its adjusted capacity, free tracks left
+     - 0
+     - 12,904
+     - signoff-review-fixes.rst
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
-and holds the figures of the passing run, against which the record check
+and holds the figures of the passing run of cd51ba3, against which the record check
 compares later runs.

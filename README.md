@@ -20,46 +20,50 @@ stand in four mirrored pairs on the bottom edge, the line memories in two
 pairs on the top edge, and the notch at the top right is left to the
 aligner's frame-store macros.
 
-**Status.** Signed off: `make signoff` from a clean clone of commit 1e828b1
-rebuilt the block through the ECO stage and gave
-`SIGNOFF PASS sutlej_mdr: 29 passed`, and the project's own checks of the
-final netlist passed ([runs/signoff-final.rst](runs/signoff-final.rst)).
-The RTL and the outline are frozen at commit fbe98d8.
+**Status.** Signed off: the layout of commit cd51ba3, rebuilt from a clean
+clone by `make signoff` through the ECO stage, gave
+`SIGNOFF PASS sutlej_mdr: 28 passed` in the run that recorded
+`runs/signoff.csv`, and the project's own checks of its final netlist
+passed ([runs/signoff-review-fixes.rst](runs/signoff-review-fixes.rst)).
+The RTL and the outline are frozen at commit fbe98d8, with one later RTL
+change, f190fd8, whose reason is a review finding.
 
 ## Targets and results
 
-All figures are from the release run of commit 1e828b1 on the final
+All figures are from that release run of commit cd51ba3 on the final
 database, unless the row says otherwise.
 
 | target | required | measured | source |
 |---|---|---|---|
-| setup slack, func, SS with 5% OCV | >= 0 | +13.3 ps | sign-off slack |
-| hold slack, func and shift, SS and FF | >= 0 | +6.3 ps (FF), +23.7 ps (SS) | sign-off slack |
+| setup slack, func, SS with 5% OCV | >= 0 | +14.1 ps | sign-off slack |
+| hold slack, func and shift, SS and FF | >= 0 | +7.5 ps (FF), +22.8 ps (SS) | sign-off slack |
 | setup slack, shift (10 ns), SS | >= 0 | +5.59 ns | sign-off slack |
 | input stream budget, 300 ps in and out | met | met | sign-off sdc and slack |
 | output stream budget, 370 ps in and out | met | met | sign-off sdc and slack |
-| positions per lane per cycle | >= 0.999 | 1.0001 | bench workload (sign-off goals) |
+| positions per lane per cycle | >= 0.999 | 1.0000 | bench workload (sign-off goals) |
 | latency, input beat to output beat | <= 48 cycles | 42 cycles | bench (sign-off goals) |
-| SLVT share of cells | <= 32% | 6.1% | scripts/vt_mix.py on the final DEF |
-| RVT share of cells | >= 30% | 76.4% | scripts/vt_mix.py on the final DEF |
-| static IR drop, each rail | <= 3% | 1.64% VDD, 1.32% VSS | sign-off ir |
-| starting utilization over the L | 64% | 63.8% | floorplan report, frozen netlist |
+| SLVT share of cells | <= 32% | 5.7% | scripts/vt_mix.py on the final DEF |
+| RVT share of cells | >= 30% | 74.9% | scripts/vt_mix.py on the final DEF |
+| static IR drop, each rail | <= 3% | 1.62% VDD, 1.27% VSS | sign-off ir |
+| starting utilization over the L | 64% | 63.6% | floorplan report |
 | router violations, DRC | 0 | 0, 0 | sign-off routing and drc |
+| clock skew, clock slew at the registers (TT) | 60 ps slew | 30 ps skew, 33.5 ps slew | sign-off clocks |
 | scan chains | 16, balanced within one flop | 16 of 958 to 959 flops | scripts/check_floorplan.py, scan shift simulation |
-| standard cells | about 45,000 at one lane, 80,000 at two (estimates) | 74,756 synthesized, 86,462 placed | sign-off size and placement |
+| standard cells | about 45,000 at one lane, 80,000 at two (estimates) | 73,823 synthesized, 85,117 placed | sign-off size and placement |
 
-Power at the bench's workload is 160.2 mW at TT, 87.7 mW of it in the
+Power at the bench's workload is 158.4 mW at TT, 87.7 mW of it in the
 memories (their Liberty power plus 4 mW per 256x128 and 2.5 mW per 256x64).
 
 Cells and leakage at TT by threshold class, from the final database
-(`make vt-mix`; 162.1 µW of cell leakage before the ECO stage's recovery):
+(`make vt-mix`; 121.7 µW of cell leakage on the routed database before the
+ECO stage's recovery):
 
 | class | cells | share | leakage at TT |
 |---|---|---|---|
-| SLVT | 5,240 | 6.1% | 75.2 µW |
-| LVT | 15,136 | 17.5% | 31.3 µW |
-| RVT | 66,086 | 76.4% | 10.3 µW |
-| all | 86,462 | | 116.9 µW |
+| SLVT | 4,863 | 5.7% | 56.2 µW |
+| LVT | 16,536 | 19.4% | 31.6 µW |
+| RVT | 63,718 | 74.9% | 9.8 µW |
+| all | 85,117 | | 97.6 µW |
 
 Timing and power of paths through the memories rest on their
 typical-only views and are estimates.
@@ -69,7 +73,7 @@ synthesis gave 118,358 cells at two lanes and 67,571 at one, and one lane
 is the nearer to the planned 80,000 and fits what sign-off can run on one
 level ([runs/synthesis-trial.rst](runs/synthesis-trial.rst)). An input beat
 is taken every other cycle, and each lane carries one position per cycle.
-The one-lane block is 1.66 times the architects' estimate of about 45,000
+The one-lane block is 1.64 times the architects' estimate of about 45,000
 cells: the estimates were area-mapped, while the block is mapped for
 740.7 ps at SS with 15,343 flops, many of them in the stages that split the
 wide products and sums.
@@ -93,12 +97,11 @@ simulation (`tests/bench/run_bench.py --lanes 2`).
   before the central-variance state (doc/plan.rst).
 - The static drop rests on a feed row within 25 µm of every point of the
   block; with the bump rows shifted so that the top 50 µm of the long part
-  has none, VSS read 3.26% in a review rerun. The chip keeps 1.36% of the
+  has none, VSS read 3.26% in a review rerun. The chip keeps 1.38% of the
   3% for its own grid ([doc/integration.rst](doc/integration.rst)).
-- The memory clocks hang on the nearest ungated tree buffer with no target
-  arrival: they arrive from 112 to 390 ps at SS against a register mean of
-  337 ps, with slews up to 108 ps at TT, which no check judges. Every memory
-  path meets setup and hold.
+- Each memory clock has a buffer of its own beside the nearest ungated tree
+  buffer, but no target arrival: at TT the line memories are clocked about
+  60 ps after the register mean, and their inputs take hold buffers for it.
 - No signed-off mode times a transition of `scan_en` (about 1.5 ns through
   its tree at SS); the flow times it with a 13-cycle multicycle.
 - At one lane two of the four skid FIFO entries serve no case.
