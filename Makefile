@@ -176,7 +176,7 @@ model-test:
 bench:
 	$(SIGNOFF) run signoff/sutlej_mdr.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
-ci: model-test test-checks bench eco flow-gate check-floorplan early equiv
+ci: model-test unit-test test-checks bench eco flow-gate check-floorplan early equiv
 
 # whole sign-off of the final design, then the project's own checks of its netlist
 # Every part runs even when one before it fails, so that one run lists all that is open. The
