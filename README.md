@@ -116,7 +116,8 @@ The test command, which CI runs from a clean clone, is
 
     make ci
 
-It runs the model's and the checks' own tests, the sign-off command's lock,
+It runs the model's own tests, the unit tests of the reciprocal, the lane
+back end and the estimator, the tests of the checks, the sign-off command's lock,
 design, bench, mutation and coverage checks, the flow at full size through
 detailed routing and the ECO stage, the flow gate (unconstrained endpoints, unmatched constraints,
 illegal macros, unconnected supplies, unrouted nets, router DRC and
