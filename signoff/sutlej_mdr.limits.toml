@@ -71,3 +71,8 @@ min = 0.999
 [[goal]]
 figure = "bench_latency_cycles"
 max = 48
+
+# outline frozen with the RTL: bounding rectangle of the L, 279.990 x 174.960 um
+[[goal]]
+figure = "die_area_um2"
+max = 48987.1

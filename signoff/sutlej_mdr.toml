@@ -54,7 +54,3 @@ sources.VSS = [
   ["M9", 242.68, 112.5],
 ]
 
-# outline frozen with the RTL: the bounding rectangle of the L, 279.990 x 174.960 um
-[[goal]]
-figure = "die_area_um2"
-max = 48987.1
