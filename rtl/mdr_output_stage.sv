@@ -15,6 +15,13 @@ module mdr_output_stage #(
   output logic                  m_axis_tlast
 );
 
+  // advance still lets one push through after the push that takes the count to 2. One lane pushes
+  // in every other advancing cycle, so its count peaks at 2, and the two-lane peak of 3 is rounded
+  // up to 4 entries to keep the pointers binary.
+  localparam int DEPTH = (LANES == 2) ? 4 : 2;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
   (* keep *)
   logic        advance;
   logic        gated_clk;
@@ -23,14 +30,14 @@ module mdr_output_stage #(
   logic [79:0] out_data;
   logic        push;
   logic        pop;
-  logic [2:0]  count;
-  logic [2:0]  count_next;
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
-  logic [1:0]  next_pointer;
-  logic        head_load;
-  logic [79:0] entry_data [4];
-  logic [3:0]  entry_last;
+  logic [COUNT_BITS-1:0]   count;
+  logic [COUNT_BITS-1:0]   count_next;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] next_pointer;
+  logic                    head_load;
+  logic [79:0]             entry_data [DEPTH];
+  logic [DEPTH-1:0]        entry_last;
 
   // own advance copy, kept apart from the equal copies of the other units
   always_ff @(posedge clk) begin
@@ -96,33 +103,33 @@ module mdr_output_stage #(
   assign push = out_valid & advance;
   assign pop = m_axis_tvalid & m_axis_tready;
 
-  assign count_next = count + {2'd0, push} - {2'd0, pop};
+  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count <= 3'd0;
+      count <= '0;
       m_axis_tvalid <= 1'b0;
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
+      write_pointer <= '0;
+      read_pointer <= '0;
     end
     else begin
       count <= count_next;
-      m_axis_tvalid <= (count_next != 3'd0) & ~reset_pending;
+      m_axis_tvalid <= (count_next != '0) & ~reset_pending;
       if (push)
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + POINTER_BITS'(1);
       if (pop)
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_pointer + POINTER_BITS'(1);
     end
   end
 
-  for (genvar i = 0; i < 4; i++) begin : entry
+  for (genvar i = 0; i < DEPTH; i++) begin : entry
     logic        entry_clk;
     logic        stored_last;
     logic [79:0] stored_data;
 
     mdr_clock_gate gate (
       .clk         (clk),
-      .enable      ((push && write_pointer == 2'(i)) || rst),
+      .enable      ((push && write_pointer == POINTER_BITS'(i)) || rst),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -145,22 +152,22 @@ module mdr_output_stage #(
   // head copy on the free clock
   // m_axis_tready arrives 370 ps into the cycle, too late for a clock gate's enable, so it only
   // selects between holding and loading the head
-  assign next_pointer = read_pointer + 2'd1;
-  assign head_load = pop || (count == 3'd0 && push);
+  assign next_pointer = read_pointer + POINTER_BITS'(1);
+  assign head_load = pop || (count == '0 && push);
 
   always_ff @(posedge clk) begin
     if (rst)
       m_axis_tlast <= 1'b0;
     else if (head_load)
-      m_axis_tlast <= (count >= 3'd2) ? entry_last[next_pointer] : out_last;
+      m_axis_tlast <= (count >= COUNT_BITS'(2)) ? entry_last[next_pointer] : out_last;
   end
 
   always_ff @(posedge clk) begin
     if (head_load)
-      m_axis_tdata <= (count >= 3'd2) ? entry_data[next_pointer] : out_data;
+      m_axis_tdata <= (count >= COUNT_BITS'(2)) ? entry_data[next_pointer] : out_data;
   end
 
   // a stall drains to one entry before advance rises again, so latency after it is unchanged
-  assign advance_next = (count <= 3'd1);
+  assign advance_next = (count <= COUNT_BITS'(1));
 
 endmodule
