@@ -11,6 +11,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 BENCH = "tb/sutlej_mdr_tb.sv"
+DESIGN_CHECKS = "tests/bench/design_checks.sv"
 INSTANCE = "sutlej_mdr dut ("
 RUN_SECONDS = 600
 JOBS = 4
@@ -37,7 +38,8 @@ def build(design, folder, lanes):
     folder.mkdir(parents=True, exist_ok=True)
     bench = design["bench"]
     files = design["files"] + [model for model in simulation_models() if model not in design["files"]]
-    bench_files = list(bench["files"])
+    # sign-off's bench may not reach inside the design, so the bound checks are added here only
+    bench_files = list(bench["files"]) + [DESIGN_CHECKS]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-j", str(JOBS), "--timescale", bench.get("timescale") or "1ns/1ps",
                "--top-module", bench["top"], "--Mdir", str(folder / "obj"), "-o", "sim"]
