@@ -14,10 +14,16 @@ HALO = 1.0
 CHANNEL = 15.0
 BAND = 15.0
 CHAINS = 16
+ROW_HEIGHT = 0.27
 TOP_SIGNAL_LAYER = 7
 STARTING_UTILIZATION = (0.63, 0.65)
 PLACED_UTILIZATION = (0.63, 0.75)
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB\d)")
+SPARE_NAME = re.compile(r"^spare_(\w+?)_g(\d+)_\w+$")
+SPARE_MIX = {"INVx2_ASAP7_75t_R": 2, "NAND2x1_ASAP7_75t_R": 2, "NOR2x1_ASAP7_75t_R": 2, "AO22x1_ASAP7_75t_R": 1,
+             "SDFHx1_ASAP7_75t_R": 1, "BUFx4_ASAP7_75t_R": 1, "TIELOx1_ASAP7_75t_R": 1}
+SPARE_GROUPS = 28
+SPARE_REACH = 40.0
 
 
 class Report:
@@ -246,9 +252,10 @@ def trace_chains(design):
 
 
 def check_chains(report, design):
-    flops = sum(1 for c in design.components.values() if c.master.startswith("SDFH"))
+    spares = sum(1 for c in design.components.values() if c.master.startswith("SDFH") and SPARE_NAME.match(c.name))
+    flops = sum(1 for c in design.components.values() if c.master.startswith("SDFH")) - spares
     plain = sum(1 for c in design.components.values() if c.master.startswith("DFF"))
-    report.check("scan flops", plain == 0 and flops > 0, "%d scan flops, %d plain" % (flops, plain))
+    report.check("scan flops", plain == 0 and flops > 0, "%d scan flops, %d spare, %d plain" % (flops, spares, plain))
     lengths, broken = trace_chains(design)
     report.check("chain count", not broken and len(lengths) == CHAINS,
                  "%d chains traced%s" % (len(lengths) - len(broken), ", broken at " + broken[0] if broken else ""))
@@ -256,6 +263,81 @@ def check_chains(report, design):
         good = max(lengths) - min(lengths) <= 1 and sum(lengths) == flops
         report.check("chain balance", good, "%d to %d flops, %d of %d flops in chains" % (
             min(lengths), max(lengths), sum(lengths), flops))
+
+
+def spare_regions(design, boxes, notch):
+    """Standard-cell regions of the L: the band, the short leg, the two top corners and the channels."""
+    left = min(row[1] for row in design.rows)
+    bottom = min(row[2] for row in design.rows)
+    right = max(row[1] + row[3] * row[5] for row in design.rows)
+    top = max(row[2] for row in design.rows) + ROW_HEIGHT
+    columns = sorted((box for name, box in boxes.items() if design.components[name].master == "fakeram_256x128"))
+    lines = sorted((box for name, box in boxes.items() if design.components[name].master == "fakeram_256x64"))
+    if not columns or not lines or not notch:
+        return {}
+    column_top = max(box[3] for box in columns)
+    column_end = max(box[2] for box in columns)
+    line_bottom = min(box[1] for box in lines)
+    regions = {
+        "band": (left, column_top, column_end, line_bottom),
+        "short_leg": (column_end, bottom, right, notch[1]),
+        "top_left": (left, line_bottom, lines[0][0], top),
+        "input_corner": (lines[-1][2], line_bottom, notch[0], top),
+    }
+    for label, row in (("column_channel", columns), ("line_channel", lines)):
+        index = 0
+        for box, following in zip(row, row[1:]):
+            if following[0] - box[2] >= 5.0:
+                regions["%s_%d" % (label, index)] = (box[2], box[1], following[0], box[3])
+                index += 1
+    return regions
+
+
+def check_spares(report, design, sizes, regions):
+    groups = {}
+    for component in design.components.values():
+        match = SPARE_NAME.match(component.name)
+        if match and component.status != "UNPLACED":
+            groups.setdefault((match.group(1), int(match.group(2))), []).append(component)
+
+    incomplete = []
+    centres = {}
+    for key, cells in sorted(groups.items()):
+        mix = {}
+        for cell in cells:
+            mix[cell.master] = mix.get(cell.master, 0) + 1
+        if mix != SPARE_MIX:
+            incomplete.append("spare_%s_g%d" % key)
+        boxes = [macro_box(cell, sizes) for cell in cells]
+        centres[key] = (sum(box[0] + box[2] for box in boxes) / (2 * len(boxes)),
+                        sum(box[1] + box[3] for box in boxes) / (2 * len(boxes)))
+    cells = sum(len(group) for group in groups.values())
+    area = sum(sizes[cell.master][0] * sizes[cell.master][1] for group in groups.values() for cell in group)
+    report.check("spare groups", len(groups) == SPARE_GROUPS, "%d groups (%d wanted), %d cells, %.1f um2" % (
+        len(groups), SPARE_GROUPS, cells, area))
+    report.check("spare mix", not incomplete, "%d groups differ from the mix%s" % (
+        len(incomplete), ", such as " + incomplete[0] if incomplete else ""))
+
+    empty = [name for name, box in sorted(regions.items())
+             if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for x, y in centres.values())]
+    report.check("spare regions", bool(regions) and not empty, "%d regions, %d without a group%s" % (
+        len(regions), len(empty), ", such as " + empty[0] if empty else ""))
+
+    farthest = 0.0
+    far_cell = ""
+    points = list(centres.values())
+    for component in design.components.values():
+        if component.status == "UNPLACED" or SPARE_NAME.match(component.name):
+            continue
+        if component.master.startswith(utilization.PHYSICAL + ("TAPCELL",)) or sizes[component.master][2].startswith("BLOCK"):
+            continue
+        box = macro_box(component, sizes)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance = min((abs(x - px) + abs(y - py) for px, py in points), default=float("inf"))
+        if distance > farthest:
+            farthest, far_cell = distance, component.name
+    report.check("spare reach", farthest <= SPARE_REACH, "farthest cell %.1f um from a group (%.0f allowed)%s" % (
+        farthest, SPARE_REACH, "" if farthest <= SPARE_REACH else ", " + far_cell))
 
 
 def main():
@@ -280,6 +362,7 @@ def main():
     share = sum(areas.values()) / core
     low, high = STARTING_UTILIZATION if args.stage == "floorplan" else PLACED_UTILIZATION
     report.check("utilization", low <= share <= high, "%.1f%% of the L core (%.0f to %.0f%%)" % (100 * share, 100 * low, 100 * high))
+    boxes = {}
     if notch:
         check_notch_empty(report, design, sizes, notch)
         boxes = check_macros(report, design, sizes, width, height, notch)
@@ -287,6 +370,7 @@ def main():
     check_layers(report, design, sorted(glob.glob(args.flow + "/*.tcl")))
     if args.stage == "placed":
         check_chains(report, design)
+        check_spares(report, design, sizes, spare_regions(design, boxes, notch) if notch else {})
 
     print("%d checks failed" % report.failed if report.failed else "all checks passed")
     return 1 if report.failed else 0

@@ -1,11 +1,17 @@
+import contextlib
+import io
 import os
 import subprocess
 import sys
 import tempfile
 import textwrap
 import unittest
+from unittest import mock
 
 SCRIPTS = os.path.join(os.path.dirname(__file__), "..", "..", "scripts")
+sys.path.insert(0, SCRIPTS)
+import check_floorplan  # noqa: E402
+import layout_files  # noqa: E402
 
 LEF = """
 MACRO AND2x2_ASAP7_75t_SL
@@ -33,6 +39,23 @@ library (tiny) {
   }
 }
 """
+
+
+SPARE_SIZES = {"INVx2_ASAP7_75t_R": 0.216, "NAND2x1_ASAP7_75t_R": 0.324, "NOR2x1_ASAP7_75t_R": 0.324,
+               "AO22x1_ASAP7_75t_R": 0.486, "SDFHx1_ASAP7_75t_R": 1.35, "BUFx4_ASAP7_75t_R": 0.378,
+               "TIELOx1_ASAP7_75t_R": 0.162}
+SPARE_ROLES = [("inverter_0", "INVx2_ASAP7_75t_R"), ("inverter_1", "INVx2_ASAP7_75t_R"),
+               ("nand_0", "NAND2x1_ASAP7_75t_R"), ("nand_1", "NAND2x1_ASAP7_75t_R"),
+               ("nor_0", "NOR2x1_ASAP7_75t_R"), ("nor_1", "NOR2x1_ASAP7_75t_R"), ("mux", "AO22x1_ASAP7_75t_R"),
+               ("flop", "SDFHx1_ASAP7_75t_R"), ("buffer", "BUFx4_ASAP7_75t_R"), ("tie", "TIELOx1_ASAP7_75t_R")]
+
+
+def spare_group(region, index, x, y):
+    cells = []
+    for role, master in SPARE_ROLES:
+        cells.append(("spare_%s_g%d_%s" % (region, index, role), master, x, y))
+        x += int(SPARE_SIZES[master] * 1000)
+    return cells
 
 
 def design(die, components):
@@ -94,6 +117,29 @@ class LayoutChecks(unittest.TestCase):
         code, output = self.run_script(os.path.join(SCRIPTS, "vt_mix.py"), path, "--liberty", liberty)
         self.assertEqual(code, 1)
         self.assertIn("FAIL  SLVT 50.0%", output)
+
+
+    def test_spares_fail_on_a_missing_group(self):
+        sizes = {master: (width, 0.27, "CORE") for master, width in SPARE_SIZES.items()}
+        sizes["INVx1_ASAP7_75t_R"] = (0.162, 0.27, "CORE")
+        regions = {"left": (0.0, 0.0, 50.0, 60.0), "right": (50.0, 0.0, 100.0, 60.0)}
+        logic = [("u1", "INVx1_ASAP7_75t_R", 10000, 20000), ("u2", "INVx1_ASAP7_75t_R", 90000, 40000)]
+        whole = spare_group("left", 0, 25000, 30000) + spare_group("right", 0, 75000, 30000)
+        outputs = []
+        for components in (whole, whole[:len(SPARE_ROLES)]):
+            path = self.write("spares.def", design([(0, 0), (100000, 60000)], logic + components))
+            report = check_floorplan.Report()
+            output = io.StringIO()
+            with mock.patch.object(check_floorplan, "SPARE_GROUPS", 2), contextlib.redirect_stdout(output):
+                check_floorplan.check_spares(report, layout_files.read_def(path), sizes, regions)
+            outputs.append((report.failed, output.getvalue()))
+        self.assertEqual(outputs[0][0], 0, outputs[0][1])
+        failed, output = outputs[1]
+        self.assertEqual(failed, 3)
+        self.assertIn("FAIL  spare groups   1 groups (2 wanted)", output)
+        self.assertIn("FAIL  spare regions  2 regions, 1 without a group, such as right", output)
+        self.assertIn("FAIL  spare reach", output)
+        self.assertIn("PASS  spare mix", output)
 
 
 if __name__ == "__main__":
