@@ -63,7 +63,7 @@ scan-shift: $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
 # the including makefile keeps its own default goal
 .DEFAULT_GOAL := $(outer_goal)
 
-# unit tests of the reciprocal, the lane back end and the noise estimator against the model
+# unit tests of the reciprocal, the noise rounding, the lane back end and the noise estimator
 UNIT := build/unit
 UNIT_MODELS := tb/models/icg_cell.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
 BACK_RTL := rtl/mdr_clock_gate.sv rtl/mdr_recip.sv rtl/mdr_weight_unit.sv rtl/mdr_combiner.sv rtl/mdr_residual.sv \
@@ -77,13 +77,16 @@ unit-test:
 	python3 tests/unit/gen_recip_vectors.py $(UNIT)/recip
 	poppy sim $(UNIT_MODELS) rtl/mdr_clock_gate.sv rtl/mdr_recip.sv tests/unit/recip_tb.sv --top recip_tb \
 		+vectors=$(UNIT)/recip > $(UNIT)/recip.log 2>&1 || (tail -20 $(UNIT)/recip.log; exit 1)
-	@grep -E "PASS|FAIL" $(UNIT)/recip.log
+	@grep -E "PASS|FAIL" $(UNIT)/recip.log && grep -q "^PASS" $(UNIT)/recip.log
+	poppy sim $(UNIT_MODELS) rtl/mdr_clock_gate.sv rtl/mdr_noise_calc.sv tests/unit/noise_round_tb.sv --top noise_round_tb \
+		> $(UNIT)/noise_round.log 2>&1 || (tail -20 $(UNIT)/noise_round.log; exit 1)
+	@grep -E "PASS|FAIL" $(UNIT)/noise_round.log && grep -q "^PASS" $(UNIT)/noise_round.log
 	python3 tests/unit/gen_back_vectors.py --count 40000 --seed 11 $(UNIT)/back
 	poppy sim $(UNIT_MODELS) $(BACK_RTL) tests/unit/back_tb.sv --top back_tb \
 		+vectors=$(UNIT)/back > $(UNIT)/back.log 2>&1 || (tail -20 $(UNIT)/back.log; exit 1)
-	@grep -E "PASS|FAIL" $(UNIT)/back.log
+	@grep -E "PASS|FAIL" $(UNIT)/back.log && grep -q "^PASS" $(UNIT)/back.log
 	python3 tests/unit/gen_estimator_vectors.py --seed 3 --lines 40 --gap-rate 0.1 --lanes 1 --out $(UNIT)/estimator
 	poppy sim $(UNIT_MODELS) $(ESTIMATOR_RTL) tests/unit/estimator_tb.sv --top estimator_tb -G LANES=1 \
 		+in=$(UNIT)/estimator/estimator_in.hex +out=$(UNIT)/estimator/estimator_out.hex +stall=3 +seed=3 \
 		> $(UNIT)/estimator.log 2>&1 || (tail -20 $(UNIT)/estimator.log; exit 1)
-	@grep -E "PASS|FAIL" $(UNIT)/estimator.log
+	@grep -E "PASS|FAIL" $(UNIT)/estimator.log && grep -q "^PASS" $(UNIT)/estimator.log
