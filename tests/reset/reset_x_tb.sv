@@ -12,6 +12,9 @@ module reset_x_tb;
   localparam int LINES = 3;
   localparam int BEATS_PER_LINE = WIDTH / 2;
   localparam int MAX_REPORTS = 10;
+  localparam int BEATS = LINES * BEATS_PER_LINE;
+  localparam int FILL_CYCLES = 150;
+  localparam int HOLD_CYCLES = 60;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -58,9 +61,11 @@ module reset_x_tb;
   end
 
   // control outputs, once the reset has acted
-  int unknown_count = 0;
-  int output_beats = 0;
-  int output_lines = 0;
+  int          unknown_count = 0;
+  int          output_beats = 0;
+  int          output_lines = 0;
+  int          phase = 0;
+  logic [80:0] outputs [2][BEATS];
 
   always @(negedge clk) begin
     if (reset_edges >= RESET_EFFECT) begin
@@ -71,6 +76,8 @@ module reset_x_tb;
                  reset_edges, s_axis_tready, m_axis_tvalid, m_axis_tlast);
       end
       else if (m_axis_tvalid && m_axis_tready) begin
+        if (output_beats < BEATS)
+          outputs[phase][output_beats] = {m_axis_tlast, m_axis_tdata};
         output_beats++;
         output_lines += m_axis_tlast;
       end
@@ -88,37 +95,104 @@ module reset_x_tb;
       @(negedge clk);
   endtask
 
-  initial begin
-    process::self().srandom(1);
-    repeat (RESET_CYCLES) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (IDLE_CYCLES) @(negedge clk);
-
-    offer(1'b1, 1'b1, {64'd0, 16'(WIDTH), 8'd0, 8'h01});
-    for (int line = 0; line < LINES; line++)
-      for (int beat = 0; beat < BEATS_PER_LINE; beat++)
-        offer(1'b0, beat == BEATS_PER_LINE - 1, {$urandom, $urandom, $urandom});
-
+  task automatic stop_input();
     @(negedge clk);
     s_axis_tvalid = 1'b0;
     s_axis_tuser = 1'bx;
     s_axis_tlast = 1'bx;
     s_axis_tdata = 'x;
-  end
+  endtask
 
-  // a long output stall from the start, then a free output
+  logic [95:0] pixels [BEATS];
+
+  task automatic send_lines();
+    offer(1'b1, 1'b1, {64'd0, 16'(WIDTH), 8'd0, 8'h01});
+    for (int i = 0; i < BEATS; i++)
+      offer(1'b0, i % BEATS_PER_LINE == BEATS_PER_LINE - 1, pixels[i]);
+    stop_input();
+  endtask
+
+  bit phase_passed [2];
+
+  task automatic judge_phase(input string name);
+    phase_passed[phase] = output_beats == BEATS && output_lines == LINES;
+    if (!phase_passed[phase])
+      $error("%s: %0d output beats in %0d lines, expected %0d in %0d", name, output_beats, output_lines, BEATS, LINES);
+  endtask
+
+  // The same lines follow a reset from x and a reset taken under a long output stall, with
+  // advance low through it and beats in every stage. Both begin with a restart line, so their
+  // outputs must match beat for beat, and a gated register that the second reset misses or
+  // leaves stale shows as a difference.
+  int mismatches = 0;
+
   initial begin
-    repeat (RESET_CYCLES + STALL_CYCLES) @(negedge clk);
-    m_axis_tready = 1'b1;
-    repeat (DRAIN_CYCLES) @(negedge clk);
+    process::self().srandom(1);
+    for (int i = 0; i < BEATS; i++)
+      pixels[i] = {$urandom, $urandom, $urandom};
 
-    if (output_beats != LINES * BEATS_PER_LINE || output_lines != LINES)
-      $error("%0d output beats in %0d lines, expected %0d in %0d",
-             output_beats, output_lines, LINES * BEATS_PER_LINE, LINES);
+    // reset from x, with the output stalled from the start
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (IDLE_CYCLES) @(negedge clk);
+    fork
+      send_lines();
+      begin
+        repeat (STALL_CYCLES) @(negedge clk);
+        m_axis_tready = 1'b1;
+      end
+    join
+    repeat (DRAIN_CYCLES) @(negedge clk);
+    judge_phase("reset from x");
+
+    // fill the stalled pipeline with other lines until it takes no more, then reset it
+    m_axis_tready = 1'b0;
+    @(negedge clk);
+    s_axis_tvalid = 1'b1;
+    s_axis_tuser = 1'b0;
+    for (int beat = 0, waited = 0; waited < FILL_CYCLES; ) begin
+      bit taken;
+      s_axis_tlast = beat % BEATS_PER_LINE == BEATS_PER_LINE - 1;
+      s_axis_tdata = ~pixels[beat % BEATS];
+      taken = s_axis_tready === 1'b1;
+      @(negedge clk);
+      if (taken) begin
+        beat++;
+        waited = 0;
+      end else begin
+        waited++;
+      end
+    end
+    s_axis_tvalid = 1'b0;
+    rst_n = 1'b0;
+    phase = 1;
+    output_beats = 0;
+    output_lines = 0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (HOLD_CYCLES) @(negedge clk);
+    fork
+      send_lines();
+      begin
+        repeat (STALL_CYCLES) @(negedge clk);
+        m_axis_tready = 1'b1;
+      end
+    join
+    repeat (DRAIN_CYCLES) @(negedge clk);
+    judge_phase("reset under a stall");
+
+    for (int i = 0; i < BEATS; i++) begin
+      if (outputs[1][i] !== outputs[0][i]) begin
+        mismatches++;
+        if (mismatches <= MAX_REPORTS)
+          $error("beat %0d after the reset under a stall: %h, after the reset from x: %h", i, outputs[1][i], outputs[0][i]);
+      end
+    end
+
     if (unknown_count != 0)
       $error("%0d cycles with an unknown control output", unknown_count);
-    if (unknown_count == 0 && output_beats == LINES * BEATS_PER_LINE && output_lines == LINES)
-      $display("reset from x: pass (%0d output beats)", output_beats);
+    if (unknown_count == 0 && phase_passed[0] && phase_passed[1] && mismatches == 0)
+      $display("reset from x and under a stall: pass (%0d output beats each)", BEATS);
     $finish;
   end
 

@@ -59,6 +59,15 @@ def positions(rng, count):
         noise[strong] = low
         rows.append((noise, [rng.choice((0, SAMPLE_MAX, rng.randint(0, SAMPLE_MAX))) for _ in range(DIES)]))
 
+    # a weight of significand 1025 whose exponent is 17 above the least, so that after the shift
+    # only bit 0 of the significand stands below the round bit and the weight rounds up to 1
+    for die in range(DIES):
+        for _ in range(16):
+            low = rng.randint(NOISE_MIN, 1 << 12)
+            noise = [low] * DIES
+            noise[die] = rng.randint(65441, 65503) << (weight(low)[1] - 5)
+            rows.append((noise, [rng.randint(0, SAMPLE_MAX) for _ in range(DIES)]))
+
     # random positions
     while len(rows) < count:
         rows.append(([random_noise(rng) for _ in range(DIES)], [rng.randint(0, SAMPLE_MAX) for _ in range(DIES)]))
