@@ -1,10 +1,11 @@
-# clk, scan shift from the tester
+# clk, scan shift and capture from the tester
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# shift enable held on, and reset held inactive for the whole shift
-set_case_analysis 1 [get_ports scan_en]
+# reset held inactive through shift and capture
+# scan_en is left free, so the shift paths, its own transition before a capture edge and the
+# capture paths are all timed at the tester's period.
 set_case_analysis 1 [get_ports rst_n]
 
 # on-chip variation
@@ -18,6 +19,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
