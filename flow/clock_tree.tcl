@@ -27,11 +27,13 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-# memories onto the register tree
-# Each memory takes a buffer of its own, placed beside the nearest tree buffer that no clock gate
-# drives. Its clock then comes ahead of the registers around it, which spares hold buffers at the
-# memory inputs, and the long wire to the memory hangs on its own buffer, not on the leaf net of
-# the registers, whose clock slew it would spoil.
+# memories onto the register tree, each at its kind's lead on the register mean
+# Each memory takes a BUFx4 beside the ungated tree buffer that it taps, which keeps the long wire
+# off the tree, and a BUFx8 beside its clock pin, which keeps the edge there sharp. The tap is the
+# tree net whose arrival, plus the delay of that pair, lands nearest the target.
+source flow/memory_clocks.tcl
+lassign [read_memory_clock_targets flow/memory_clock_targets.txt] kinds
+
 set free_buffers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -50,38 +52,110 @@ foreach net [$block getNets] {
   }
   if {$gated} continue
   lassign [$driver getAvgXY] found x y
-  lappend free_buffers [list $x $y $net]
+  lappend free_buffers [list $x $y $net [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
 }
-set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set index 0
-foreach pin $memory_clocks {
-  lassign [$pin getAvgXY] found pin_x pin_y
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set reference [mean_clock_arrival clk slow]
+set tap_arrivals {}
+
+# The pair's delay is taken as an offset plus 0.5 ps/um of wire, and each um also costs 0.1 ps in
+# the choice, so that a near tap wins among equals. Taps are sought up to 130 um away, because the
+# tree nets near the line memories on the top edge all come too late for them.
+proc pick_tap {pin_x pin_y target offset} {
+  global free_buffers tap_arrivals
   set best ""
-  set best_distance 1e18
+  set best_cost 1e18
   foreach candidate $free_buffers {
-    lassign $candidate x y net
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $candidate
+    lassign $candidate x y net driver
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    if {$distance > 130} continue
+    if {![dict exists $tap_arrivals $net]} {
+      dict set tap_arrivals $net [mid_arrival $driver slow]
+    }
+    set cost [expr {abs([dict get $tap_arrivals $net] + $offset + 0.5 * $distance - $target) + 0.1 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $x $y $distance]
     }
   }
-  lassign $best x y net
-  set buffer [odb::dbInst_create $block $memory_buffer memory_clock_buffer_$index]
+  return $best
+}
+
+set tap_master [$db findMaster BUFx4_ASAP7_75t_L]
+set memory_master [$db findMaster BUFx8_ASAP7_75t_L]
+set index 0
+foreach pin $memory_clocks {
+  set inst [$pin getInst]
+  set kind [[$inst getMaster] getName]
+  if {![dict exists $kinds $kind]} {
+    error "no clock target for [$inst getName] ($kind)"
+  }
+  set target($index) [expr {$reference - [dict get $kinds $kind lead]}]
+  set offset($index) 60.0
+  set tap($index) ""
+  set sink($index) [get_pins [$inst getName]/clk]
+
+  set tap_buffer($index) [odb::dbInst_create $block $tap_master memory_clock_tap_$index]
+  set tap_net [odb::dbNet_create $block memory_clock_tap_$index]
+  $tap_net setSigType CLOCK
+  [$tap_buffer($index) findITerm Y] connect $tap_net
+  $tap_buffer($index) setPlacementStatus PLACED
+
+  # just outside the macro's pin edge, where its halo ends
+  set memory_buffer [odb::dbInst_create $block $memory_master memory_clock_buffer_$index]
   set memory_net [odb::dbNet_create $block memory_clock_$index]
   $memory_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $memory_net
+  [$memory_buffer findITerm A] connect $tap_net
+  [$memory_buffer findITerm Y] connect $memory_net
   $pin connect $memory_net
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  puts "[[$pin getInst] getName] clock on [$net getName] through [$buffer getName], [format %.1f [expr {$best_distance / 1000.0}]] um"
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - 2000}]
+  } else {
+    set x [expr {[$box xMax] + 1500}]
+  }
+  $memory_buffer setLocation $x [expr {int($pin_y)}]
+  $memory_buffer setPlacementStatus PLACED
   incr index
 }
+
+# the offset is first guessed, then measured, and the tap chosen again until it settles
+for {set pass 0} {$pass < 5} {incr pass} {
+  set moved 0
+  foreach index [lsort -integer [array names target]] {
+    lassign $tap($index) net tap_x tap_y distance
+    if {$net ne ""} {
+      set arrival [mid_arrival $sink($index) slow]
+      if {abs($arrival - $target($index)) <= 3.0} continue
+      set offset($index) [expr {$arrival - [dict get $tap_arrivals $net] - 0.5 * $distance}]
+    }
+    lassign [[lindex $memory_clocks $index] getAvgXY] found pin_x pin_y
+    set choice [pick_tap $pin_x $pin_y $target($index) $offset($index)]
+    if {[lindex $choice 0] eq $net} continue
+    set tap($index) $choice
+    lassign $choice net tap_x tap_y
+    [$tap_buffer($index) findITerm A] disconnect
+    [$tap_buffer($index) findITerm A] connect $net
+    $tap_buffer($index) setLocation [expr {int($tap_x)}] [expr {int($tap_y)}]
+    incr moved
+  }
+  if {!$moved} break
+  estimate_parasitics -placement
+}
+
+foreach index [lsort -integer [array names target]] {
+  lassign $tap($index) net tap_x tap_y distance
+  puts [format "%s clock on %s through %s, %.1f um, at %.1f ps for %.1f ps" [[[lindex $memory_clocks $index] getInst] getName] \
+    [$net getName] [$tap_buffer($index) getName] $distance [mid_arrival $sink($index) slow] $target($index)]
+}
+puts [format "register mean %.1f ps" $reference]
 global_connect
 
 # port budgets against the built tree
-set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
 
