@@ -505,6 +505,38 @@ def leak_segments(stream, generator, lines):
 
 # cases
 
+def sticky_segments(stream, generator):
+    # Every gadget above keeps die 0 as its quiet reference, so here each die in turn takes a
+    # weight of significand 1025 at 17 exponents above the least. Only bit 0 of the significand
+    # then stands below the round bit, and that sticky bit alone rounds the weight up to 1.
+    floor = 1
+    lowest = model.weight(gadget_n25(floor, 0, 0))[1]
+    gain = next(gain for gain in range(256)
+                if any(model.weight(gadget_n25(floor, gain, delta)) == (1025, lowest + 17)
+                       for delta in range(DELTA_LIMIT + 1)))
+    table = NoiseTable(floor, gain)
+    sticky = [delta for delta in table.by_sticky_bit[10] if table.weights[delta] == (1025, lowest + 17)]
+    widths = (44, 48)
+    for die in range(model.DIES):
+        width = widths[die % 2]
+        gadgets = []
+        for _ in range(width // GADGET_SPAN):
+            deltas = [0] * model.DIES
+            deltas[die] = generator.choice(sticky)
+            s, e = zip(*(table.weights[delta] for delta in deltas))
+            rounded_down = list(s)
+            rounded_down[die] = 1024
+
+            # samples for which a weight of 0 instead of 1 changes the result
+            while True:
+                samples = [generator.randrange(4096) for _ in range(model.DIES)]
+                if model.lane_result(list(s), list(e), samples) != model.lane_result(rounded_down, list(e), samples):
+                    break
+            gadgets.append((deltas, samples))
+        stream.packet(width_packet(width) + [(model.ADDRESS_GAIN, gain), (model.ADDRESS_FLOOR, floor)])
+        stream.lines(gadget_dies(gadgets, width), width, 1)
+
+
 def case_workload():
     stream = Stream(101)
     stream.packet([(model.ADDRESS_GAIN, 20), (model.ADDRESS_FLOOR, 32)])
@@ -762,6 +794,7 @@ def case_extremes():
     generator = random.Random(310)
     leak_segments(stream, generator, 10)
     tie_segments(stream, generator, 1260)
+    sticky_segments(stream, random.Random(312))
     stream.end()
     return stream.events
 
