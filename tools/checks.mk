@@ -54,9 +54,11 @@ reset-x: $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
 		--top reset_x_tb -nospecify --threads 4,$(CHECKS)/reset/netlist.log)
 
 # scan shift through all chains of the netlist
+# The spare flops stand outside the chains, so they are left out of the count.
 scan-shift: $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
 	@mkdir -p $(CHECKS)/scan
-	python3 tests/scan/scan_flops.py $(NETLIST) $(CHECKS)/scan/scan_flops.txt
+	grep -v -E '^\s*SDF\w+\s+spare_' $(NETLIST) > $(CHECKS)/scan/chained.v
+	python3 tests/scan/scan_flops.py $(CHECKS)/scan/chained.v $(CHECKS)/scan/scan_flops.txt
 	$(call check,poppy sim $(NETLIST_MODELS) $(NETLIST) tests/scan/scan_shift_tb.sv \
 		--top scan_shift_tb -nospecify --threads 4 +scan_flops=$(CHECKS)/scan/scan_flops.txt,$(CHECKS)/scan/netlist.log)
 
