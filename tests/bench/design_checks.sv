@@ -42,18 +42,18 @@ module skid_fifo_check #(
 endmodule
 
 // column-state writes at one lane
-// A write that meets no read is neither followed by a read or a write in the next cycle, and the
-// holding path would give the same word then. Delaying such a write by a cycle therefore changes
-// nothing, which is why the write-pending term needs no test of its own at this lane count.
+// A write that meets no read is followed by neither a read nor a write in the next cycle, and the
+// holding path would give the same word then. Holding such a write for a cycle as well therefore
+// changes nothing, so the read term of write-pending cannot be shown at this lane count.
 module column_write_check #(
   parameter int LANES = 1
 ) (
-  input logic           clk,
-  input logic           rst,
-  input logic           sum_read,
-  input logic           write_wanted,
-  input logic [7:0]     write_address,
-  input logic [7:0]     pending_address,
+  input logic            clk,
+  input logic            rst,
+  input logic            sum_read,
+  input logic            write_wanted,
+  input logic [7:0]      write_address,
+  input logic [7:0]      pending_address,
   input logic [4*60-1:0] write_columns,
   input logic [4*94-1:0] window_history
 );
