@@ -18,7 +18,7 @@ ROW_HEIGHT = 0.27
 TOP_SIGNAL_LAYER = 7
 STARTING_UTILIZATION = (0.63, 0.65)
 PLACED_UTILIZATION = (0.63, 0.75)
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB\d)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB\d)")
 SPARE_NAME = re.compile(r"^spare_(\w+?)_g(\d+)_\w+$")
 SPARE_MIX = {"INVx2_ASAP7_75t_R": 2, "NAND2x1_ASAP7_75t_R": 2, "NOR2x1_ASAP7_75t_R": 2, "AO22x1_ASAP7_75t_R": 1,
              "SDFHx1_ASAP7_75t_R": 1, "BUFx4_ASAP7_75t_R": 1, "TIELOx1_ASAP7_75t_R": 1}
