@@ -5,7 +5,7 @@ if {[info exists ::env(ABSTRACT)]} {
   set abstract $::env(ABSTRACT)
 }
 set trial $build/notch_trial
-set started [clock seconds]
+set started [clock milliseconds]
 
 # technology with its OVERLAP layer
 # The kit's LEF has that layer commented out, and without it the block counts as its bounding box.
@@ -174,7 +174,7 @@ write_db $trial/notch_trial.odb
 write_def $trial/notch_trial.def
 
 set pins [llength [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] eq "SIGNAL" ? 1 : [continue]}}]]
-set seconds [expr {[clock seconds] - $started}]
+set seconds [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]]
 if {$routed != $pins || $violations} {
   error "$routed of $pins block pins routed, [llength $unrouted] not ([lrange $unrouted 0 9]), $violations router violations"
 }
