@@ -99,7 +99,7 @@ foreach pin $memory_clocks {
   set sink($index) [get_pins [$inst getName]/clk]
 
   set tap_buffer($index) [odb::dbInst_create $block $tap_master memory_clock_tap_$index]
-  set tap_net [odb::dbNet_create $block memory_clock_tap_$index]
+  set tap_net [odb::dbNet_create $block memory_clock_feed_$index]
   $tap_net setSigType CLOCK
   [$tap_buffer($index) findITerm Y] connect $tap_net
   $tap_buffer($index) setPlacementStatus PLACED
