@@ -8,7 +8,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 LIBRARIES := flow/libraries.tcl tools/tools.mk
 
 .PHONY: all synth floorplan place clock-tree route eco gds lef abstract-check views picture check-floorplan utilization vt-mix \
-	flow-gate early model-test bench test-checks ci signoff clean FORCE
+	flow-gate early model-test bench test-checks memory-clocks worst-paths top-timing ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds picture
@@ -99,14 +99,14 @@ $(FLOW)/sutlej_mdr.lef: $(FLOW)/abstract.sums
 
 lef: $(FLOW)/sutlej_mdr.lef
 
-# a frame-store memory placed in the notch against the abstract (ABSTRACT=file tries another)
+# a small top of the block and a frame-store memory in the notch, with a routed net to every pin
 abstract-check: $(FLOW)/sutlej_mdr.lef
 	$(call run,$(LAYOUT) flow/abstract_check.tcl,abstract_check)
 	@tail -1 $(FLOW)/abstract_check.log
 
 # hand-off views: Liberty at each corner, netlist, parasitics, constraints of each mode, GDS and LEF
 VIEWS := $(FLOW)/views
-VIEW_FILES := $(addprefix $(VIEWS)/sutlej_mdr,_ss.lib _ff.lib _func.sdc _shift.sdc .v .spef)
+VIEW_FILES := $(addprefix $(VIEWS)/sutlej_mdr,_ss.lib _ff.lib _shift_ss.lib _shift_ff.lib _func.sdc _shift.sdc .v .spef)
 
 $(FLOW)/views.sums: $(FLOW)/final.odb flow/mode_sdc.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc \
 		constraints/functional.sdc $(LIBRARIES) FORCE
@@ -116,8 +116,10 @@ $(VIEW_FILES) &: $(FLOW)/views.sums
 	@mkdir -p $(VIEWS)/work
 	$(call run,VIEW_MODE=func $(LAYOUT) flow/mode_sdc.tcl,views_func)
 	$(call run,VIEW_MODE=shift $(LAYOUT) flow/mode_sdc.tcl,views_shift)
-	$(call run,VIEW_CORNER=slow $(LAYOUT) flow/views.tcl,views_slow)
-	$(call run,VIEW_CORNER=fast $(LAYOUT) flow/views.tcl,views_fast)
+	$(call run,VIEW_MODE=func VIEW_CORNER=slow $(LAYOUT) flow/views.tcl,views_slow)
+	$(call run,VIEW_MODE=func VIEW_CORNER=fast $(LAYOUT) flow/views.tcl,views_fast)
+	$(call run,VIEW_MODE=shift VIEW_CORNER=slow $(LAYOUT) flow/views.tcl,views_shift_slow)
+	$(call run,VIEW_MODE=shift VIEW_CORNER=fast $(LAYOUT) flow/views.tcl,views_shift_fast)
 	cp $(VIEWS)/work/sutlej_mdr_slow.v $(VIEWS)/sutlej_mdr.v
 	cp $(VIEWS)/work/sutlej_mdr_slow.spef $(VIEWS)/sutlej_mdr.spef
 
@@ -128,6 +130,19 @@ $(VIEWS)/sutlej_mdr.lef: $(FLOW)/sutlej_mdr.lef
 	cp $< $@
 
 views: $(VIEW_FILES) $(VIEWS)/sutlej_mdr.gds $(VIEWS)/sutlej_mdr.lef
+
+# that top timed at SS and FF with the block's Liberty views and with its netlist and SPEF
+TOP_TIMING := $(FLOW)/top_timing
+
+top-timing: abstract-check views
+	@mkdir -p $(TOP_TIMING)
+	python3 scripts/port_spef.py $(VIEWS)/sutlej_mdr.spef block notch_trial $(TOP_TIMING)/ports.spef
+	$(call run,VIEW_CORNER=slow TOP_VIEW=flat $(TIMER) flow/top_timing.tcl,top_timing_flat_slow)
+	$(call run,VIEW_CORNER=slow TOP_VIEW=liberty $(TIMER) flow/top_timing.tcl,top_timing_liberty_slow)
+	$(call run,VIEW_CORNER=fast TOP_VIEW=flat $(TIMER) flow/top_timing.tcl,top_timing_flat_fast)
+	$(call run,VIEW_CORNER=fast TOP_VIEW=liberty $(TIMER) flow/top_timing.tcl,top_timing_liberty_fast)
+	python3 scripts/compare_port_slack.py $(TOP_TIMING)/flat_slow.txt $(TOP_TIMING)/liberty_slow.txt
+	python3 scripts/compare_port_slack.py $(TOP_TIMING)/flat_fast.txt $(TOP_TIMING)/liberty_fast.txt
 
 # pictures of the placed and the final design
 $(FLOW)/picture.sums: $(FLOW)/placed.def flow/picture.tcl tools/tools.mk FORCE
@@ -143,6 +158,26 @@ $(FLOW)/routed.png: $(FLOW)/routed_picture.sums
 	$(call run,PICTURE_DEF=$(FLOW)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=900 $(PICTURE) flow/picture.tcl,routed_picture)
 
 picture: $(FLOW)/placed.png $(FLOW)/routed.png
+
+# memory clock arrivals and slews at SS against their targets, after the tree and on the final design
+MEMORY_CLOCKS := $(FLOW)/memory_clocks_tree.rpt $(FLOW)/memory_clocks_final.rpt
+
+$(FLOW)/memory_clocks_tree.rpt: $(FLOW)/clock_tree.odb scripts/memory_clocks.tcl flow/memory_clocks.tcl \
+		constraints/flow.sdc constraints/functional.sdc $(LIBRARIES)
+	$(call run,MEMORY_CLOCK_DB=$< MEMORY_CLOCK_REPORT=$@ $(LAYOUT) scripts/memory_clocks.tcl,memory_clocks_tree)
+
+$(FLOW)/memory_clocks_final.rpt: $(FLOW)/final.odb scripts/memory_clocks.tcl flow/memory_clocks.tcl \
+		constraints/flow.sdc constraints/functional.sdc $(LIBRARIES)
+	$(call run,MEMORY_CLOCK_DB=$< MEMORY_CLOCK_REPORT=$@ $(LAYOUT) scripts/memory_clocks.tcl,memory_clocks_final)
+
+memory-clocks: $(MEMORY_CLOCKS)
+	python3 scripts/check_memory_clocks.py $(MEMORY_CLOCKS)
+
+# the five worst setup and hold paths of each mode, from the last whole sign-off run
+$(FLOW)/worst_paths.rst: build/signoff/sutlej_mdr/report.json scripts/worst_paths.py
+	python3 scripts/worst_paths.py build/signoff/sutlej_mdr/timing > $@ || (rm -f $@; exit 1)
+
+worst-paths: $(FLOW)/worst_paths.rst
 
 # checks of the placed design
 check-floorplan: $(FLOW)/placed.def
@@ -176,7 +211,7 @@ model-test:
 bench:
 	$(SIGNOFF) run signoff/sutlej_mdr.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
-ci: model-test unit-test test-checks bench eco flow-gate check-floorplan early equiv
+ci: model-test unit-test test-checks bench eco abstract-check memory-clocks flow-gate check-floorplan early equiv
 
 # whole sign-off of the final design, then the project's own checks of its netlist
 # Every part runs even when one before it fails, so that one run lists all that is open. The
@@ -185,6 +220,9 @@ signoff: gds views
 	@rm -f $(FLOW)/signoff.failed
 	$(SIGNOFF) run signoff/sutlej_mdr.toml || echo signoff >> $(FLOW)/signoff.failed
 	$(MAKE) --no-print-directory vt-mix || echo vt-mix >> $(FLOW)/signoff.failed
+	$(MAKE) --no-print-directory memory-clocks || echo memory-clocks >> $(FLOW)/signoff.failed
+	$(MAKE) --no-print-directory worst-paths || echo worst-paths >> $(FLOW)/signoff.failed
+	$(MAKE) --no-print-directory top-timing || echo top-timing >> $(FLOW)/signoff.failed
 	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW)/final.v || echo equiv >> $(FLOW)/signoff.failed
 	$(MAKE) --no-print-directory reset-x NETLIST=$(FLOW)/final.v || echo reset-x >> $(FLOW)/signoff.failed
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW)/final.v || echo scan-shift >> $(FLOW)/signoff.failed
