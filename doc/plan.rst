@@ -562,8 +562,8 @@ There is one clock, ``clk``, and one synchronous reset. The modes are:
 =======  ========  ===========  ================================================
 mode     period    ``scan_en``  notes
 =======  ========  ===========  ================================================
-func     740.7 ps  0            capture mode, 22 ps setup and 8 ps hold uncertainty
-shift    10 ns     1            scan shift at 100 MHz, ``rst_n`` held inactive
+func     740.7 ps  0            functional mode, 22 ps setup and 8 ps hold uncertainty
+shift    10 ns     free         scan shift and capture at 100 MHz, ``rst_n`` held inactive
 =======  ========  ===========  ================================================
 
 All flip-flops are scan flops. The kit scan flop (``SDFH*``) has only an
@@ -581,12 +581,18 @@ Synthesis does no retiming, and registers keep their RTL names, so that
 equivalence checking pairs them directly. The layout flow times a single
 constraint set at the functional period with ``scan_en`` free of case
 analysis, so that the timer propagates clocks through the clock gates and the
-shift paths get hold repair. Its setup from ``scan_en`` is a multicycle of 13
-functional cycles (9.6 ns), because ``scan_en`` changes only on the tester's
-10 ns cycle. Sign-off reads one constraint set per mode and holds ``scan_en``
-constant in each, so no signed-off mode times a transition of ``scan_en``.
-Its buffer tree takes about 1.5 ns at SS from the pin to the farthest SE pin,
-which fits the 6 ns that the shift mode leaves after its 4 ns input delay.
+shift paths get hold repair.
+
+The shift mode is the tester's mode. ``scan_en`` is an input with the 4 ns
+input delay of every tester port and no case analysis, so the shift paths,
+the transition of ``scan_en`` one cycle before a capture edge and the capture
+paths are all timed at 100 MHz. Its buffer tree takes about 1.5 ns at SS from
+the pin to the farthest SE pin, which leaves 4.35 ns of the 6 ns after the
+input delay (sign-off check ``slack``, shift mode, on the layout of commit
+cd51ba3). The functional mode holds ``scan_en`` at 0. The layout flow gives
+paths from ``scan_en`` a multicycle of 8 functional cycles (5.9 ns less its
+300 ps input delay), so that it never budgets more than the shift-mode check
+allows.
 
 The SRAM clock pins are on the register clock tree. The tree is built with
 them disconnected, so that the builder does not give them a tree of their
