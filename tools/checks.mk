@@ -73,6 +73,23 @@ BACK_RTL := rtl/mdr_clock_gate.sv rtl/mdr_recip.sv rtl/mdr_weight_unit.sv rtl/md
 ESTIMATOR_RTL := rtl/mdr_clock_gate.sv rtl/mdr_sram_256x128.sv rtl/mdr_sram_256x64.sv rtl/mdr_gradient.sv \
 	rtl/mdr_column_sums.sv rtl/mdr_box_window.sv rtl/mdr_noise_calc.sv rtl/mdr_noise_estimator.sv
 
+# reciprocal after a reset with advance low: source, IN_BITS, OUT_BITS, log name, expected word
+define recip_reset
+	poppy sim $(UNIT_MODELS) rtl/mdr_clock_gate.sv $(1) tests/unit/recip_reset_tb.sv --top recip_reset_tb \
+		-G IN_BITS=$(2) -G OUT_BITS=$(3) > $(UNIT)/$(4).log 2>&1 || (tail -20 $(UNIT)/$(4).log; exit 1)
+	@grep -E "PASS|FAIL" $(UNIT)/$(4).log && grep -q "^$(5) " $(UNIT)/$(4).log
+endef
+
+# noise rounding over every low pair on a mutated copy: source, log name, expected word
+define noise_round
+	poppy sim $(UNIT_MODELS) rtl/mdr_clock_gate.sv $(1) tests/unit/noise_round_tb.sv --top noise_round_tb \
+		> $(UNIT)/$(2).log 2>&1 || (tail -20 $(UNIT)/$(2).log; exit 1)
+	@grep -E "PASS|FAIL" $(UNIT)/$(2).log && grep -q "^$(3) " $(UNIT)/$(2).log
+endef
+
+# the mutated copies of tests/unit/mutants.toml, each run by its test, which must give the listed word
+MUTANTS := $(UNIT)/mutants
+
 .PHONY: unit-test
 unit-test:
 	@mkdir -p $(UNIT)/recip $(UNIT)/back $(UNIT)/estimator
@@ -83,6 +100,8 @@ unit-test:
 	poppy sim $(UNIT_MODELS) rtl/mdr_clock_gate.sv rtl/mdr_noise_calc.sv tests/unit/noise_round_tb.sv --top noise_round_tb \
 		> $(UNIT)/noise_round.log 2>&1 || (tail -20 $(UNIT)/noise_round.log; exit 1)
 	@grep -E "PASS|FAIL" $(UNIT)/noise_round.log && grep -q "^PASS" $(UNIT)/noise_round.log
+	$(call recip_reset,rtl/mdr_recip.sv,16,11,recip_reset_16,PASS)
+	$(call recip_reset,rtl/mdr_recip.sv,19,20,recip_reset_19,PASS)
 	python3 tests/unit/gen_back_vectors.py --count 40000 --seed 11 $(UNIT)/back
 	poppy sim $(UNIT_MODELS) $(BACK_RTL) tests/unit/back_tb.sv --top back_tb \
 		+vectors=$(UNIT)/back > $(UNIT)/back.log 2>&1 || (tail -20 $(UNIT)/back.log; exit 1)
@@ -92,3 +111,10 @@ unit-test:
 		+in=$(UNIT)/estimator/estimator_in.hex +out=$(UNIT)/estimator/estimator_out.hex +stall=3 +seed=3 \
 		> $(UNIT)/estimator.log 2>&1 || (tail -20 $(UNIT)/estimator.log; exit 1)
 	@grep -E "PASS|FAIL" $(UNIT)/estimator.log && grep -q "^PASS" $(UNIT)/estimator.log
+	python3 tests/unit/mutate.py recip_gate_3_reset $(MUTANTS)/recip_gate_3_reset
+	$(call recip_reset,$(MUTANTS)/recip_gate_3_reset/mdr_recip.sv,16,11,recip_gate_3_reset_16,FAIL)
+	$(call recip_reset,$(MUTANTS)/recip_gate_3_reset/mdr_recip.sv,19,20,recip_gate_3_reset_19,FAIL)
+	python3 tests/unit/mutate.py noise_odd_spread_bit_4 $(MUTANTS)/noise_odd_spread_bit_4
+	$(call noise_round,$(MUTANTS)/noise_odd_spread_bit_4/mdr_noise_calc.sv,noise_odd_spread_bit_4,PASS)
+	python3 tests/unit/mutate.py noise_odd_spread_bit_5 $(MUTANTS)/noise_odd_spread_bit_5
+	$(call noise_round,$(MUTANTS)/noise_odd_spread_bit_5/mdr_noise_calc.sv,noise_odd_spread_bit_5,FAIL)
