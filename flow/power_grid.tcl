@@ -11,7 +11,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 2.0
+# A feed point between two M8 crossings of its rail reaches the grid only along the M9 strap, at
+# 0.2 ohm/um, so M8 is narrow and dense: a feed is then at most 0.8 um of M9 from a crossing.
+# The deck wants 1 um between long M8 edges.
+add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 1.0 -pitch 3.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
