@@ -8,7 +8,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 LIBRARIES := flow/libraries.tcl tools/tools.mk
 
 .PHONY: all synth floorplan place clock-tree route eco gds lef abstract-check views picture check-floorplan utilization vt-mix \
-	flow-gate early model-test bench test-checks memory-clocks worst-paths top-timing ci signoff clean FORCE
+	flow-gate early model-test bench test-checks memory-clocks worst-paths top-timing feed-alignment ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds picture
@@ -178,6 +178,18 @@ $(FLOW)/worst_paths.rst: build/signoff/sutlej_mdr/report.json scripts/worst_path
 	python3 scripts/worst_paths.py build/signoff/sutlej_mdr/timing > $@ || (rm -f $@; exit 1)
 
 worst-paths: $(FLOW)/worst_paths.rst
+
+# least favourable alignment of the chip's bump array, by the flow's drop analysis at the
+# workload's power of the last whole sign-off run
+FEED := $(FLOW)/feed_alignment
+INSTANCE_POWER ?= build/signoff/sutlej_mdr/power/instances.tsv
+
+feed-alignment: $(FLOW)/final.odb
+	rm -rf $(FEED)
+	python3 scripts/feed_points.py --sources $(FEED) --step 0.9 1.0
+	$(call run,INSTANCE_POWER=$(INSTANCE_POWER) FEED_SOURCES=$(FEED) $(LAYOUT) flow/feed_alignment.tcl,feed_alignment)
+	python3 scripts/feed_points.py --rank $(FEED) $(FLOW)/feed_alignment.log > $(FLOW)/feed_alignment.rpt
+	@cat $(FLOW)/feed_alignment.rpt
 
 # checks of the placed design
 check-floorplan: $(FLOW)/placed.def
