@@ -10,6 +10,8 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tests" / "unit"))
+import mutate  # noqa: E402
 BENCH = "tb/sutlej_mdr_tb.sv"
 DESIGN_CHECKS = "tests/bench/design_checks.sv"
 INSTANCE = "sutlej_mdr dut ("
@@ -34,10 +36,11 @@ def default_lanes():
     return int(match.group(1))
 
 
-def build(design, folder, lanes):
+def build(design, folder, lanes, replaced=None):
     folder.mkdir(parents=True, exist_ok=True)
     bench = design["bench"]
-    files = design["files"] + [model for model in simulation_models() if model not in design["files"]]
+    files = [str((replaced or {}).get(name, name)) for name in design["files"]]
+    files += [model for model in simulation_models() if model not in design["files"]]
     # sign-off's bench may not reach inside the design, so the bound checks are added here only
     bench_files = list(bench["files"]) + [DESIGN_CHECKS]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -104,6 +107,8 @@ def main():
     parser.add_argument("out", nargs="?", default="build/bench", help="build folder (default build/bench)")
     parser.add_argument("--lanes", choices=["1", "2", "both"], default="both")
     parser.add_argument("--test", action="append", help="run only this case (repeatable)")
+    parser.add_argument("--mutant", help="run on a copy of the RTL with this mutant of tests/unit/mutants.toml "
+                        "and compare the outcome with the one listed there")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -116,10 +121,22 @@ def main():
         runs = [plusargs for plusargs in runs if any(f"+test={name}" in plusargs.split() for name in args.test)]
     lanes_list = [1, 2] if args.lanes == "both" else [int(args.lanes)]
 
+    # mutated copy of one RTL file
+    replaced = {}
+    mutant = None
+    if args.mutant:
+        mutant = mutate.entry(args.mutant)
+        if mutant["file"] not in design["files"]:
+            sys.exit(f"{args.mutant}: {mutant['file']} is not a design file")
+        replaced[mutant["file"]] = mutate.write_copy(mutant, out / "mutant")
+        if "lanes" in mutant and args.lanes == "both":
+            lanes_list = list(mutant["lanes"])
+
     failed = 0
+    caught = 0
     for lanes in lanes_list:
         folder = out / f"lanes{lanes}"
-        simulator = build(design, folder, lanes)
+        simulator = build(design, folder, lanes, replaced)
         if simulator is None:
             failed += 1
             continue
@@ -133,9 +150,21 @@ def main():
             if reason:
                 print(f"        {reason}")
             failed += verdict != "PASS"
+            caught += verdict == "FAIL" and mutant is not None and "check" in mutant and f".{mutant['check']}" in reason
 
     print("all runs passed" if failed == 0 else f"{failed} failed")
-    return 1 if failed else 0
+    if mutant is None:
+        return 1 if failed else 0
+
+    # a mutant meant to break a check must fail on that check's own message in at least one run
+    if mutant["expect"] == "PASS":
+        met = failed == 0
+    else:
+        met = caught > 0
+    wanted = f"{mutant['expect']} on {mutant['check']}" if "check" in mutant else mutant["expect"]
+    shown = f"FAIL on {mutant['check']} in {caught} runs" if caught else ("PASS" if failed == 0 else f"FAIL in {failed} runs")
+    print(f"mutant {args.mutant}: expected {wanted}, got {shown}: {'as expected' if met else 'NOT AS EXPECTED'}")
+    return 0 if met else 1
 
 
 if __name__ == "__main__":

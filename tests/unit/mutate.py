@@ -8,28 +8,34 @@ ROOT = Path(__file__).resolve().parents[2]
 LIST = ROOT / "tests" / "unit" / "mutants.toml"
 
 
+def entry(name):
+    mutants = {entry["name"]: entry for entry in tomllib.loads(LIST.read_text())["mutant"]}
+    if name not in mutants:
+        sys.exit(f"no mutant named {name} in {LIST.relative_to(ROOT)}")
+    return mutants[name]
+
+
+def write_copy(mutant, out):
+    source = ROOT / mutant["file"]
+    text = source.read_text()
+    # the edit must land exactly once, or the copy would test something else
+    if text.count(mutant["find"]) != 1:
+        sys.exit(f"{mutant['name']}: the text to change occurs {text.count(mutant['find'])} times in {mutant['file']}")
+
+    out = Path(out)
+    out.mkdir(parents=True, exist_ok=True)
+    copy = out / source.name
+    copy.write_text(text.replace(mutant["find"], mutant["replace"]))
+    return copy
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a copy of one RTL file with a listed mutant applied.")
     parser.add_argument("name", help="mutant name in tests/unit/mutants.toml")
     parser.add_argument("out", help="folder for the mutated copy")
     args = parser.parse_args()
 
-    mutants = {entry["name"]: entry for entry in tomllib.loads(LIST.read_text())["mutant"]}
-    if args.name not in mutants:
-        sys.exit(f"no mutant named {args.name} in {LIST.relative_to(ROOT)}")
-    mutant = mutants[args.name]
-
-    source = ROOT / mutant["file"]
-    text = source.read_text()
-    # the edit must land exactly once, or the copy would test something else
-    if text.count(mutant["find"]) != 1:
-        sys.exit(f"{args.name}: the text to change occurs {text.count(mutant['find'])} times in {mutant['file']}")
-
-    out = Path(args.out)
-    out.mkdir(parents=True, exist_ok=True)
-    copy = out / source.name
-    copy.write_text(text.replace(mutant["find"], mutant["replace"]))
-    print(copy)
+    print(write_copy(entry(args.name), args.out))
     return 0
 
 
