@@ -230,7 +230,7 @@ ci: model-test unit-test test-checks bench eco abstract-check memory-clocks flow
 # sign-off line stays apart from the lines that call make, which run even under make -n.
 signoff: gds views
 	@rm -f $(FLOW)/signoff.failed
-	$(SIGNOFF) run signoff/sutlej_mdr.toml || echo signoff >> $(FLOW)/signoff.failed
+	$(SIGNOFF) run signoff/sutlej_mdr.toml $(SIGNOFF_FLAGS) || echo signoff >> $(FLOW)/signoff.failed
 	$(MAKE) --no-print-directory vt-mix || echo vt-mix >> $(FLOW)/signoff.failed
 	$(MAKE) --no-print-directory memory-clocks || echo memory-clocks >> $(FLOW)/signoff.failed
 	$(MAKE) --no-print-directory worst-paths || echo worst-paths >> $(FLOW)/signoff.failed
