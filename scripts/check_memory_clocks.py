@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
+import os
 import re
 import sys
 
@@ -13,13 +15,40 @@ LINES = {
 
 
 class Verdicts:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.failed = 0
+        self.open = 0
+        self.pending = pending or {}
+        self.matched = set()
 
     def report(self, good, item, detail):
-        print("%s  %-50s %s" % ("PASS" if good else "FAIL", item, detail))
-        if not good:
+        rows = [row for row in self.pending if fnmatch.fnmatchcase(item, row)]
+        if good:
+            print("PASS  %-50s %s" % (item, detail))
+        elif rows:
+            self.matched.update(rows)
+            self.open += 1
+            print("OPEN  %-50s %s (pending: %s)" % (item, detail, self.pending[rows[0]]))
+        else:
             self.failed += 1
+            print("FAIL  %-50s %s" % (item, detail))
+
+
+def read_pending(path):
+    """Rows NAME:memory-clocks:MEMORY of the pending list, MEMORY as a pattern."""
+    rows = {}
+    if not os.path.exists(path):
+        return rows
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            key, _, reason = line.partition(" ")
+            parts = key.split(":", 2)
+            if len(parts) == 3 and parts[1] == "memory-clocks":
+                rows[parts[2]] = reason.strip()
+    return rows
 
 
 def read_targets(path):
@@ -101,9 +130,10 @@ def main():
     parser = argparse.ArgumentParser(description="memory clock arrivals at SS against their targets")
     parser.add_argument("reports", nargs="+", help="reports of scripts/memory_clocks.tcl")
     parser.add_argument("--targets", default="flow/memory_clock_targets.txt")
+    parser.add_argument("--pending", default="signoff/pending", help="rows NAME:memory-clocks:MEMORY that are listed as open")
     args = parser.parse_args()
 
-    verdicts = Verdicts()
+    verdicts = Verdicts(read_pending(args.pending))
     try:
         kinds, memories = read_targets(args.targets)
     except (OSError, ValueError) as error:
@@ -116,7 +146,10 @@ def main():
     for path in args.reports:
         check_report(path, kinds, memories, verdicts)
 
-    print("memory clocks failed: %d" % verdicts.failed if verdicts.failed else "memory clocks passed")
+    for row in sorted(set(verdicts.pending) - verdicts.matched):
+        verdicts.failed += 1
+        print("FAIL  %-50s pending row under which nothing fails" % row)
+    print("memory clocks failed: %d, open: %d" % (verdicts.failed, verdicts.open))
     return 1 if verdicts.failed else 0
 
 

@@ -46,7 +46,7 @@ class MemoryClocks(unittest.TestCase):
         if text is not None:
             with open(path, "w") as handle:
                 handle.write(text)
-        result = subprocess.run([sys.executable, CHECK, path, "--targets", TARGETS], capture_output=True, text=True)
+        result = subprocess.run([sys.executable, CHECK, path, "--targets", TARGETS, "--pending", os.devnull], capture_output=True, text=True)
         return result.returncode, result.stdout
 
     def test_targets_name_twelve_memories(self):
