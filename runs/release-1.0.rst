@@ -3,8 +3,8 @@ Release run of commit cff1c74
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit cff1c74,
 with an empty HOME, from synthesis to the GDS, the views, the whole
-sign-off run and the project's scripts. It started at 14:13 and ended at
-14:39 UTC (26 minutes) and wrote runs/signoff.csv.
+sign-off run and the project's scripts. It started at 14:18 UTC and took
+21 minutes and wrote runs/signoff.csv.
 
 ::
 
