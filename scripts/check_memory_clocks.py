@@ -130,7 +130,7 @@ def main():
     parser = argparse.ArgumentParser(description="memory clock arrivals at SS against their targets")
     parser.add_argument("reports", nargs="+", help="reports of scripts/memory_clocks.tcl")
     parser.add_argument("--targets", default="flow/memory_clock_targets.txt")
-    parser.add_argument("--pending", default="signoff/pending", help="rows NAME:memory-clocks:MEMORY that are listed as open")
+    parser.add_argument("--pending", default="flow/memory_clocks.pending", help="rows NAME:memory-clocks:MEMORY that are listed as open")
     args = parser.parse_args()
 
     verdicts = Verdicts(read_pending(args.pending))
