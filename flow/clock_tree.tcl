@@ -28,9 +28,11 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # memories onto the register tree, each at its kind's lead on the register mean
-# Each memory takes a BUFx4 beside the ungated tree buffer that it taps, which keeps the long wire
-# off the tree, and a BUFx8 beside its clock pin, which keeps the edge there sharp. The tap is the
-# tree net whose arrival, plus the delay of that pair, lands nearest the target.
+# Each memory takes a BUFx16f beside the ungated tree buffer that it taps, which keeps the long wire
+# off the tree, and another beside its clock pin, which keeps the edge there sharp. The tap is the
+# tree net whose arrival, plus the delay of that pair, lands nearest the target. A BUFx4 and BUFx8
+# pair took about 115 ps over the 95 um to a line memory, more than the earliest tree net near the
+# top edge leaves for it, and those memories came 15 to 20 ps late.
 source flow/memory_clocks.tcl
 lassign [read_memory_clock_targets flow/memory_clock_targets.txt] kinds
 
@@ -64,14 +66,14 @@ set tap_arrivals {}
 # The pair's delay is taken as an offset plus 0.5 ps/um of wire, and each um also costs 0.1 ps in
 # the choice, so that a near tap wins among equals. Taps are sought up to 130 um away, because the
 # tree nets near the line memories on the top edge all come too late for them.
-proc pick_tap {pin_x pin_y target offset} {
+proc pick_tap {pin_x pin_y target offset tried} {
   global free_buffers tap_arrivals
   set best ""
   set best_cost 1e18
   foreach candidate $free_buffers {
     lassign $candidate x y net driver
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
-    if {$distance > 130} continue
+    if {$distance > 130 || [dict exists $tried $net]} continue
     if {![dict exists $tap_arrivals $net]} {
       dict set tap_arrivals $net [mid_arrival $driver slow]
     }
@@ -84,8 +86,8 @@ proc pick_tap {pin_x pin_y target offset} {
   return $best
 }
 
-set tap_master [$db findMaster BUFx4_ASAP7_75t_L]
-set memory_master [$db findMaster BUFx8_ASAP7_75t_L]
+set tap_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set memory_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set index 0
 foreach pin $memory_clocks {
   set inst [$pin getInst]
@@ -123,34 +125,80 @@ foreach pin $memory_clocks {
   incr index
 }
 
-# the offset is first guessed, then measured, and the tap chosen again until it settles
-for {set pass 0} {$pass < 5} {incr pass} {
+proc move_tap {index choice} {
+  global tap tap_buffer
+  set tap($index) $choice
+  lassign $choice net tap_x tap_y
+  [$tap_buffer($index) findITerm A] disconnect
+  [$tap_buffer($index) findITerm A] connect $net
+  $tap_buffer($index) setLocation [expr {int($tap_x)}] [expr {int($tap_y)}]
+}
+
+# the offset is first guessed, then measured, and a new tap tried until one lands within 3 ps
+# The model of the pair's delay misses by up to 25 ps at the longer wires, so each tap is measured,
+# never tried twice, and the memory keeps the best one measured. Tree levels near the top edge
+# are further apart than the window, so a tap that comes early first slows the buffer at the pin,
+# one size at a time, before another tap is tried.
+set pin_masters {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+for {set index 0} {$index < [array size target]} {incr index} {
+  set tried($index) {}
+  set size($index) 0
+  set pin_buffer($index) [$block findInst memory_clock_buffer_$index]
+}
+for {set pass 0} {$pass < 12} {incr pass} {
   set moved 0
   foreach index [lsort -integer [array names target]] {
     lassign $tap($index) net tap_x tap_y distance
     if {$net ne ""} {
-      set arrival [mid_arrival $sink($index) slow]
-      if {abs($arrival - $target($index)) <= 3.0} continue
-      set offset($index) [expr {$arrival - [dict get $tap_arrivals $net] - 0.5 * $distance}]
+      set error [expr {[mid_arrival $sink($index) slow] - $target($index)}]
+      dict set tried($index) [list $net $size($index)] [list [expr {abs($error)}] $tap($index) $size($index)]
+      if {abs($error) <= 3.0} continue
+      if {$error < 0 && $size($index) < [llength $pin_masters] - 1} {
+        incr size($index)
+        $pin_buffer($index) swapMaster [$db findMaster [lindex $pin_masters $size($index)]]
+        incr moved
+        continue
+      }
+      if {$size($index) == 0} {
+        set offset($index) [expr {$error + $target($index) - [dict get $tap_arrivals $net] - 0.5 * $distance}]
+      }
+    }
+    set nets {}
+    foreach key [dict keys $tried($index)] {
+      dict set nets [lindex $key 0] 1
     }
     lassign [[lindex $memory_clocks $index] getAvgXY] found pin_x pin_y
-    set choice [pick_tap $pin_x $pin_y $target($index) $offset($index)]
-    if {[lindex $choice 0] eq $net} continue
-    set tap($index) $choice
-    lassign $choice net tap_x tap_y
-    [$tap_buffer($index) findITerm A] disconnect
-    [$tap_buffer($index) findITerm A] connect $net
-    $tap_buffer($index) setLocation [expr {int($tap_x)}] [expr {int($tap_y)}]
+    set choice [pick_tap $pin_x $pin_y $target($index) $offset($index) $nets]
+    if {$choice eq ""} continue
+    move_tap $index $choice
+    set size($index) 0
+    $pin_buffer($index) swapMaster [$db findMaster [lindex $pin_masters 0]]
     incr moved
   }
   if {!$moved} break
   estimate_parasitics -placement
 }
 
+set moved 0
+foreach index [lsort -integer [array names target]] {
+  set error [expr {[mid_arrival $sink($index) slow] - $target($index)}]
+  dict set tried($index) [list [lindex $tap($index) 0] $size($index)] [list [expr {abs($error)}] $tap($index) $size($index)]
+  lassign [lindex [lsort -real -index 0 [dict values $tried($index)]] 0] best_error best_tap best_size
+  if {[lindex $best_tap 0] ne [lindex $tap($index) 0] || $best_size != $size($index)} {
+    move_tap $index $best_tap
+    set size($index) $best_size
+    $pin_buffer($index) swapMaster [$db findMaster [lindex $pin_masters $best_size]]
+    incr moved
+  }
+}
+if {$moved} {
+  estimate_parasitics -placement
+}
+
 foreach index [lsort -integer [array names target]] {
   lassign $tap($index) net tap_x tap_y distance
-  puts [format "%s clock on %s through %s, %.1f um, at %.1f ps for %.1f ps" [[[lindex $memory_clocks $index] getInst] getName] \
-    [$net getName] [$tap_buffer($index) getName] $distance [mid_arrival $sink($index) slow] $target($index)]
+  puts [format "%s clock on %s through %s and a %s, %.1f um, at %.1f ps for %.1f ps" [[[lindex $memory_clocks $index] getInst] getName] \
+    [$net getName] [$tap_buffer($index) getName] [lindex $pin_masters $size($index)] $distance [mid_arrival $sink($index) slow] $target($index)]
 }
 puts [format "register mean %.1f ps" $reference]
 global_connect
