@@ -132,15 +132,18 @@ $(VIEWS)/sutlej_mdr.lef: $(FLOW)/sutlej_mdr.lef
 views: $(VIEW_FILES) $(VIEWS)/sutlej_mdr.gds $(VIEWS)/sutlej_mdr.lef
 
 # that top timed at SS and FF with the block's Liberty views and with its netlist and SPEF
+# Both are timed by the layout tool, whose timer wrote the views. The standalone timer computes a
+# cell loaded below its table's first index differently, which alone put 6 ps between the flat
+# and Liberty hold slack at m_axis_tready.
 TOP_TIMING := $(FLOW)/top_timing
 
 top-timing: abstract-check views
 	@mkdir -p $(TOP_TIMING)
 	python3 scripts/port_spef.py $(VIEWS)/sutlej_mdr.spef block notch_trial $(TOP_TIMING)/ports.spef
-	$(call run,VIEW_CORNER=slow TOP_VIEW=flat $(TIMER) flow/top_timing.tcl,top_timing_flat_slow)
-	$(call run,VIEW_CORNER=slow TOP_VIEW=liberty $(TIMER) flow/top_timing.tcl,top_timing_liberty_slow)
-	$(call run,VIEW_CORNER=fast TOP_VIEW=flat $(TIMER) flow/top_timing.tcl,top_timing_flat_fast)
-	$(call run,VIEW_CORNER=fast TOP_VIEW=liberty $(TIMER) flow/top_timing.tcl,top_timing_liberty_fast)
+	$(call run,VIEW_CORNER=slow TOP_VIEW=flat $(LAYOUT) flow/top_timing.tcl,top_timing_flat_slow)
+	$(call run,VIEW_CORNER=slow TOP_VIEW=liberty $(LAYOUT) flow/top_timing.tcl,top_timing_liberty_slow)
+	$(call run,VIEW_CORNER=fast TOP_VIEW=flat $(LAYOUT) flow/top_timing.tcl,top_timing_flat_fast)
+	$(call run,VIEW_CORNER=fast TOP_VIEW=liberty $(LAYOUT) flow/top_timing.tcl,top_timing_liberty_fast)
 	python3 scripts/compare_port_slack.py $(TOP_TIMING)/flat_slow.txt $(TOP_TIMING)/liberty_slow.txt
 	python3 scripts/compare_port_slack.py $(TOP_TIMING)/flat_fast.txt $(TOP_TIMING)/liberty_fast.txt
 
