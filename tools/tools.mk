@@ -8,4 +8,3 @@ LAYOUT = laypnr -threads 4 -no_splash -exit
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
 GDS_MERGE = klayout -zz -r
 SIGNOFF = signoff
-TIMER = sta -no_splash -threads 4 -exit
