@@ -46,3 +46,44 @@ undefined OVERLAP layer and treats the block as its bounding box, although
 the metal obstructions still leave the notch free for routing. The
 integration notes must say that the top enables that layer. The abstract
 was not read by any tool other than the layout flow and OpenROAD.
+
+Pin access from the top
+-----------------------
+
+The placement trial routed no net, so it could not show whether a top
+reaches the pins. The ``s_axis_*`` pins on M4 end 0.096 um short of the
+notch's inner edge, inside the abstract's M4 obstruction of (0, 113.670) to
+(167.994, 174.960) um, so a wire of the top that comes from the notch must
+enter the obstruction to reach them. The trial is now a small top: the
+block, the memory in the notch, and one net of the top from outside the
+block to each of the 218 signal pins (from the notch for ``s_axis_*``,
+from below for ``m_axis_*``, from the left for clock, reset and scan),
+placed and routed by the detailed router.
+
+On the first run every input pin stayed unconnected, with 200 router
+violations. The abstract now opens M4 in one column between the pins' ends
+and the notch's edge, from 167.898 to 167.994 um and from 125.880 to
+173.040 um, and the abstract script fails if the opening would uncover any
+metal of the block other than the pins it serves. The block's own routing
+is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first routed trial, before commit 99d2258
+     - commit 99d2258 and later
+   * - ``s_axis_*`` pins left unconnected
+     - 100 of 100
+     - 0 (218 of 218 signal pins routed)
+   * - router violations
+     - 200
+     - 0
+
+::
+
+    opening on M4 at 167.898 125.880 167.994 173.040 um for 100 pins
+    218 of 218 block pins routed from outside the block with 0 router violations in 0.3 s
+
+``make abstract-check`` runs this top in CI. The figures above are from the
+layout of commit 56f40aa.
