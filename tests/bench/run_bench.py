@@ -69,8 +69,9 @@ def build(design, folder, lanes, replaced=None):
     return folder / "obj" / "sim"
 
 
+# the bound checks' counts follow BENCH PASS, since they are written at the end of the run
 def judge(lines):
-    own = [line for line in lines if line.strip() and not line.startswith("- ")]
+    own = [line for line in lines if line.strip() and not line.startswith(("- ", "CHECK "))]
     failures = [line for line in own if "BENCH FAIL" in line or "%Error" in line]
     if failures:
         return "FAIL", failures[0]
@@ -95,11 +96,21 @@ def run(simulator, folder, plusargs, period):
     verdict, reason = ("FAIL", f"no end after {RUN_SECONDS} s") if timed_out else judge(lines)
 
     figures = {}
+    counts = {}
     for line in lines:
         if line.startswith("FIGURE "):
             _, key, value = line.split()
             figures[key] = value
-    return name, verdict, reason, seconds, figures
+        elif line.startswith("CHECK "):
+            words = line.split()
+            check = words[1].rsplit(".", 1)[-1]
+            for key, value in zip(words[2::2], words[3::2]):
+                counts[f"{check}.{key}"] = counts.get(f"{check}.{key}", 0) + int(value)
+
+    # a pass without the counts means the bound checks never reached the end of the run
+    if verdict == "PASS" and not counts:
+        verdict, reason = "FAIL", "no CHECK line from the bound checks"
+    return name, verdict, reason, seconds, figures, counts
 
 
 def main():
@@ -144,9 +155,11 @@ def main():
             results = list(pool.map(lambda plusargs: run(simulator, folder, plusargs, period), runs))
         total = sum(result[3] for result in results)
         print(f"LANES = {lanes}: {len(results)} runs, {total:.1f} s of simulation")
-        for name, verdict, reason, seconds, figures in results:
+        for name, verdict, reason, seconds, figures, counts in results:
             shown = " ".join(f"{key}={value}" for key, value in figures.items() if key != "cycles")
             print(f"  {verdict}  {name:32s} {seconds:6.1f} s  {shown}")
+            if counts:
+                print("        judged " + " ".join(f"{key}={value}" for key, value in counts.items()))
             if reason:
                 print(f"        {reason}")
             failed += verdict != "PASS"
