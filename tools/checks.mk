@@ -120,8 +120,8 @@ unit-test:
 	$(call noise_round,$(MUTANTS)/noise_odd_spread_bit_5/mdr_noise_calc.sv,noise_odd_spread_bit_5,FAIL)
 
 # bench runs with the bound checks, on the RTL and on the listed mutated copies
-# estimator_line_gain_inverted is left out because it does not give its listed outcome.
-BENCH_MUTANTS := column_read_after_write column_pending_address input_gain_every_beat column_pending_read_stuck
+BENCH_MUTANTS := column_read_after_write column_pending_address input_gain_every_beat column_pending_read_stuck \
+	estimator_line_gain_inverted box_window_from_stage_1 box_gain_every_pair output_advance_at_two
 
 .PHONY: bench-checks
 bench-checks:
