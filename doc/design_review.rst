@@ -200,18 +200,18 @@ Changes after the freeze
    * - C7
      - At one lane the four-entry skid FIFO never holds more than two beats, so two entries (about 160 flops) serve no case.
      - minor
-     - None yet. The four entries are needed at two lanes, and sizing the FIFO by the lane count is an RTL change left open.
-     - not covered
+     - The depth follows ``LANES``: two entries at one lane and four at two, derived in the specification from the beats in flight when ``advance`` falls (commit ed6f7e5, the one RTL change after the freeze that this finding allows).
+     - bench runs ``stalls`` and the one-cycle stall cases at both lane counts, with the FIFO's highest occupancy asserted (2 at one lane, 3 at two) by the bound ``skid_fifo_check``
    * - C8
      - The static drop passes only where the feed array falls: with the rows at 25, 75 and 125 µm instead of 12.5, 62.5, 112.5 and 162.5 µm, VSS read 3.26%. The block's share of the 3% was not stated.
      - serious
-     - The specification and the integration notes now state the block's drop (1.62% and 1.27% at commit cd51ba3), the 1.38% left to the chip, and that the chip's bump plan must give the block a feed row within 25 µm of every point. The grid is unchanged.
-     - sign-off check ``ir``; the offset case was a review rerun, not a run of the project
+     - Fixed at the cause, a feed point up to 5.4 µm of M9 from an M8 crossing of its rail: M8 is now 0.8 µm wide at a 3.6 µm pitch (commit 11fe3ff). The least favourable alignment of each rail was searched over one period of the array in both directions, and sign-off feeds each rail there (commit 05b69cc). The specification states the search, the block's share and the chip's.
+     - sign-off check ``ir`` at each rail's worst alignment, ``make feed-alignment``, ``runs/ir-alignment.rst``
    * - C9
      - Each memory clock hangs on the nearest ungated tree buffer, trunk buffers included, with no target arrival: the macro clocks arrive from 112 to 390 ps at SS against a register mean of 337 ps, slews reach 152 ps at SS and 108 ps at TT (8 of 12 over 60 ps at TT), and the line memories come late and need hold buffers.
      - serious
-     - Each memory now has a BUFx8 of its own beside the chosen tree buffer (commit cd51ba3). At TT the memory clock slews are 25 to 42 ps, the column-sum memories come 16 to 55 ps before the register mean and the line memories about 60 ps after it. A target arrival for each memory is left open.
-     - sign-off checks ``clocks`` (register pins, which this fault pushed over 60 ps in the release run of 9471939) and ``slack``; the memory clock pins are measured in ``runs/signoff-review-fixes.rst``, not judged by a check
+     - Each memory has a target lead of 60 ± 15 ps on the register mean at SS, derived in the specification from its hold, write and read paths. The tree stage taps the tree by query on the memory instances, through a feed buffer and a pin buffer, measures each choice and keeps the best (commits dec8c5e, 56f40aa). Every memory leads by 50.9 to 70.1 ps on the final database, with 21.5 to 37.0 ps of slew, and the hold buffers on the memory inputs fell from 693 to 19.
+     - ``make memory-clocks`` on the clock-tree and final databases, in CI and in ``make signoff`` (``runs/memory-clocks.rst``); sign-off checks ``clocks`` and ``slack``
    * - C10
      - The 10% derate on the memories reached their delays but not their setup and hold checks.
      - minor
@@ -220,8 +220,8 @@ Changes after the freeze
    * - C11
      - No signed-off mode times a transition of ``scan_en``, and the timing views have no arc for it. Its tree takes about 1.5 ns at SS.
      - minor
-     - None in the modes. The specification and the integration notes give the insertion delay and what the chip must allow for it.
-     - not covered by a signed-off mode; the flow times it with its 13-cycle multicycle
+     - The shift mode times ``scan_en`` as a tester input with 4 ns of input delay and no case analysis, so the shift, the transition of ``scan_en`` and a slow capture are all timed at 100 MHz, and the shift Liberty views carry its arcs (commits c7afe5e, 79ecb8a). The flow's multicycle on ``scan_en`` is now 8 functional cycles, which the shift-mode check bounds.
+     - sign-off check ``slack`` in the shift mode (``runs/scan-en-shift.rst``)
    * - C12
      - The specification said that every flop is RVT, while the final database has 3,272 LVT flops.
      - minor
@@ -232,3 +232,108 @@ Changes after the freeze
      - minor
      - The README gives both estimates and the reason for the difference.
      - sign-off check ``size``
+
+Closure for hand-off
+====================
+
+These items were closed on the frozen design before its release. Each row
+gives the case, the change or the reason for none, and the check or run
+that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The frozen outline was bounded only in the project's own sign-off configuration, and the locked limits did not carry it.
+     - minor
+     - The locked limits carry ``die_area_um2`` at most 48,987.1 µm² (the bounding rectangle 279.990 by 174.960 µm), and the project's copy of that goal is gone (commit e8dfb9f).
+     - sign-off checks ``lock`` and ``size``
+   * - D2
+     - ``scan_en`` was held constant in both sign-off modes (C11).
+     - serious
+     - See C11.
+     - sign-off check ``slack``, shift mode, ``runs/scan-en-shift.rst``
+   * - D3
+     - The static drop depended on the alignment of the chip's bump array (C8).
+     - serious
+     - See C8.
+     - sign-off check ``ir`` at the least favourable alignment, ``runs/ir-alignment.rst``
+   * - D4
+     - The memory clocks had no target arrival (C9).
+     - serious
+     - See C9.
+     - ``make memory-clocks``, ``runs/memory-clocks.rst``
+   * - D5
+     - The ``s_axis_*`` pins on M4 ended 0.096 µm inside the abstract's M4 obstruction, so a wire of the top had to enter it to reach them. The placement trial routed no net and could not show it.
+     - serious
+     - The abstract opens M4 in one column between the pins and the notch's edge and checks that the opening uncovers no other metal (commit 99d2258). The trial is a small top with a routed net to every signal pin.
+     - ``make abstract-check`` in CI: 218 of 218 pins routed from outside, 0 router violations (``runs/abstract-notch.rst``)
+   * - D6
+     - At one lane two of the four skid FIFO entries served no case (C7).
+     - minor
+     - See C7.
+     - bench runs ``stalls`` at both lane counts with the occupancy asserted
+   * - D7
+     - Five mutants survived the sign-off draw (rows M1 to M5).
+     - serious
+     - A test or a complete argument for each, or a listed miss. The design is unchanged.
+     - rows M1 to M5
+   * - D8
+     - The release record did not say where the timing margin is.
+     - minor
+     - ``scripts/worst_paths.py`` lists the five worst setup paths at SS and hold paths at FF of each mode, with start, end, slack and unit, from the sign-off timing reports (commit 7287e87).
+     - ``make worst-paths`` in ``make signoff``, ``runs/release-1.0.rst``
+   * - D9
+     - The release carried no spare cells for a metal-only ECO.
+     - minor
+     - 28 groups of 10 RVT cells (inverters, NAND, NOR, a multiplexer, a scan flop and a buffer) are placed by query over the L after repair, with inputs tied and outputs open, out of the scan chains and timing repair (commit ddb1bc6). The specification derives the number and the mix.
+     - ``scripts/check_floorplan.py`` in CI (count, mix, regions and reach), sign-off of the layout with them in
+   * - D10
+     - No run read the views back the way a chip does.
+     - minor
+     - The notch trial's top is timed at SS and FF from the Liberty views and flat from the netlist and SPEF, under the port budgets, in the timer that wrote the views.
+     - ``make top-timing`` in ``make signoff`` (integration notes, section Timing at a top)
+
+Surviving mutants
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - item
+     - mutant
+     - outcome
+     - argument or test
+     - covered by
+   * - M1
+     - ``spread_next[4]`` inverted in the odd-sum adder of ``noise_calc``.
+     - equivalent
+     - At a tie the low bits read 32 or 96, and 16 up or down leaves the tie bit alone. The unit test runs every low pair on the mutated copy and on a copy with bit 5 inverted, which it must fail.
+     - ``tests/unit/noise_round_tb.sv`` on the copies ``noise_odd_spread_bit_4`` (passes) and ``noise_odd_spread_bit_5`` (fails), in ``make unit-test``
+   * - M2
+     - ``scaled[112]`` stuck at 0 in the combiner's sticky OR.
+     - not drawn
+     - The release run's draw no longer includes it. No test was added for it.
+     - none
+   * - M3
+     - ``sum_read`` stuck at 1 in the column sums' write-pending term.
+     - equivalent at one lane
+     - A write that met no read is written again in the next cycle, to the same word with the same data. At one lane no read follows a delayed write, which the bound ``column_write_check`` asserts in every bench run. At two lanes the bench fails on the copy.
+     - bench runs on the copy ``column_pending_read_stuck`` at one lane (pass, with the check) in ``make unit-test``
+   * - M4
+     - ``rst`` stuck at 0 in the reciprocal's clock-gate enable ``advance | rst``.
+     - killed by a new test
+     - A reset taken while ``advance`` is low, with every register behind the gate checked afterwards.
+     - ``tests/unit/recip_reset_tb.sv`` on the copy ``recip_gate_3_reset`` (fails, as it must) in ``make unit-test``. The sign-off draw runs the bench only and still counts it as a survivor.
+   * - M5
+     - The condition ``pix_valid & pix_first`` inverted in the load of ``line_gain``.
+     - equivalent under a bench assertion
+     - The copy loads ``line_gain`` one advancing cycle after a line's first beat instead of at it. The box sums read the gain through one more register and never sooner than the third advancing cycle after that beat, so every box load takes the line's own gain and floor. The bound ``box_check`` asserts exactly that at every pair, and ``load_check`` asserts the spacing. The argument rests on the bench's cases: 10 of the 24 runs change gain or floor between lines.
+     - bench runs on the copy ``estimator_line_gain_inverted`` (24 of 24 pass with every check), and the bad inputs ``box_gain_every_pair`` (``box_check`` fails in 8 of 24 runs) and ``box_window_from_stage_1`` (``load_check`` fails in 12 of 12 runs at two lanes), in ``make unit-test``

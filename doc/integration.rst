@@ -12,31 +12,72 @@ Views
 =====
 
 ``make views`` writes the hand-off views into ``build/flow/views/`` from the
-final database of the ECO stage.
+final database of the ECO stage. Every view is built from committed files,
+so a clean clone rebuilds them.
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 14 20 42
 
    * - file
-     - contents
+     - command
+     - corner or mode
+     - contents and use at the chip
    * - ``sutlej_mdr.gds``
-     - layout, with the kit's cells merged in; the memories are empty cells,
-       because the kit ships no layout for them
+     - ``make views``
+     - all
+     - layout with the kit's cells merged in. The memories are empty cells,
+       because the kit ships no layout for them, so the chip merges their
+       layout as for its own memories.
    * - ``sutlej_mdr.lef``
-     - abstract with the L outline, every pin and the supply straps
-   * - ``sutlej_mdr_ss.lib``, ``sutlej_mdr_ff.lib``
-     - timing models at SS (0.63 V, 100 C) and FF, each written in a session
-       of its own with only that corner loaded
+     - ``make lef``
+     - all
+     - abstract for placement and routing: the L on the OVERLAP layer and
+       in the obstructions, every pin, the M9 supply straps (see Footprint
+       and Pins)
+   * - ``sutlej_mdr_ss.lib``
+     - ``make views``
+     - functional, SS (0.63 V, 100 C)
+     - timing model for setup and hold at the slow corner, with the clock
+       insertion delay in its arcs
+   * - ``sutlej_mdr_ff.lib``
+     - ``make views``
+     - functional, FF
+     - timing model for hold at the fast corner
+   * - ``sutlej_mdr_shift_ss.lib``
+     - ``make views``
+     - shift (100 MHz), SS
+     - timing model of the tester's mode, with ``scan_en`` arcs to the
+       clock (setup and hold)
+   * - ``sutlej_mdr_shift_ff.lib``
+     - ``make views``
+     - shift, FF
+     - as above at the fast corner
    * - ``sutlej_mdr.v``
-     - final netlist, without fill and tap cells
+     - ``make views``
+     - all
+     - final netlist without fill and tap cells, for flat timing,
+       equivalence and simulation at the chip
    * - ``sutlej_mdr.spef``
-     - parasitics of the final database, extracted with the platform's rules
-   * - ``sutlej_mdr_func.sdc``, ``sutlej_mdr_shift.sdc``
-     - constraints of each mode, written out in full
+     - ``make views``
+     - all (one extraction)
+     - parasitics of the final database, extracted with the platform's
+       rules, for flat timing with the netlist
+   * - ``sutlej_mdr_func.sdc``
+     - ``make views``
+     - functional
+     - the block's constraints as timed behind the built tree, with the
+       port budgets
+   * - ``sutlej_mdr_shift.sdc``
+     - ``make views``
+     - shift
+     - the same for the tester's mode
 
-The Liberty views are written from constraints without ``set_driving_cell``,
-so a top's own drivers are not counted twice. Paths through the memories
-rest on their typical-only views, derated by 10%, and are estimates.
+Each Liberty view is written in a session with only its corner loaded, so
+the fast view carries fast delays only. The views are written from
+constraints without ``set_driving_cell``, so a top's own drivers are not
+counted twice. Paths through the memories rest on their typical-only views,
+derated by 10%, and are estimates.
 
 Footprint
 =========
@@ -45,16 +86,21 @@ The block is an L: a bounding rectangle of 279.990 by 174.960 µm with its
 top-right corner, from (167.994, 113.670) to (279.990, 174.960) µm, left
 out. That notch is meant for the aligner's frame-store memories. The
 abstract obstructs two rectangles, (0, 0) to (279.990, 113.670) and
-(0, 113.670) to (167.994, 174.960) µm, on every layer up to M9, so the notch
-is free on every layer.
+(0, 113.670) to (167.994, 174.960) µm, on every layer up to M9, with one
+opening on M4 at the input pins (see Pins). The notch is free on every
+layer.
 
 LEF gives a rectilinear block its shape on the OVERLAP layer, which the
 kit's technology LEF defines but leaves commented out. The top must read a
 copy of the technology LEF with that layer enabled. Without it, placement
 treats the block as its bounding rectangle and warns of an undefined layer,
-although the metal obstructions still leave the notch free for routing. A
-``fakeram_256x64`` placed 0.5 µm inside the notch passes the placement
-check against the abstract (``make abstract-check``).
+although the metal obstructions still leave the notch free for routing.
+
+``make abstract-check`` builds a small top from the hand-off abstract: the
+block, a ``fakeram_256x64`` placed 0.5 µm inside the notch, and one net of
+the top from outside the block to every signal pin. It places and routes
+that top with the detailed router. All 218 signal pins are routed from
+outside with 0 router violations (layout of commit 56f40aa).
 
 Pins
 ====
@@ -79,43 +125,76 @@ Pins
      - M9
 
 The ``s_axis_*`` pins end 0.096 µm short of the notch's edge, because the
-router treats the notch as a wide obstruction and needs the spacing of wide
-metal. The top reaches them from inside the notch. Signals of the block stay
-on M1 to M7. M8 and M9 carry only the block's supplies.
+block's router treats the notch as a wide obstruction and needs the spacing
+of wide metal. The abstract therefore leaves M4 open in one column between
+the pins' ends and the edge, from x = 167.898 to 167.994 µm and from
+y = 125.880 to 173.040 µm, and the top reaches the pins from inside the
+notch through that opening. No metal of the block lies in the opening.
+Signals of the block stay on M1 to M7. M8 and M9 carry only the block's
+supplies.
 
 Power
 =====
 
-At the testbench's sustained workload the block draws 158.4 mW at TT, of
-which 87.7 mW is in the memories (their Liberty power plus 4 mW for each
-256x128 and 2.5 mW for each 256x64). Its own static drop is 1.62% of the
-supply on VDD and 1.27% on VSS, measured from feed points on the M9 straps
-in an array of 43.2 by 50 µm for each rail (rows at 12.5, 62.5, 112.5 and,
-over the long part of the L, 162.5 µm). The drops of the levels add, so the
-chip's grid must bring the supply to those points within 1.38% of the
-supply, the rest of the 3% allowed for each rail. The figure rests on a feed
-row within 25 µm of every point of the block: with the rows at 25, 75 and
-125 µm, which leave the top 50 µm of the long part without one, VSS read
-3.26%.
+At the testbench's sustained workload the block draws 159.1 mW at TT, of
+which 87.7 mW is in the memories (their Liberty power plus 4 mW for
+each 256x128 and 2.5 mW for each 256x64).
+
+The block is fed at the points where the chip's bump array of 43.2 by
+50 µm meets its M9 straps, with the VSS columns 18 µm beside the VDD
+columns. The block does not depend on the phase of that array. Its static
+drop is signed off with each rail at its least favourable alignment, found
+by a search over one full period of the array in both directions (the
+specification gives the search): VDD with its first column at 40.5 µm and
+VSS at 22.5 µm, both with the first row at 25 µm. There the block's own
+drop is 2.64% of the supply on VDD and 2.25% on VSS, and with the rows
+centred on the block it is 0.94% and 1.23% (release run and its centred
+rerun, ``runs/release-1.0.rst`` and ``runs/ir-alignment.rst``). The drops
+of the two levels add, so the chip's grid must bring the supply to the
+feed points within 0.36% of the supply on VDD and 0.75% on VSS, the rest of
+the 3% allowed for each rail, wherever the array falls on the block.
 
 Clock, reset and scan
 =====================
 
-``clk`` reaches the registers after about 305 ps at SS and 179 ps at FF, and
-the Liberty views carry that insertion delay in their arcs. Port budgets
-count from the mean clock arrival at the port registers: 300 ps outside the
-block on the input stream and 370 ps on the output stream, both ways.
+``clk`` reaches the registers after a mean of about 307 ps at SS (284 to
+330 ps, early to late with OCV) and 180 ps at FF (167 to 193 ps), measured
+at the reference register of the views' constraints in the notch trial's
+top. The Liberty views carry that insertion delay in their arcs, so a top
+balances its own tree against them and needs no latency of its own for
+the block. Port budgets count from the mean clock arrival at the port
+registers: 300 ps outside the block on the input stream and 370 ps on the
+output stream, both ways. The memories are clocked 45 to 75 ps before the
+register mean, inside the block, and do not affect the ports.
 
 ``rst_n`` is synchronous and is registered at the left edge. The reset
 acts three edges after ``rst_n`` is sampled low, and ``s_axis_tready`` falls
 in the first cycle.
 
-In the shift mode ``clk`` runs at 100 MHz with ``scan_en`` at 1 and
-``rst_n`` held at 1. There are 16 chains of 958 or 959 flops, from
-``scan_in[i]`` to ``scan_out[i]``. Every scan flop gives its inverted state
-to the next, so a chain inverts once per flop. ``scan_en`` must be held at 0
-in the functional mode, where the constraints hold it by case analysis. Its
-buffer tree takes about 1.5 ns at SS from the pin to the farthest scan flop,
-and no mode of the timing views times a transition of ``scan_en`` (the
-views hold it constant), so the chip must give it at least 1.5 ns plus its
-own delay before the first shift or capture edge.
+In the shift mode ``clk`` runs at 100 MHz with ``rst_n`` held at 1. There
+are 16 chains of 948 or 949 flops, from ``scan_in[i]`` to ``scan_out[i]``.
+Every scan flop gives its inverted state to the next, so a chain inverts
+once per flop. ``scan_en`` must be held at 0 in the functional mode, where
+the constraints hold it by case analysis. In the shift mode it is a tester
+input with 4 ns of input delay and no case analysis, so the shift, the
+transition of ``scan_en`` one cycle before a capture edge and the capture
+are all timed. Its buffer tree takes about 1.5 ns at SS from the pin to the
+farthest scan flop, which the shift mode's setup slack of +4.354 ns at
+SS (release run) already includes. The shift views carry ``scan_en`` arcs, so a chip that
+times its tester mode with them times that transition too.
+
+Timing at a top
+===============
+
+``make top-timing`` times the notch trial's top at SS and FF, once with the
+block as its Liberty view and once with its netlist and SPEF read flat,
+under the port budgets of the specification, and compares the worst setup
+and hold slack at every port (216 ports, both checks). Both runs use the
+layout tool's timer, which wrote the views. In the release run
+(``runs/release-1.0.rst``) the Liberty model is within 4.22 ps of the flat
+timing at both corners (SS setup at ``scan_in[0]``), against a tolerance of
+6 ps, and its hold slack is at most 3.65 ps more optimistic than flat. A standalone OpenSTA 3.1.0 times
+some cells of the flat netlist differently where their load is below the
+first index of their table (AO32x1 at 0.53 fF, 5.5 ps slower), which put
+6.75 ps between the flat and Liberty hold slack at ``m_axis_tready`` at SS.
+A chip that times the block flat in another timer should allow for that.

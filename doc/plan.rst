@@ -429,25 +429,30 @@ which a packet applies are specified in the Sutlej-MDR interface document.
 Flow control
 ============
 
-The output stage holds a four-entry skid FIFO in front of ``m_axis``. Its
-registered occupancy is count(t). A push is a valid beat that leaves the last
-pipeline stage while advance(t) = 1, and a pop is a cycle with
-``m_axis_tvalid`` and ``m_axis_tready`` both high. ``m_axis_tvalid`` is high
-whenever count is not 0.
+The output stage holds a skid FIFO in front of ``m_axis``. Its registered
+occupancy is count(t). A push is a valid beat that leaves the last pipeline
+stage while advance(t) = 1, and a pop is a cycle with ``m_axis_tvalid`` and
+``m_axis_tready`` both high. ``m_axis_tvalid`` is high whenever count is not 0.
 
 ``advance`` is a register whose next state is
 
    advance(t+1) = (count(t) <= 1) and not in reset.
 
-At ``LANES = 2`` a back-to-back stream runs at count = 1, with one push and
-one pop per cycle. When ``m_axis_tready`` falls, the beat pushed in that cycle
-raises count to 2. If the ready stays low, the beat pushed in the next cycle,
-while ``advance`` is still high, raises it to 3. From then on ``advance`` is
-low until count is back at 1 or below. The count therefore stays at 3 or
-below, and the fourth entry is spare. At ``LANES = 1`` a beat is pushed every
-other cycle, and the count alternates between 1 and 0. Because ``advance``
-falls as soon as count rises above 1, a stall of any length, one cycle
-included, adds no latency to the beats accepted after it.
+The FIFO depth is the highest count that this rule allows. When
+``m_axis_tready`` falls with one beat held, the push of that cycle raises
+count to 2, and ``advance``, which is loaded from that count, is still high in
+the next cycle. A beat that leaves the pipeline in that cycle raises count to
+3. From then on ``advance`` is low until count is back at 1 or below.
+
+At ``LANES = 2`` a back-to-back stream pushes a beat in every advancing
+cycle and runs at count = 1, so its count peaks at 3. The FIFO has four
+entries, the peak rounded up so that the pointers stay binary. At
+``LANES = 1`` a beat is pushed in every other advancing cycle, so no push
+follows the one that raises count to 2 before ``advance`` falls, and the
+count peaks at 2. The FIFO then has two entries. In either case ``advance``
+falls as soon as count rises above 1, so a stall of any length, one cycle
+included, adds no latency to the beats accepted after it. The bench asserts
+the peak count of each lane count in its stall runs.
 
 The next state of ``advance`` comes from the registered count only and not
 combinationally from ``m_axis_tready``, which reaches only the read side of the
@@ -588,25 +593,48 @@ input delay of every tester port and no case analysis, so the shift paths,
 the transition of ``scan_en`` one cycle before a capture edge and the capture
 paths are all timed at 100 MHz. Its buffer tree takes about 1.5 ns at SS from
 the pin to the farthest SE pin, which leaves 4.35 ns of the 6 ns after the
-input delay (sign-off check ``slack``, shift mode, on the layout of commit
-cd51ba3). The functional mode holds ``scan_en`` at 0. The layout flow gives
+input delay (sign-off check ``slack``, shift mode, release run). The functional mode holds ``scan_en`` at 0. The layout flow gives
 paths from ``scan_en`` a multicycle of 8 functional cycles (5.9 ns less its
 300 ps input delay), so that it never budgets more than the shift-mode check
 allows.
 
-The SRAM clock pins are on the register clock tree. The tree is built with
-them disconnected, so that the builder does not give them a tree of their
-own. Each is then driven by a BUFx8 of its own, placed beside the nearest
-tree buffer that no clock gate drives, so that the long wire to the memory
-hangs on that buffer and not on the leaf net of the registers. Because the
-macro inputs need 50 ps of hold at all corners, an early clock at a macro
-spares hold buffers. In the release build of commit cd51ba3, timed at TT
-with the flow's own extraction, the column-sum memories are clocked at 170
-to 209 ps against a register mean of 225 ps, the line memories at 283 to
-290 ps (their nearest ungated buffers are leaf buffers, so they come about
-60 ps late and their inputs take hold buffers), and every memory clock slew
-is 25 to 42 ps. The arrival is not set to a target. Port registers sit at
-the mean clock arrival.
+The SRAM clock pins are on the register clock tree, each at a target
+arrival. The tree is built with them disconnected, so that the builder does
+not give them a tree of their own. Each memory then gets a feed buffer
+beside an ungated tree buffer, which keeps the long wire off the registers'
+leaf nets, and a buffer beside its clock pin, which keeps the edge there
+sharp. The tap is picked by query on the memory instances: the tree net
+whose arrival, plus the delay of the pair, lands nearest the target at SS.
+Each candidate is measured, and a tap that comes early slows the pin
+buffer (BUFx16f, BUFx12, BUFx10, BUFx8) before another tap is tried,
+because the tree levels near the top edge are further apart than the
+window.
+
+The target is a lead on the register mean, the mean of the early and late
+arrivals at the register clock pins at SS. Both memory kinds have the same
+paths and take the same target.
+
+* Hold at the memory inputs. The macro's typical hold time of 50 ps,
+  derated by 10%, is 55 ps at every corner, and the hold uncertainty is
+  8 ps. An input driven from a register beside the macro has an FF
+  clock-to-output of about 45 ps, so with the memory clocked with the
+  registers it misses hold by about 18 ps. The inputs took 693 hold buffers
+  on the layout of commit cd51ba3. The insertion delay at FF is 0.6 of that
+  at SS, so a lead of 45 ps at SS is about 27 ps at FF and covers the
+  18 ps with margin for OCV.
+* Write path. A path into the macro has 527 ps at SS with no lead, and the
+  lead comes off it. At 75 ps it still has 452 ps, more than the
+  read-modify-write logic in the channel takes.
+* Read path. The read path from ``rd_out`` has 397 ps with no lead and gains
+  the lead, so it sets no upper bound.
+
+The target lead is therefore 60 ps with a tolerance of 15 ps (45 to 75 ps),
+and the slew at a memory clock pin is at most 60 ps.
+``flow/memory_clock_targets.txt`` holds these figures, the tree stage reads
+them, and ``make memory-clocks`` holds each memory's arrival and slew to
+them on the clock-tree and final databases.
+
+Port registers sit at the mean clock arrival.
 
 Timing budgets
 ==============
@@ -749,20 +777,83 @@ pin. The clock and reset pins enter the band where the clock trunk starts.
 The LEF abstract carries the L. Its obstructions cover the L only and leave
 the notch free for the aligner's macros.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a later logic fix can be made on the
+metal layers alone. The largest fix that a stage can take is a wrong or
+missing term of a control equation: an inversion, a two-input gate, a
+multiplexer select, or a register that delays or holds one signal for a
+cycle. Each group therefore holds two INVx2, two NAND2x1, two NOR2x1, an
+AO22x1 as the multiplexer, an SDFHx1 and a BUFx4, all RVT, with a TIELOx1
+that ties their inputs low. The NAND and NOR pairs also build an XOR or a
+three-input AND or OR. Outputs are open. The flop is clocked from the
+tree and is left out of the scan chains, and the groups are placed after
+timing repair, so that repair neither uses nor moves them.
+
+The number of groups follows from the wire that an ECO may add. With a
+group within 40 µm of every cell, a fix runs at most 80 µm there and back.
+On the platform's signal wire (32 Ω and 0.17 fF per µm) that is 2.6 kΩ and
+14 fF, about 18 ps of wire delay, and an x1 gate at SS takes about 50 ps
+more to drive it, or about 30 ps with the group's buffer in front. A fix on
+a path with 50 ps of slack therefore fits within the 741 ps of its stage;
+these figures are estimates from the wire model, not from a routed ECO.
+Each standard-cell region of the L (the band between the memory rows, the
+memory channels, the short leg and the corners beside the memories) is
+tiled with the fewest groups that keep every point within 38 µm of a group
+centre, 2 µm less than the reach to allow for legalization. That gives 28
+groups in 10 regions, 280 cells and 31.0 µm², about 0.25% of the standard
+cell area. The floorplan check in CI counts the groups, their mix, the
+regions without a group and the farthest cell from a group.
+
 Power grid and IR drop
 ======================
 
 Signal routing uses M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps,
 sparse M7 straps that join M6 to M8, and M8 and M9 straps that carry only
-power. The block power pins are on M9. M6 and M8 run in the same direction,
-so the M7 straps are needed to connect them. The M6 to M7 and M8 to M9
-connections use the via pitches that the spacing rules need. The macros
-connect from their M4 pins to M5.
+power. The block power pins are the M9 straps. M6 and M8 run in the same
+direction, so the M7 straps are needed to connect them. The M6 to M7 and M8
+to M9 connections use the via pitches that the spacing rules need. The
+macros connect from their M4 pins to M5.
+
+=====  =========  ========  =========================================
+layer  width      pitch     purpose
+=====  =========  ========  =========================================
+M5     0.216 µm   2.7 µm    mesh, half the platform's pitch
+M6     0.288 µm   2.7 µm    mesh
+M7     0.544 µm   5.4 µm    joins M6 to M8
+M8     0.8 µm     3.6 µm    joins the M9 straps, 1 µm apart
+M9     2.0 µm     10.8 µm   block power pins and feed points
+=====  =========  ========  =========================================
 
 Static IR drop is limited to 3% of the supply on each rail at the power of the
 sustained workload. For the analysis each ``fakeram_256x128`` is given 4 mW and
 each ``fakeram_256x64`` 2.5 mW, 42 mW in all, added to the power that their
 Liberty gives. The figure is therefore slightly pessimistic.
+
+The chip feeds each rail from a bump array of 43.2 by 50 µm, with the VSS
+columns 18 µm beside the VDD columns, and the feed points of the analysis
+are the points where the array meets the rail's M9 straps. Sixteen copies of
+the block cannot all sit at one phase of that array, so the drop is signed
+off at the least favourable alignment of each rail. A feed point between two
+M8 crossings of its rail reaches the grid only along its M9 strap, at about
+0.2 Ω/µm. M8 is therefore narrow and dense, which keeps every feed point
+within 1.8 µm of M9 of a crossing. With M8 at a pitch of 10.8 µm a feed
+point could stand 5.4 µm from one, and VSS read 3.26% with the rows at 25,
+75 and 125 µm on the layout of commit cd51ba3.
+
+The least favourable alignment was found with the flow's own drop analysis
+(``make feed-alignment``), at the workload's instance power from the
+sign-off run and the memory allowance above. It tried 48 column offsets 0.9 µm apart
+(one period of 43.2 µm) by 50 row offsets 1 µm apart (one period of 50 µm),
+2,400 alignments with 612 distinct sets of feed points, and then 0.02 µm
+steps around each rail's worst. VDD is worst with its first
+column at 40.5 µm and VSS with its first column at 22.5 µm, both with the
+first row at 25 µm, which leaves the top of the L 50 µm from the nearest
+row. The sign-off configuration feeds each rail at its own worst alignment
+(``scripts/feed_points.py --offset 40.5 25 --vss-offset 22.5 25``). The
+flow's analysis reads within 0.3 points of sign-off, so it ranks the
+alignments but does not replace the sign-off figure.
 
 Threshold voltage mix
 =====================
@@ -789,13 +880,12 @@ Hierarchy
 
 The design is one flat level. The flat timing of a hierarchy therefore has
 nothing to judge. The block sits inside the chip's grid, whose drop adds to
-its own, so the 3% per rail is shared between the two levels. The block's own
-drop, measured from feed points on its M9 straps in an array of 43.2 by 50 µm
-for each rail, is 1.62% on VDD and 1.27% on VSS (commit cd51ba3), which leaves the chip 1.38%
-for the path to those points. The figure depends on where the array falls: a
-review rerun of sign-off's drop analysis with the rows at 25, 75 and 125 µm
-instead of 12.5, 62.5, 112.5 and 162.5 µm read 3.26% on VSS, because the top
-50 µm of the long part then has no feed row. The chip's bump plan must
-therefore give the block a feed row within 25 µm of every point of it. There
-is one clock domain and one reset, so a reset of one domain alone is a reset
-of the whole block.
+its own, so the 3% per rail is shared between the two levels. The block's
+own drop at the least favourable alignment is 2.64% on VDD and 2.25% on
+VSS, and 0.94% and 1.23% with the rows centred on the block (release run
+and its centred rerun, ``runs/release-1.0.rst``). The rest of the 3% is the
+chip's share for its grid and bumps up to the feed points: 0.36% on VDD and
+0.75% on VSS, wherever the array falls.
+
+There is one clock domain and one reset, so a reset of one domain alone is
+a reset of the whole block.

@@ -100,7 +100,45 @@ macros) of the stage's netlist.
      - 0
      - 12,904
      - signoff-review-fixes.rst
+   * - sign-off timing checks, ``scan_en`` free in the shift mode (cd51ba3 layout)
+     - sign-off ``--only slack,sdc,exceptions,constrained``, PASS
+     - not recorded
+     - 0
+     - +7.5
+     - not rerouted
+     - not run
+     - 12,904
+     - scan-en-shift.rst
+   * - sign-off power and drop, M8 at 3.6 um, feeds at each rail's worst (12aaeb3)
+     - sign-off ``--only power,ir``, PASS (2.63% VDD, 2.25% VSS)
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not run
+     - 12,747
+     - ir-alignment.rst
+   * - make signoff and --record from a clean clone (cff1c74)
+     - sign-off, PASS; scripts memory-clocks and top-timing FAIL
+     - +15.9
+     - 0
+     - +7.3
+     - not recorded
+     - 0
+     - 12,747
+     - release-1.0.rst (earlier run), memory-clocks.rst
+   * - make signoff from a clean clone, memory clock fix (56f40aa)
+     - sign-off, PASS; script top-timing FAIL (6.75 ps against 6)
+     - +12.4
+     - 0
+     - +8.1
+     - none reported
+     - 0
+     - 12,760
+     - memory-clocks.rst, release-1.0.rst
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
-and holds the figures of the passing run of cd51ba3, against which the record check
-compares later runs.
+and holds the figures of the release run, against which the record check
+compares later runs. "None reported" in the overflow column means that
+global routing, asked for a congestion report, wrote none and logged no
+overflow.

@@ -59,6 +59,16 @@ layout by ``make signoff``.
      - 2.63%
      - 2.25%
      - memory clock buffers beside the line memories on the top edge
+   * - centred
+     - release 1.0 (layout of 56f40aa)
+     - 0.94%
+     - 1.23%
+     - line memory of die 1 (VDD), standard cells at (32.6, 84.2) um (VSS)
+   * - each rail at its worst
+     - release 1.0
+     - 2.64%
+     - 2.25%
+     - memory clock buffers beside the line memories on the top edge
 
 ::
 
@@ -71,3 +81,30 @@ either direction. Sign-off was run at each rail's worst alignment of the
 flow's ranking and at the centred one only, so an alignment that the
 flow's analysis ranks lower could read higher in sign-off. The block takes
 up to 2.63% of the 3%, which leaves 0.37% to the chip's grid and bumps.
+
+Release 1.0
+-----------
+
+The memory clock fix of commit 56f40aa put BUFx16f feed and pin buffers
+beside the line memories, next to the worst points of both rails, so the
+search was run again on that layout at the power of its own sign-off run
+(``make feed-alignment``, 2,400 alignments, 13 minutes at 4 threads with
+the rebuild of the layout). It ranks the same alignments worst: VDD 2.35%
+with its first column anywhere from 38.7 to 42.3 um and VSS 2.51% from
+20.7 to 24.3 um, both with the first row at 25 um. The sign-off configuration keeps 40.5 and 22.5 um.
+
+Runs: the release run (``runs/release-1.0.rst``) at each rail's worst
+alignment, and ``signoff run --only power,ir --out`` on the same database
+with the feed points of the centred alignment
+(``scripts/feed_points.py --offset 8.68 12.5``, 25 VDD and 22 VSS points),
+from a configuration copy that was not committed::
+
+    pass drop/VDD 2.6403 % (at most 3), 18.5 mV at memory_clock_buffer_8 (108.81, 173.61)
+    pass drop/VSS 2.2511 % (at most 3), 15.8 mV at memory_clock_buffer_11 (121.5, 173.88)
+
+    centred:
+    pass drop/VDD 0.94486 % (at most 3), 6.61 mV at die[1].estimator.gradient.line_memory.macro (81.914, 153.072)
+    pass drop/VSS 1.2319 % (at most 3), 8.62 mV at _127187_ (32.616, 84.24)
+
+The block takes up to 2.64% of the 3% on VDD and 2.25% on VSS, which
+leaves the chip 0.36% and 0.75%.

@@ -48,5 +48,14 @@ arrival) and reaches the farthest SE pin at 5.826 ns, so the tree takes
      - 3
      - 2
 
-The figures of the whole sign-off run of the final layout are in the run
-table.
+The whole sign-off run of the released layout (commit 56f40aa and later,
+``runs/release-1.0.rst``) gives the same picture::
+
+    pass setup/shift/SS: 4.3538 ns (at least 0), scan_en to lane[0].back.combiner.weight_2[2][15]$_DFF_P_/SE
+    pass setup/shift/FF: 5.164 ns (at least 0), scan_en to lane[0].back.combiner.weight_2[2][15]$_DFF_P_/SE
+    pass hold/shift/FF: 0.008098 ns (at least 0), die[3].estimator.box_window.history_state[2][82]$_DFFE_PP_/QN to ...
+
+with 78,755 timed endpoints and 2 exceptions. The shift Liberty views
+(``sutlej_mdr_shift_ss.lib``, ``sutlej_mdr_shift_ff.lib``) carry setup and
+hold arcs from ``scan_en`` to the clock, and the integration notes no
+longer say that no mode times it.

@@ -20,50 +20,70 @@ stand in four mirrored pairs on the bottom edge, the line memories in two
 pairs on the top edge, and the notch at the top right is left to the
 aligner's frame-store macros.
 
-**Status.** Signed off: the layout of commit cd51ba3, rebuilt from a clean
-clone by `make signoff` through the ECO stage, gave
-`SIGNOFF PASS sutlej_mdr: 28 passed` in the run that recorded
-`runs/signoff.csv`, and the project's own checks of its final netlist
-passed ([runs/signoff-review-fixes.rst](runs/signoff-review-fixes.rst)).
-The RTL and the outline are frozen at commit fbe98d8, with one later RTL
-change, f190fd8, whose reason is a review finding.
+**Status: release 1.0.** The layout of the release commit named in the run record,
+rebuilt from a clean clone by `make signoff SIGNOFF_FLAGS=--record` through
+the ECO stage, gives
+`SIGNOFF PASS sutlej_mdr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
+and every project script of that run passes (vt-mix, memory-clocks,
+worst-paths, top-timing, equiv, reset-x, scan-shift). The run is recorded in [runs/release-1.0.rst](runs/release-1.0.rst)
+and `runs/signoff.csv`, with the verdict of `signoff run --release` on the
+same database. The RTL and the outline are frozen at commit fbe98d8,
+with two later RTL changes whose reasons are review findings: f190fd8 (C3)
+and ed6f7e5 (C7).
 
 ## Targets and results
 
-All figures are from that release run of commit cd51ba3 on the final
+All figures are from the release run on the final
 database, unless the row says otherwise.
 
 | target | required | measured | source |
 |---|---|---|---|
-| setup slack, func, SS with 5% OCV | >= 0 | +14.1 ps | sign-off slack |
-| hold slack, func and shift, SS and FF | >= 0 | +7.5 ps (FF), +22.8 ps (SS) | sign-off slack |
-| setup slack, shift (10 ns), SS | >= 0 | +5.59 ns | sign-off slack |
+| setup slack, func, SS with 5% OCV | >= 0 | +12.4 ps | sign-off slack |
+| hold slack, func and shift | >= 0 | +8.1 ps (FF), +26.5 ps (SS) | sign-off slack |
+| setup slack, shift (10 ns, `scan_en` free), SS | >= 0 | +4.354 ns, `scan_en` to an SE pin | sign-off slack |
 | input stream budget, 300 ps in and out | met | met | sign-off sdc and slack |
 | output stream budget, 370 ps in and out | met | met | sign-off sdc and slack |
 | positions per lane per cycle | >= 0.999 | 1.0000 | bench workload (sign-off goals) |
 | latency, input beat to output beat | <= 48 cycles | 42 cycles | bench (sign-off goals) |
-| SLVT share of cells | <= 32% | 5.7% | scripts/vt_mix.py on the final DEF |
-| RVT share of cells | >= 30% | 74.9% | scripts/vt_mix.py on the final DEF |
-| static IR drop, each rail | <= 3% | 1.62% VDD, 1.27% VSS | sign-off ir |
-| starting utilization over the L | 64% | 63.6% | floorplan report |
+| SLVT share of cells | <= 32% | 5.9% | `make vt-mix` on the final DEF |
+| RVT share of cells | >= 30% | 74.6% | `make vt-mix` on the final DEF |
+| static IR drop, each rail, least favourable feed alignment | <= 3% | 2.64% VDD, 2.25% VSS | sign-off ir |
+| static IR drop, centred feed rows | <= 3% | 0.94% VDD, 1.23% VSS | sign-off ir, run of its own (runs/ir-alignment.rst) |
+| memory clock lead on the register mean, SS | 45 to 75 ps | 50.9 to 70.1 ps, 12 of 12 | `make memory-clocks` |
+| Liberty views against flat timing at a top, port slack | within 6 ps | 4.22 ps (SS setup, `scan_in[0]`); hold at most 3.65 ps optimistic | `make top-timing` |
+| signal pins routed from outside at a top | all | 218 of 218, 0 router violations | `make abstract-check` |
+| die area (bounding rectangle of the L) | <= 48,987.1 µm² | 48,987.05 µm² | sign-off size |
+| starting utilization over the L | 64% | 63.8% | floorplan report |
 | router violations, DRC | 0 | 0, 0 | sign-off routing and drc |
-| clock skew, clock slew at the registers (TT) | 60 ps slew | 30 ps skew, 33.5 ps slew | sign-off clocks |
-| scan chains | 16, balanced within one flop | 16 of 958 to 959 flops | scripts/check_floorplan.py, scan shift simulation |
-| standard cells | about 45,000 at one lane, 80,000 at two (estimates) | 73,823 synthesized, 85,117 placed | sign-off size and placement |
+| clock slew at the registers (TT), port skew | 60 ps, 37 ps | 27.4 ps, 12.9 ps (SS) | sign-off clocks |
+| scan chains | 16, balanced within one flop | 16 of 948 to 949 flops | `make check-floorplan`, scan shift simulation |
+| spare cells | groups within 40 µm of every cell | 28 groups of 10 cells, 31.0 µm², farthest cell 36.2 µm | `make check-floorplan` |
+| standard cells | about 45,000 at one lane, 80,000 at two (estimates) | 73,655 synthesized, 83,012 placed | sign-off size and placement |
+| mutants caught, all and control | >= 85%, >= 70% | 93.3%, 90% | sign-off mutants |
 
-Power at the bench's workload is 158.4 mW at TT, 87.7 mW of it in the
+Power at the bench's workload is 159.1 mW at TT, 87.7 mW of it in the
 memories (their Liberty power plus 4 mW per 256x128 and 2.5 mW per 256x64).
+The clock reaches the registers after 307 ps at SS and 183 ps at FF (mean
+arrival), with 32.5 ps of skew.
 
 Cells and leakage at TT by threshold class, from the final database
-(`make vt-mix`; 121.7 µW of cell leakage on the routed database before the
-ECO stage's recovery):
+(`make vt-mix`):
 
 | class | cells | share | leakage at TT |
 |---|---|---|---|
-| SLVT | 4,863 | 5.7% | 56.2 µW |
-| LVT | 16,536 | 19.4% | 31.6 µW |
-| RVT | 63,718 | 74.9% | 9.8 µW |
-| all | 85,117 | | 97.6 µW |
+| SLVT | 4,910 | 5.9% | 59.1 µW |
+| LVT | 16,140 | 19.4% | 32.2 µW |
+| RVT | 61,962 | 74.6% | 9.5 µW |
+| all | 83,012 | | 100.9 µW |
+
+The five worst setup paths at SS lie within 2 ps of each other (+12.4 to
++14.4 ps) in four units: the reciprocal's seed stage, the box window, the
+box window into the noise calculation, and the column sums. No single
+path limits the clock, and the worst, 22 cells with two full-adder
+carries from `offset_1` to `seed_2` in the reciprocal of lane 0's first
+weight unit, is launched from a gated branch of the tree. The worst hold
+paths at FF (+8.1 ps) are short shifts between history registers of the
+box window. The tables are in [runs/release-1.0.rst](runs/release-1.0.rst).
 
 Timing and power of paths through the memories rest on their
 typical-only views and are estimates.
@@ -75,40 +95,61 @@ level ([runs/synthesis-trial.rst](runs/synthesis-trial.rst)). An input beat
 is taken every other cycle, and each lane carries one position per cycle.
 The one-lane block is 1.64 times the architects' estimate of about 45,000
 cells: the estimates were area-mapped, while the block is mapped for
-740.7 ps at SS with 15,343 flops, many of them in the stages that split the
+740.7 ps at SS with 15,178 flops, many of them in the stages that split the
 wide products and sums.
 Two lanes still build and pass every bench run in the project's own
 simulation (`tests/bench/run_bench.py --lanes 2`).
 
-## Known limits
+## Changes since the first signed-off layout (cd51ba3)
 
+- The locked limits carry the frozen outline as a goal, and the project's
+  own copy is gone (e8dfb9f).
+- The shift mode times `scan_en` as a tester input, and the shift Liberty
+  views carry its arcs (c7afe5e, 79ecb8a).
+- The M8 straps are 0.8 µm wide at a 3.6 µm pitch, and sign-off feeds each
+  rail at its least favourable alignment of the bump array, found by a
+  search over one period in both directions (11fe3ff, 12aaeb3, 05b69cc).
+- Every memory clock has a target lead on the register mean, and the tree
+  stage builds to it and a script checks it (dec8c5e, 63c6248, 56f40aa).
+- The abstract opens M4 at the input pins, and the notch trial routes a net
+  of a top to every signal pin (99d2258).
+- The skid FIFO depth follows the lane count (ed6f7e5).
+- 28 spare-cell groups for metal-only ECOs (ddb1bc6).
+- The views are timed at a top, from Liberty and flat (b4b10b2, b93c491).
+- The release record lists the worst paths of each mode (7287e87).
+- New tests: a reset of the reciprocal with `advance` low, the bench with
+  bound checks of the FIFO, the column-state writes and the line gain, and
+  mutated copies that each test must pass or fail (a47b13d, 23f82f2,
+  0a946e1, 74bf3cb).
+
+## Open items and known limits
+
+- Four mutants survive sign-off's draw, within its bars. Each has a test
+  or an argument of the project ([doc/design_review.rst](doc/design_review.rst),
+  rows M1 to M5): the N25 tie bit is equivalent by an exhaustive unit test,
+  the column sums' write-pending term is equivalent at one lane under a
+  bench assertion, the reciprocal's clock-gate enable in reset is killed by
+  a unit test that sign-off's bench does not run, and the inverted line
+  gain load is equivalent under a bench assertion that the bench's cases
+  exercise in 10 of 24 runs.
 - The rtl check rests 1,054 of its 47,724 compare points on random cycles
   rather than a proof; the equivalence check proves them all.
 - At one lane, a stall from the output port can never fall in the cycle
   right after a column-sum read, so the bench cannot make that case; the
   estimator's unit test and the two-lane simulation cover it.
-- Three mutants survive within the bars: a bit of the N25 tie detection
-  that can never change the rounding, sticky bit 7 of the weight scaling,
-  and the write-pending register of the column sums, whose mutant only
-  delays a write where at one lane no read can follow.
 - A die whose column state sits in a rounding dead band keeps a small
   stuck variance: in the case of the second review, weights of two equally
   quiet dies end 1.0 to 1.4 apart depending on the leak, against 25 apart
   before the central-variance state (doc/plan.rst).
-- The static drop rests on a feed row within 25 µm of every point of the
-  block; with the bump rows shifted so that the top 50 µm of the long part
-  has none, VSS read 3.26% in a review rerun. The chip keeps 1.38% of the
-  3% for its own grid ([doc/integration.rst](doc/integration.rst)).
-- Each memory clock has a buffer of its own beside the nearest ungated tree
-  buffer, but no target arrival: at TT the line memories are clocked about
-  60 ps after the register mean, and their inputs take hold buffers for it.
-- No signed-off mode times a transition of `scan_en` (about 1.5 ns through
-  its tree at SS); the flow times it with a 13-cycle multicycle.
-- At one lane two of the four skid FIFO entries serve no case.
-- The outline is bounded in the project's sign-off configuration; the
-  locked limits do not carry it.
+- The block takes up to 2.64% of the 3% static drop at the least
+  favourable alignment of the bump array, which leaves 0.36% to the chip's
+  grid and bumps ([doc/integration.rst](doc/integration.rst)). The
+  alignment was searched with the flow's own drop analysis, which reads
+  within 0.3 points of sign-off; sign-off ran at its worst alignment and at
+  the centred one only.
 - The kit has no LVS deck and no layout for the memories: LVS traced the
   metal to the cells' pins, and the GDS has the memories as empty cells.
+  Sign-off's DRC ran its deck on 101 of the die's 504 windows.
 
 ## Building and testing
 
@@ -116,19 +157,25 @@ The test command, which CI runs from a clean clone, is
 
     make ci
 
-It runs the model's own tests, the unit tests of the reciprocal, the lane
-back end and the estimator, the tests of the checks, the sign-off command's lock,
-design, bench, mutation and coverage checks, the flow at full size through
-detailed routing and the ECO stage, the flow gate (unconstrained endpoints, unmatched constraints,
-illegal macros, unconnected supplies, unrouted nets, router DRC and
-negative slack, each unless `signoff/pending` lists it), the floorplan
-check, `signoff run --early` on the placed design, and the equivalence of
+It runs the model's own tests; the unit tests of the reciprocal (its
+reset with `advance` low included), the lane back end and the estimator;
+the bench with its bound checks on the RTL and on the mutated copies that
+each check must pass or fail; the tests of the project's checks; the
+sign-off command's lock, design, bench, mutation and coverage checks; the
+flow at full size through detailed routing and the ECO stage; the memory
+clock check; the notch trial that routes a net of a top to every pin; the
+flow gate (unconstrained endpoints, unmatched constraints, illegal macros,
+unconnected supplies, unrouted nets, router DRC and negative slack, each
+unless `signoff/pending` lists it); the floorplan, scan and spare-cell
+check; `signoff run --early` on the placed design; and the equivalence of
 the last netlist with the RTL. `make signoff` rebuilds everything from
-synthesis to the GDS and the hand-off views and runs the whole sign-off and
-the project's own scripts (four-state reset simulation, scan shift
-simulation, equivalence). Every stage keeps a database and a DEF in
+synthesis to the GDS and the hand-off views, runs the whole sign-off, and
+then the project's own scripts: the Vt mix, the memory clocks, the worst
+paths, the views timed at a top, equivalence, the four-state reset
+simulation and the scan shift simulation. `make signoff
+SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`. Every stage keeps a database and a DEF in
 `build/flow/` and reruns only when the content of its inputs changes.
-CI took 9 minutes and the release run 17 minutes on this machine.
+CI and the release run times are given in the run record.
 
 The project needs the installed tools for synthesis, place and route,
 simulation and equivalence (their command lines and versions are in
@@ -145,7 +192,7 @@ sign-off command `signoff`, which is the project's sign-off: only
 | tests/ | case files and their generator, unit tests, reset and scan tests, tests of the checks |
 | constraints/ | SDC of each mode and of the flow |
 | flow/ | the layout stages (OpenROAD Tcl) and the GDS merge |
-| scripts/ | the floorplan check, utilization, Vt mix and flow gate |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| scripts/ | the floorplan check, utilization, Vt mix, flow gate, memory clocks, worst paths, port slack comparison and feed points |
+| signoff/ | the sign-off configuration and the locked limits |
 | runs/ | the table of runs and their records |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
