@@ -863,7 +863,7 @@ which is the tap's share of the product's leakage budget over its 16 copies.
 Closure aims at 28% and 34% to leave room for ECO cells. Synthesis maps with
 LVT as the base, SLVT on critical paths and RVT elsewhere. Synthesis maps the
 flops to RVT. Layout repair may move a flop to LVT but never to SLVT, and the
-final database has 3,272 LVT flops of 15,343.
+released layout has 3,282 LVT flops of 15,178.
 
 After routing, a recovery script swaps cells with positive slack toward RVT
 within the same footprint, SLVT to LVT first and then LVT to RVT, and times

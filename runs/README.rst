@@ -136,6 +136,15 @@ macros) of the stage's netlist.
      - 0
      - 12,760
      - memory-clocks.rst, release-1.0.rst
+   * - make signoff and --record from a clean clone, then signoff run --release, release 1.0 (a723272)
+     - sign-off, PASS (release bars PASS, nothing open); every script PASS
+     - +12.4
+     - 0
+     - +8.1
+     - none reported
+     - 0
+     - 12,760
+     - release-1.0.rst, ir-alignment.rst
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures of the release run, against which the record check

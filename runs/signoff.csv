@@ -2,15 +2,15 @@ name,figure,value
 sutlej_mdr,bench_cycles,8372
 sutlej_mdr,bench_latency_cycles,42
 sutlej_mdr,bench_positions_per_lane_cycle,1
-sutlej_mdr,cell_area_um2,12747.1
+sutlej_mdr,cell_area_um2,12759.9
 sutlej_mdr,core_area_um2,48009
 sutlej_mdr,die_area_um2,48987.1
 sutlej_mdr,excepted_endpoints,0
 sutlej_mdr,exceptions,2
-sutlej_mdr,hold_slack_ns,0.007307
+sutlej_mdr,hold_slack_ns,0.008098
 sutlej_mdr,period_ns,0.7407
-sutlej_mdr,power_mw,158.831
-sutlej_mdr,setup_slack_ns,0.015902
+sutlej_mdr,power_mw,159.105
+sutlej_mdr,setup_slack_ns,0.012371
 sutlej_mdr,synth_cells,73655
 sutlej_mdr,timed_endpoints,78755
-sutlej_mdr,wire_length_um,412004
+sutlej_mdr,wire_length_um,414326

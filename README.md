@@ -20,20 +20,22 @@ stand in four mirrored pairs on the bottom edge, the line memories in two
 pairs on the top edge, and the notch at the top right is left to the
 aligner's frame-store macros.
 
-**Status: release 1.0.** The layout of the release commit named in the run record,
+**Status: release 1.0, commit a723272.** The layout of that commit,
 rebuilt from a clean clone by `make signoff SIGNOFF_FLAGS=--record` through
 the ECO stage, gives
 `SIGNOFF PASS sutlej_mdr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
 and every project script of that run passes (vt-mix, memory-clocks,
-worst-paths, top-timing, equiv, reset-x, scan-shift). The run is recorded in [runs/release-1.0.rst](runs/release-1.0.rst)
-and `runs/signoff.csv`, with the verdict of `signoff run --release` on the
-same database. The RTL and the outline are frozen at commit fbe98d8,
+worst-paths, top-timing, equiv, reset-x, scan-shift). The run took
+22 minutes and is recorded in [runs/release-1.0.rst](runs/release-1.0.rst)
+and `runs/signoff.csv`. `signoff run --release` on the same database gives
+`SIGNOFF PASS sutlej_mdr: 29 passed` with nothing open (the
+release bars add the comparison with the recorded figures). The RTL and the outline are frozen at commit fbe98d8,
 with two later RTL changes whose reasons are review findings: f190fd8 (C3)
 and ed6f7e5 (C7).
 
 ## Targets and results
 
-All figures are from the release run on the final
+All figures are from the release run of commit a723272 on the final
 database, unless the row says otherwise.
 
 | target | required | measured | source |
@@ -79,7 +81,7 @@ Cells and leakage at TT by threshold class, from the final database
 The five worst setup paths at SS lie within 2 ps of each other (+12.4 to
 +14.4 ps) in four units: the reciprocal's seed stage, the box window, the
 box window into the noise calculation, and the column sums. No single
-path limits the clock, and the worst, 22 cells with two full-adder
+path limits the clock, and the worst, 21 cells with two full-adder
 carries from `offset_1` to `seed_2` in the reciprocal of lane 0's first
 weight unit, is launched from a gated branch of the tree. The worst hold
 paths at FF (+8.1 ps) are short shifts between history registers of the
@@ -175,7 +177,8 @@ paths, the views timed at a top, equivalence, the four-state reset
 simulation and the scan shift simulation. `make signoff
 SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`. Every stage keeps a database and a DEF in
 `build/flow/` and reruns only when the content of its inputs changes.
-CI and the release run times are given in the run record.
+CI (`.ci/run` on a clean clone) took 16 minutes, `make signoff` of the
+release 22 minutes and `signoff run --release` 13 minutes on this machine.
 
 The project needs the installed tools for synthesis, place and route,
 simulation and equivalence (their command lines and versions are in
