@@ -55,7 +55,7 @@ database, unless the row says otherwise.
 | Liberty views against flat timing at a top, port slack | within 6 ps | 4.22 ps (SS setup, `scan_in[0]`); hold at most 3.65 ps optimistic | `make top-timing` |
 | signal pins routed from outside at a top | all | 218 of 218, 0 router violations | `make abstract-check` |
 | die area (bounding rectangle of the L) | <= 48,987.1 µm² | 48,987.05 µm² | sign-off size |
-| starting utilization over the L | 64% | 63.8% | floorplan report |
+| starting utilization over the L | 64% | 63.4% | floorplan report (`build/flow/floorplan.rpt`) |
 | router violations, DRC | 0 | 0, 0 | sign-off routing and drc |
 | clock slew at the registers (TT), port skew | 60 ps, 37 ps | 27.4 ps, 12.9 ps (SS) | sign-off clocks |
 | scan chains | 16, balanced within one flop | 16 of 948 to 949 flops | `make check-floorplan`, scan shift simulation |
