@@ -145,6 +145,15 @@ macros) of the stage's netlist.
      - 0
      - 12,760
      - release-1.0.rst, ir-alignment.rst
+   * - sign-off DRC on six more window draws, release 1.0 (a723272 layout)
+     - sign-off ``--only drc --seed 1`` to ``6``, PASS each
+     - not run
+     - not run
+     - not run
+     - not rerouted
+     - 0
+     - 12,760
+     - drc-windows.rst
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures of the release run, against which the record check

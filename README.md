@@ -151,7 +151,9 @@ simulation (`tests/bench/run_bench.py --lanes 2`).
   the centred one only.
 - The kit has no LVS deck and no layout for the memories: LVS traced the
   metal to the cells' pins, and the GDS has the memories as empty cells.
-  Sign-off's DRC ran its deck on 101 of the die's 504 windows.
+  Sign-off's DRC runs its deck on 101 of the die's 504 windows; six more
+  draws on the release layout also passed, but the die is not checked on
+  every window ([runs/drc-windows.rst](runs/drc-windows.rst)).
 
 ## Building and testing
 
