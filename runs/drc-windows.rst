@@ -27,11 +27,11 @@ run of commit a723272, each with another draw::
    * - 2
      - PASS, 3 of 3 items
      - 190,035 in 14 rules
-     - 5 min 36 s
+     - 5 min 37 s
    * - 3
      - PASS, 3 of 3 items
      - 188,884 in 14 rules
-     - 6 min 3 s
+     - 6 min 4 s
    * - 4
      - PASS, 3 of 3 items
      - 188,120 in 14 rules
