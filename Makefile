@@ -7,6 +7,8 @@ export BUILD_DIR := $(FLOW)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LIBRARIES := flow/libraries.tcl tools/tools.mk
 
+include eco/sources.mk
+
 .PHONY: all synth floorplan place clock-tree route eco gds lef abstract-check views picture check-floorplan utilization vt-mix \
 	flow-gate early model-test bench test-checks memory-clocks worst-paths top-timing feed-alignment ci signoff clean FORCE
 .DELETE_ON_ERROR:
