@@ -162,8 +162,8 @@ advancing cycle at ``LANES = 1`` and in every advancing cycle at ``LANES = 2``.
 A back-to-back stream at ``LANES = 1`` runs with the FIFO holding one beat and
 none in turn, so ``m_axis_tvalid`` is high every other cycle. At ``LANES = 2``
 it runs with one beat in the FIFO. A low ``m_axis_tready`` stalls the pipeline
-only when it lets the count rise above 1. The count then peaks at 2 at ``LANES
-= 1`` and at 3 at ``LANES = 2``.
+only when it lets the count rise above 1. The count then peaks at 2 at
+``LANES = 1`` and at 3 at ``LANES = 2``.
 
 In a full back-to-back stream, with ``m_axis_tready`` low for n cycles starting
 in cycle t0 (n >= 1), the ports show the following. At ``LANES = 1`` the table
