@@ -2,7 +2,7 @@
 
 ECO := build/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/model.patch
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 
 $(ECO)/sources.sums: $(ECO_PATCHES) eco/sources.mk $(RTL) $(wildcard model/*.py tb/*.sv tb/models/*.sv tests/cases/*.py tests/bench/*) FORCE
