@@ -141,15 +141,14 @@ LANES      L (cycles)  s
 2          40          1
 =========  ==========  ====
 
-Each output waits for the right neighbour of its last column, which is in the
-next pixel beat of the line. With ``m_axis_tready`` high, the output of a beat
-is valid L - s cycles after the next pixel beat of its line is accepted. The
-output of the counted last beat is valid L cycles after the beat itself is
-accepted, whatever follows. Gaps or configuration beats inside a line
-therefore delay the output of the pixel beat before them by as many cycles as
-they delay the next pixel beat. A gap after the counted last beat delays
-nothing of that line, and the output has no bubble at a line change when the
-input has none.
+Each output waits for the two right neighbours of its last column, which are in
+the next pixel beat of the line. With ``m_axis_tready`` high, the output of a
+beat is valid L - s cycles after the next pixel beat of its line is accepted.
+The output of the counted last beat is valid L cycles after the beat itself is
+accepted, whatever follows. Gaps or configuration beats inside a line therefore
+delay the output of the pixel beat before them by as many cycles as they delay
+the next pixel beat. A gap after the counted last beat delays nothing of that
+line, and the output has no bubble at a line change when the input has none.
 
 Flow control
 ============
