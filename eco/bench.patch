@@ -1,6 +1,6 @@
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
-@@ -537,6 +537,31 @@
+@@ -537,6 +537,37 @@
          stream.lines(gadget_dies(gadgets, width), width, 1)
  
  
@@ -28,11 +28,17 @@
 +                   (model.ADDRESS_WIDTH, 36)])
 +    stream.lines(quiet, 36, 2)
 +
++    # every single-bit floor, each far from the floor before it
++    # A write counts when any bit of its value is set, so each bit alone must make one count.
++    for bit in (0, 15, 1, 14, 2, 13, 3, 12, 4, 11, 5, 10, 6, 9, 7, 8):
++        stream.packet([(model.ADDRESS_FLOOR, 1 << bit)])
++        stream.lines(quiet, 36, 1)
++
 +
  def case_workload():
      stream = Stream(101)
      stream.packet([(model.ADDRESS_GAIN, 20), (model.ADDRESS_FLOOR, 32)])
-@@ -635,6 +660,8 @@
+@@ -635,6 +666,8 @@
      for change in changes:
          stream.line_beats(dies, 16, hooks={6: lambda change=change: stream.packet(change)})
      stream.lines(dies, 32, 1)
