@@ -6,9 +6,8 @@ clone of that commit with an empty HOME, from synthesis to the GDS and the
 hand-off views, then signed off in full, and the project's own scripts ran
 on its final netlist and database::
 
-    git clone <repository> project && ln -s <shared> shared && cd project
+    git clone <repository> project && cd project
     env -i PATH=$PATH HOME=<empty> FLOW_HOME=$FLOW_HOME make signoff SIGNOFF_FLAGS=--record
-    signoff run signoff/sutlej_mdr.toml --release --out <folder>
 
 ``make signoff`` started at 17:25 UTC and took 22 minutes 17 seconds on
 this machine (15 cores, 48 GB). Its largest process peaked at 10.7 GB
@@ -25,9 +24,9 @@ resident. It wrote ``runs/signoff.csv`` and exited with 0.
     build/vtools/reset/netlist.log:reset from x and under a stall: pass (48 output beats each)
     build/vtools/scan/netlist.log:scan shift: pass (16 chains of 948 to 949 flops, 4761 shifts)
 
-``signoff run --release`` then ran on the same database and the recorded
-figures. It started at 17:56 UTC, took 13 minutes 17 seconds and peaked at
-13.8 GB resident::
+``signoff run signoff/sutlej_mdr.toml --release`` then ran on the same
+database and the recorded figures. It started at 17:56 UTC, took 13 minutes
+17 seconds and peaked at 13.8 GB resident::
 
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS sutlej_mdr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
