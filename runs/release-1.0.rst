@@ -20,9 +20,11 @@ resident. It wrote ``runs/signoff.csv`` and exited with 0.
     memory clocks failed: 0, open: 0
     PASS  slow: 432 port slacks of the Liberty model within 6.0 ps of the flat timing
     PASS  fast: 432 port slacks of the Liberty model within 6.0 ps of the flat timing
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
     build/vtools/reset/netlist.log:reset from x and under a stall: pass (48 output beats each)
     build/vtools/scan/netlist.log:scan shift: pass (16 chains of 948 to 949 flops, 4761 shifts)
+
+The equivalence check in the same run found the final netlist equivalent to
+the RTL with ``scan_en`` held at 0 and exited with 0.
 
 ``signoff run signoff/sutlej_mdr.toml --release`` then ran on the same
 database and the recorded figures. It started at 17:56 UTC, took 13 minutes
