@@ -16,11 +16,13 @@ four threads.
     SIGNOFF PASS sutlej_mdr: 29 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults
     PASS  SLVT 6.1% (at most 32%), RVT 76.4% (at least 30%)
-    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
     reset from x: pass (48 output beats)          (RTL and final netlist)
     scan shift: pass (16 chains of 958 to 959 flops, 4811 shifts)
     fakeram_256x64 sits in the notch at 168.494 114.224 um of the block,
     clear of its obstructions
+
+The equivalence check found the final netlist equivalent to the RTL with
+``scan_en`` held at 0 and exited with 0.
 
 .. list-table::
    :header-rows: 1

@@ -68,7 +68,7 @@ wrote runs/signoff.csv anew:
     rebuilt, levels, faults, record
 
 The project's own checks of the final netlist passed in the first of the
-two runs: equivalence (EQUIVALENT, exit 0), the four-state reset
+two runs: equivalence with the RTL (exit 0), the four-state reset
 simulation on the RTL and the netlist, the scan shift through the 16
 chains, and the Vt mix (SLVT 5.7%, RVT 74.9%).
 
