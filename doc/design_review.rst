@@ -100,7 +100,7 @@ Architecture
      - At LANES = 1, ``s_axis_tready`` equal to ``advance`` took a beat every cycle.
      - minor
      - ``s_axis_tready`` also takes an accept phase at LANES = 1.
-     - every bench run, since LANES = 1 is the built setting, and the throughput of 1.0001 positions per lane and cycle in bench run ``workload``. The other lane count is simulated with ``tests/bench/run_bench.py --lanes 2``.
+     - every bench run, since LANES = 1 is the built setting, and the throughput of 1.0000 positions per lane and cycle in bench run ``workload``. The other lane count is simulated with ``tests/bench/run_bench.py --lanes 2``.
    * - A16
      - Column 0 took a false gradient. A left neighbour of zero gave \|x\| at column 0, about 2,000 DN, against 23 DN inside the line.
      - minor

@@ -38,8 +38,9 @@ The data flow is:
    the weighted sum and its normalizing reciprocal and gives the mean. The
    residual unit forms the weighted squared deviation and scales it by the same
    reciprocal.
-5. The output stage registers the result and holds it in a four-entry skid
-   FIFO in front of ``m_axis``.
+5. The output stage registers the result and holds it in a skid FIFO in
+   front of ``m_axis``, with two entries at ``LANES = 1`` and four at
+   ``LANES = 2``.
 
 One position per lane is taken in each cycle, sustained, at a fixed latency. A
 low ``m_axis_tready`` stalls the whole pipeline.
@@ -53,7 +54,7 @@ The input stage then takes a beat every other cycle and passes its two
 positions to a one-lane datapath, one per cycle, and the output stage packs
 two results into one output beat. The ports are the same at both settings,
 and each lane carries one position per cycle. The bench run ``workload``
-measures 1.0001 positions per lane and cycle.
+measures 1.0000 positions per lane and cycle.
 
 The lane count was chosen after the first full-size synthesis (run record
 First full-size synthesis and the choice of LANES).

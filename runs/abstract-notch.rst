@@ -37,9 +37,9 @@ copy with that layer enabled, and the abstract carries the L on it.
 
     fakeram_256x64 sits in the notch at 168.494 114.224 um of the block, clear of its obstructions
 
-    [ERROR DPL-0033] detailed placement checks failed during check placement.
+    detailed placement check failed (the memory overlaps the block's obstructions)
 
-    Error: abstract_check.tcl, 66 the block's obstructions on M4 cover the memory in the notch
+    abstract_check.tcl stopped: the block's obstructions on M4 cover the memory in the notch
 
 A top that reads the kit's technology LEF unchanged gets a warning of an
 undefined OVERLAP layer and treats the block as its bounding box, although
