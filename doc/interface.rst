@@ -106,7 +106,7 @@ address  name     value bits     reset value      accepted values               
 0x01     WIDTH    11, [26:16]    1024             multiples of 4 from 32 to 1024          swath width in pixels
 0x02     LEAK     3, [18:16]     4                1 to 5                                  leak k, alpha = 2^-k
 0x03     GAIN     8, [23:16]     16 (1.0)         any                                     gradient gain, unsigned 4.4
-0x04     FLOOR    16, [31:16]    16 (1.0 DN²)     any, 0 is stored as 1 (1/16 DN²)        noise floor, unsigned 12.4 in DN²
+0x04     FLOOR    16, [31:16]    16 (1.0 DN²)     1 to 65535 (release 1.0 stores 0 as 1)  noise floor, unsigned 12.4 in DN²
 =======  =======  =============  ===============  ======================================  ================================================
 
 The registers cannot be read back.
@@ -249,7 +249,7 @@ Configuration
    * - WIDTH not a multiple of 4, below 32 or above 1024, or LEAK of 0, 6 or 7
      - The write is ignored and the rest of the packet commits.
    * - FLOOR of 0
-     - Stored as 1 (see Registers).
+     - The write is ignored and the rest of the packet commits. Release 1.0 stores it as 1 (1/16 DN²) instead.
    * - GAIN of 0
      - Accepted. The gradient term of the noise is then 0.
    * - configuration beats during a resync

@@ -414,7 +414,10 @@ Configuration
 =============
 
 Configuration beats are decoded by the parser into staging registers and
-committed together to the shadow registers when the packet ends. At the first
+committed together to the shadow registers when the packet ends. A write whose
+value is outside the accepted values of its register never reaches the staging
+registers, and an earlier write of the same packet stays staged. A FLOOR of 0
+is such a value. Release 1.0 stages it and stores it as 1 (1/16 DN²). At the first
 pixel beat of each line the input stage copies the shadow registers into its
 line-configuration register. The copy travels with the beats of the line, so
 each unit uses the configuration of the line that a beat belongs to, whatever
@@ -424,7 +427,9 @@ fields travel with every beat through those stages (the leak with the column
 update) or are loaded once, at the stage where a line's first pair enters the
 unit, and carried with the position from there (the gain and the floor, from
 the box sums on). The ``config`` bench run changes the leak, gain and floor
-between back-to-back lines to show it. The packet format, the registers and the line from
+between back-to-back lines to show it. It also writes a FLOOR of 0 alone after a
+reset, after and before a non-zero FLOOR of the same packet and among writes
+that commit, and then every single-bit FLOOR value. The packet format, the registers and the line from
 which a packet applies are specified in the Sutlej-MDR interface document.
 
 Flow control
