@@ -2,21 +2,21 @@
 
 eco_outer_goal := $(.DEFAULT_GOAL)
 
-ECO_BENCH := build/eco/bench
-ECO_TB := $(ECO_SRC)/tb/sutlej_mdr_tb.sv
-ECO_CASES := $(ECO_SRC)/tests/cases
-ECO_SIM := --top sutlej_mdr_tb --timescale 1ns/1ps --threads 4 +period_ns=0.7407
+ECO_BENCH = build/eco/bench
+ECO_TB = $(ECO_SRC)/tb/sutlej_mdr_tb.sv
+ECO_CASES = $(ECO_SRC)/tests/cases
+ECO_SIM = --top sutlej_mdr_tb --timescale 1ns/1ps --threads 4 +period_ns=0.7407
 
 .PHONY: eco-bench eco-bench-netlist eco-floor-case
 
 # the config run, and its floor segment alone as floor_zero
-ECO_RUNS := config floor_zero
-ECO_RUN_config := +test=config +cases=$(ECO_CASES)
-ECO_RUN_floor_zero := +test=floor_zero +cases=$(ECO_BENCH)/cases
-ECO_EXPECT_config := $(ECO_CASES)/config.in.hex $(ECO_CASES)/config.out.hex
-ECO_EXPECT_floor_zero := $(ECO_BENCH)/cases/floor_zero.in.hex $(ECO_BENCH)/cases/floor_zero.out.hex
+ECO_RUNS = config floor_zero
+ECO_RUN_config = +test=config +cases=$(ECO_CASES)
+ECO_RUN_floor_zero = +test=floor_zero +cases=$(ECO_BENCH)/cases
+ECO_EXPECT_config = $(ECO_CASES)/config.in.hex $(ECO_CASES)/config.out.hex
+ECO_EXPECT_floor_zero = $(ECO_BENCH)/cases/floor_zero.in.hex $(ECO_BENCH)/cases/floor_zero.out.hex
 
-eco-floor-case: $(ECO_SRC)/patched
+eco-floor-case: eco-sources
 	python3 tests/eco/floor_zero_case.py $(ECO_CASES) $(ECO_BENCH)/cases
 
 # one run: sources and options, run, log name
@@ -36,8 +36,8 @@ define eco_pass
 
 endef
 
-ECO_RTL_SIM := $(MACRO_MODELS) tb/models/icg_cell.sv
-ECO_GATE_SIM := $(NETLIST_MODELS) -nospecify
+ECO_RTL_SIM = $(MACRO_MODELS) tb/models/icg_cell.sv
+ECO_GATE_SIM = $(NETLIST_MODELS) -nospecify
 
 eco-bench: eco-floor-case $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
 	$(foreach run,$(ECO_RUNS),$(call eco_fail,$(RTL) $(ECO_RTL_SIM),$(run),rtl_1.0_$(run)))
