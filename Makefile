@@ -9,6 +9,7 @@ LIBRARIES := flow/libraries.tcl tools/tools.mk
 
 include eco/sources.mk
 
+.PHONY: metal-eco metal-eco-derive eco-equiv
 .PHONY: all synth floorplan place clock-tree route eco gds lef abstract-check views picture check-floorplan utilization vt-mix \
 	flow-gate early model-test bench test-checks memory-clocks worst-paths top-timing feed-alignment ci signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -82,6 +83,41 @@ $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v &: $(FLOW)/eco.sums
 	$(call run,$(LAYOUT) flow/eco.tcl,eco)
 
 eco: $(FLOW)/final.def
+
+# release 1.1: the patched RTL resynthesised, whose registers keep their names
+$(ECO)/synth.sums: $(ECO_RTL) eco/design.json tools/synth.tcl constraints/flow.sdc constraints/functional.sdc tools/tools.mk FORCE
+	$(stamp)
+
+$(ECO)/synth/synth.v: $(ECO)/synth.sums
+	@mkdir -p $(ECO)/synth
+	$(SYNTHESIZE) $@ $(ECO)/synth $(ECO_RTL) > $(ECO)/synth/synth.log 2>&1 || (tail -20 $(ECO)/synth/synth.log; exit 1)
+
+# release 1.1: the change made on the release 1.0 layout with its spare cells, in metal only
+$(ECO)/metal_eco.sums: $(FLOW)/final.odb flow/metal_eco.tcl flow/checks.tcl constraints/flow.sdc constraints/functional.sdc \
+		$(LIBRARIES) FORCE
+	$(stamp)
+
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v &: $(ECO)/metal_eco.sums
+	ECO_DIR=$(ECO) $(LAYOUT) flow/metal_eco.tcl > $(ECO)/metal_eco.log 2>&1 || (tail -20 $(ECO)/metal_eco.log; exit 1)
+	@cat $(ECO)/metal_eco.rpt
+
+$(ECO)/gds.sums: $(ECO)/final.def flow/stream.py tools/tools.mk FORCE
+	$(stamp)
+
+$(ECO)/final.gds: $(ECO)/gds.sums
+	BUILD_DIR=$(ECO) LAYOUT_DEF=$(ECO)/final.def $(GDS_MERGE) flow/stream.py > $(ECO)/gds.log 2>&1 || (tail -20 $(ECO)/gds.log; exit 1)
+
+metal-eco: $(ECO)/final.def $(ECO)/final.gds
+
+# the release 1.1 netlist against the patched RTL
+eco-equiv: $(ECO)/final.v $(ECO_RTL)
+	$(MAKE) --no-print-directory equiv NETLIST=$(ECO)/final.v EQUIV=$(CHECKS)/equiv_eco EQUIV_RTL="$(ECO_RTL)"
+
+# registers whose next state differs between release 1.0 and the patched RTL, and the points
+# of release 1.0 at which the difference can be made
+metal-eco-derive: $(FLOW)/final.v $(ECO)/synth/synth.v
+	python3 scripts/eco_derive.py $(FLOW)/final.v $(ECO)/synth/synth.v --rounds 16 > $(ECO)/derive.rpt || (tail -20 $(ECO)/derive.rpt; exit 1)
+	@sed -n '/^changed/,/^old cone/p' $(ECO)/derive.rpt
 
 # GDS of the final design with the kit's cells merged in
 $(FLOW)/gds.sums: $(FLOW)/final.def flow/stream.py tools/tools.mk FORCE

@@ -1,15 +1,23 @@
 --- a/rtl/mdr_config_parser.sv
 +++ b/rtl/mdr_config_parser.sv
-@@ -42,7 +42,7 @@
+@@ -8,6 +8,7 @@
+   input  logic        beat_last,
+   input  logic [7:0]  address,
+   input  logic [15:0] value,
++  input  logic [1:0]  value_zero,
+   output logic [10:0] width,
+   output logic [2:0]  leak,
+   output logic [7:0]  gain,
+@@ -42,7 +43,7 @@
    assign width_write = config_beat & (address == 8'h01) & (value[1:0] == 2'd0) & (value[10:0] >= 11'd32) & (value[10:0] <= 11'd1024);
    assign leak_write = config_beat & (address == 8'h02) & (value[2:0] >= 3'd1) & (value[2:0] <= 3'd5);
    assign gain_write = config_beat & (address == 8'h03);
 -  assign floor_write = config_beat & (address == 8'h04);
-+  assign floor_write = config_beat & (address == 8'h04) & (value != 16'd0);
++  assign floor_write = config_beat & (address == 8'h04) & !(&value_zero);
    assign commit = config_beat & beat_last;
  
    // staging with this beat's write
-@@ -83,7 +83,7 @@
+@@ -83,7 +84,7 @@
        if (merged[2])
          gain <= merged_gain;
        if (merged[3])
@@ -18,3 +26,30 @@
      end
    end
  
+--- a/rtl/mdr_input_stage.sv
++++ b/rtl/mdr_input_stage.sv
+@@ -35,6 +35,7 @@
+   logic        beat_last;
+   logic        beat_user;
+   logic [95:0] beat_data;
++  logic [1:0]  beat_value_zero;
+   logic        config_beat;
+   logic        pixel_beat;
+   logic        line_beat;
+@@ -101,6 +102,8 @@
+   always_ff @(posedge gated_clk) begin
+     if (load) begin
+       beat_data <= s_axis_tdata;
++      beat_value_zero[0] <= (s_axis_tdata[23:16] == 8'd0);
++      beat_value_zero[1] <= (s_axis_tdata[31:24] == 8'd0);
+       beat_last <= s_axis_tlast;
+       beat_user <= s_axis_tuser;
+     end
+@@ -125,6 +128,7 @@
+     .beat_last   (beat_last),
+     .address     (beat_data[7:0]),
+     .value       (beat_data[31:16]),
++    .value_zero  (beat_value_zero),
+     .width       (shadow_width),
+     .leak        (shadow_leak),
+     .gain        (shadow_gain),
