@@ -289,6 +289,9 @@ extract_parasitics -ext_model_file $rules
 write_spef $eco/metal_eco.spef
 read_spef $eco/metal_eco.spef
 report_slack $report after
+report_wns > $eco/metal_eco_timing.rpt
+report_tns >> $eco/metal_eco_timing.rpt
+report_worst_slack -min >> $eco/metal_eco_timing.rpt
 report_checks -path_delay max -through [get_nets eco_floor_address] -format full > $eco/metal_eco_paths.rpt
 report_checks -path_delay min -through [get_nets eco_floor_address] -format full >> $eco/metal_eco_paths.rpt
 report_checks -path_delay max -group_path_count 5 -format full >> $eco/metal_eco_paths.rpt

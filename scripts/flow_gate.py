@@ -5,7 +5,6 @@ import os
 import re
 import sys
 
-DESIGN = "sutlej_mdr"
 STAGES = (
     ("floorplan", "floorplan.odb"),
     ("place", "placed.odb"),
@@ -13,19 +12,21 @@ STAGES = (
     ("route", "routed.odb"),
     ("eco", "final.odb"),
 )
-ROUTED = ("route", "eco")
-TIMED_HOLD = ("clock_tree", "route", "eco")
+METAL_ECO = (("metal_eco", "final.odb"),)
+ROUTED = ("route", "eco", "metal_eco")
+TIMED_HOLD = ("clock_tree", "route", "eco", "metal_eco")
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\] .*(not found|empty)")
 
 
 class Gate:
-    def __init__(self, pending):
+    def __init__(self, design, pending):
+        self.design = design
         self.pending = pending
         self.used = set()
         self.failed = []
 
     def check(self, item, good, detail):
-        key = "%s:flow:%s" % (DESIGN, item)
+        key = "%s:flow:%s" % (self.design, item)
         if good:
             verdict = "PASS"
         else:
@@ -43,8 +44,8 @@ class Gate:
         self.check(item, False, "cannot be judged, %s is missing" % os.path.basename(path))
 
 
-def read_pending(path):
-    """Rows of the pending list under the check flow, as patterns of NAME:flow:ITEM."""
+def read_pending(path, design):
+    """Rows of the pending list under the check flow for this design, as patterns of NAME:flow:ITEM."""
     rows = {}
     if not os.path.exists(path):
         return rows
@@ -55,17 +56,17 @@ def read_pending(path):
                 continue
             key, _, reason = line.partition(" ")
             parts = key.split(":")
-            if len(parts) < 2 or parts[1] != "flow":
+            if len(parts) < 2 or parts[1] != "flow" or not fnmatch.fnmatchcase(design, parts[0]):
                 continue
             rows[key if len(parts) > 2 else key + ":*"] = reason.strip()
     return rows
 
 
-def stages_reached(build):
+def stages_reached(build, stages):
     """Stages whose log exists and is newer than the one before, so a stale later log is left out."""
     reached = []
     last_time = 0.0
-    for stage, database in STAGES:
+    for stage, database in stages:
         log = os.path.join(build, stage + ".log")
         if not os.path.exists(log) or os.path.getmtime(log) < last_time:
             break
@@ -166,10 +167,12 @@ def main():
     parser = argparse.ArgumentParser(description="the flow's own checks at the last stage it reached")
     parser.add_argument("build", help="build folder of the flow")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--metal-eco", action="store_true", help="judge the metal-only stage of release 1.1")
     args = parser.parse_args()
 
-    gate = Gate(read_pending(args.pending))
-    reached = stages_reached(args.build)
+    design = "sutlej_mdr_eco" if args.metal_eco else "sutlej_mdr"
+    gate = Gate(design, read_pending(args.pending, design))
+    reached = stages_reached(args.build, METAL_ECO if args.metal_eco else STAGES)
     if not reached:
         gate.check("stage", False, "no stage log in %s" % args.build)
         return 1

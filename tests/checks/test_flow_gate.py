@@ -32,8 +32,8 @@ class FlowGate(unittest.TestCase):
         with open(os.path.join(self.build, name), "w") as handle:
             handle.write(text)
 
-    def run_gate(self):
-        result = subprocess.run([sys.executable, GATE, self.build, "--pending", self.pending],
+    def run_gate(self, *options):
+        result = subprocess.run([sys.executable, GATE, self.build, "--pending", self.pending, *options],
                                 capture_output=True, text=True)
         return result.returncode, result.stdout
 
@@ -67,6 +67,28 @@ class FlowGate(unittest.TestCase):
         code, output = self.run_gate()
         self.assertEqual(code, 1)
         self.assertIn("FAIL  placement      cannot be judged", output)
+
+    def test_metal_eco_row_opens_only_the_metal_eco_stage(self):
+        with open(self.pending, "w") as handle:
+            handle.write("sutlej_mdr_eco:flow:setup  the registered zero test misses by 61 ps\n")
+        code, output = self.run_gate()
+        self.assertEqual(code, 0, output)
+        for name in CLEAN:
+            os.remove(os.path.join(self.build, name))
+        self.write("metal_eco.log", "read constraints/flow.sdc\n")
+        self.write("final.odb", "")
+        self.write("metal_eco_constraints.rpt", "")
+        self.write("metal_eco_checks.rpt", CLEAN["route_checks.rpt"])
+        self.write("metal_eco_drc.rpt", "")
+        self.write("metal_eco_timing.rpt", "wns max -61.28\ntns max -500.00\nworst slack min 8.53\n")
+        code, output = self.run_gate("--metal-eco")
+        self.assertEqual(code, 0, output)
+        self.assertIn("OPEN  setup", output)
+        self.assertIn("last stage reached: metal_eco", output)
+        os.remove(self.pending)
+        code, output = self.run_gate("--metal-eco")
+        self.assertEqual(code, 1)
+        self.assertIn("FAIL  setup", output)
 
 
 if __name__ == "__main__":
