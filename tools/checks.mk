@@ -13,21 +13,22 @@ define check
 endef
 
 # equivalence with the RTL, scan held off
-EQUIV := $(CHECKS)/equiv
+EQUIV ?= $(CHECKS)/equiv
+EQUIV_RTL ?= $(RTL)
 EQUIV_LIBRARIES := $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-$(EQUIV)/in/hints/hints.lec: $(wildcard rtl/*.sv) design.json tools/synth.tcl tools/equiv_hints.tcl constraints/flow.sdc constraints/functional.sdc
+$(EQUIV)/in/hints/hints.lec: $(if $(filter command line,$(origin EQUIV_RTL)),$(EQUIV_RTL),$(wildcard rtl/*.sv)) design.json tools/synth.tcl tools/equiv_hints.tcl constraints/flow.sdc constraints/functional.sdc
 	@mkdir -p $(EQUIV)/synth $(EQUIV)/in
 	rm -rf $(EQUIV)/in/hints
-	gatesyn tools/equiv_hints.tcl $(EQUIV)/in/hints $(EQUIV)/synth/synth.v $(EQUIV)/synth $(RTL) \
+	gatesyn tools/equiv_hints.tcl $(EQUIV)/in/hints $(EQUIV)/synth/synth.v $(EQUIV)/synth $(EQUIV_RTL) \
 		> $(EQUIV)/synth/hints.log 2>&1 || (tail -20 $(EQUIV)/synth/hints.log; exit 1)
 
 # eqcheck refuses inputs in its working folder and paths through a link, so it runs in the
 # real folder with its inputs in in/
 equiv: $(EQUIV)/in/hints/hints.lec
 	gatesyn ref --top sutlej_mdr $(EQUIV_LIBRARIES:%=--lib %) --remove-port scan_out --threads 4 \
-		--findings $(EQUIV)/in/ref.v.found -o $(EQUIV)/in/ref.v $(RTL) > $(EQUIV)/ref.log 2>&1 \
+		--findings $(EQUIV)/in/ref.v.found -o $(EQUIV)/in/ref.v $(EQUIV_RTL) > $(EQUIV)/ref.log 2>&1 \
 		|| (tail -20 $(EQUIV)/ref.log; exit 1)
 	python3 tools/equiv_job.py $(NETLIST) $(EQUIV) $(EQUIV_LIBRARIES)
 	cd "$$(realpath $(EQUIV))" && eqcheck --config job.yaml > run.log 2>&1 || (tail -20 run.log; exit 1)
