@@ -8,12 +8,14 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 LIBRARIES := flow/libraries.tcl tools/tools.mk
 
 include eco/sources.mk
+include tools/eco_bench.mk
 
-.PHONY: metal-eco metal-eco-derive eco-equiv
+.PHONY: metal-eco metal-eco-derive metal-eco-gate eco-equiv signoff-eco
 .PHONY: all synth floorplan place clock-tree route eco gds lef abstract-check views picture check-floorplan utilization vt-mix \
 	flow-gate early model-test bench test-checks memory-clocks worst-paths top-timing feed-alignment ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
+.DEFAULT_GOAL := all
 all: gds picture
 
 # content stamps
@@ -264,7 +266,12 @@ model-test:
 bench:
 	$(SIGNOFF) run signoff/sutlej_mdr.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
-ci: model-test unit-test test-checks bench eco abstract-check memory-clocks flow-gate check-floorplan early equiv
+ci: model-test unit-test test-checks bench eco abstract-check memory-clocks flow-gate check-floorplan early equiv \
+	eco-test eco-bench metal-eco metal-eco-gate eco-equiv eco-bench-netlist
+
+# the metal-only stage's own reports against signoff/pending
+metal-eco-gate: $(ECO)/final.def
+	python3 scripts/flow_gate.py $(ECO) --metal-eco
 
 # whole sign-off of the final design, then the project's own checks of its netlist
 # Every part runs even when one before it fails, so that one run lists all that is open. The
@@ -280,6 +287,18 @@ signoff: gds views
 	$(MAKE) --no-print-directory reset-x NETLIST=$(FLOW)/final.v || echo reset-x >> $(FLOW)/signoff.failed
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW)/final.v || echo scan-shift >> $(FLOW)/signoff.failed
 	@if [ -s $(FLOW)/signoff.failed ]; then echo "failed: $$(tr '\n' ' ' < $(FLOW)/signoff.failed)"; exit 1; fi
+
+# release 1.1: sign-off of the metal-only change at the ECO level, then the project's own checks of
+# its netlist (scan shift runs through the unchanged chains)
+signoff-eco: metal-eco eco-sources
+	@rm -f $(ECO)/signoff.failed
+	$(SIGNOFF) run signoff/sutlej_mdr_eco.toml $(SIGNOFF_FLAGS) || echo signoff >> $(ECO)/signoff.failed
+	$(MAKE) --no-print-directory eco-equiv || echo eco-equiv >> $(ECO)/signoff.failed
+	$(MAKE) --no-print-directory eco-bench eco-bench-netlist NETLIST=$(ECO)/final.v || echo eco-bench >> $(ECO)/signoff.failed
+	$(MAKE) --no-print-directory reset-x NETLIST=$(ECO)/final.v RTL="$(ECO_RTL)" || echo reset-x >> $(ECO)/signoff.failed
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO)/final.v || echo scan-shift >> $(ECO)/signoff.failed
+	python3 scripts/vt_mix.py $(ECO)/final.def > $(ECO)/vt_mix.rpt || echo vt-mix >> $(ECO)/signoff.failed
+	@if [ -s $(ECO)/signoff.failed ]; then echo "failed: $$(tr '\n' ' ' < $(ECO)/signoff.failed)"; exit 1; fi
 
 clean:
 	rm -rf $(FLOW)

@@ -39,144 +39,161 @@ read_spef $eco/release_1_0.spef
 report_slack $report before
 
 # release 1.1: a FLOOR write of 0 is ignored
-# The zero test of the value field is made on the input port, one cycle ahead, into two spare
-# flops that load with the beat registers (one per byte of the field). A sixteen-input test after
-# the beat registers would sit on the floor write decode, whose path to the floor shadow registers
-# has about 30 ps to spare, and spare cells 40 to 60 um apart cost 60 to 110 ps a level. The input
-# port has about 170 ps to spare at the beat registers. The two flags then take the address-bit-1
-# input of the decode's AND5, which arrives about 120 ps before its beat-type input, through two
-# NOR gates, so that every user of the decode sees the new floor write.
+# A sixteen-input zero test after the beat registers would sit on the floor write decode, whose
+# path to the floor shadow registers has about 30 ps to spare, while spare cells 40 to 60 um apart
+# cost 60 to 110 ps a level. The test is therefore made on the input port one cycle ahead, where
+# the beat registers have about 170 ps to spare: four flags, one per nibble of the value field,
+# each built inside one spare group (two NOR, a NAND, the AO22 as the load mux, the flop, an
+# inverter for the held value and the buffer for the long wire to the decode). The flags enter
+# the decode's AND5 at its address-bit-1 input, which arrives about 120 ps before its beat-type
+# input, through a NAND pair and the AO22 of the group nearest the decode.
 
 # nets and pins of release 1.0 at which the change is made (make metal-eco-derive lists the
 # registers whose next state changes)
 set decode_input [[$block findInst _109255_] findITerm A]
-set address_bit_1 [[[$block findInst _099688_] findITerm Y] getNet]
 set beat_load [$block findNet net5297]
 set beat_clock_enable [[[$block findInst input_stage.gate.icg] findITerm ENA] getNet]
 set store_one [[$block findInst _125405_] findITerm A3]
 set merged_floor_0 [[[$block findInst {input_stage.parser.staged_floor[0]$_DFF_P_}] findITerm D] getNet]
-foreach object [list $decode_input $address_bit_1 $beat_load $beat_clock_enable $store_one $merged_floor_0] {
+foreach object [list $decode_input $beat_load $beat_clock_enable $store_one $merged_floor_0] {
   if {$object eq "NULL"} {
     error "a net or pin of the change is missing"
   }
 }
+set address_bit_1_low [[$decode_input getNet] getName]
+set floor_hold [$block findNet _044793_]
+set floor_load_inverter [$block findInst _109258_]
 
-# value bits after their input buffers
-proc port_bit {bit} {
-  set net [[[ord::get_db_block] findBTerm "s_axis_tdata\[$bit\]"] getNet]
-  foreach term [$net getITerms] {
-    return [[[$term getInst] findITerm Y] getNet]
+# value bits at the D pins of their beat registers, after the load mux and the hold buffers
+# The flags load only when the beat registers do, so the muxed value is the port's value then.
+proc beat_register {bit} {
+  set inst [[ord::get_db_block] findInst "input_stage.beat_data\[$bit\]\$_DFFE_PP_"]
+  if {$inst eq "NULL"} {
+    error "no beat register for bit $bit"
   }
-  error "s_axis_tdata\[$bit\] has no input buffer"
+  return $inst
 }
 
 # the gates, as name, kind and inputs
 set gates {}
-lappend gates [list load_enable_inverted nand [list [list net [$beat_clock_enable getName]] [list net [$beat_load getName]]]]
-lappend gates [list load_enable inverter [list [list gate load_enable_inverted]]]
-foreach byte {0 1} {
-  for {set pair 0} {$pair < 4} {incr pair} {
-    set bit [expr {16 + 8 * $byte + 2 * $pair}]
-    lappend gates [list zero_${byte}_nor2_$pair nor \
-      [list [list net [[port_bit $bit] getName]] [list net [[port_bit [expr {$bit + 1}]] getName]]]]
+foreach nibble {0 1 2 3} {
+  set bit [expr {16 + 4 * $nibble}]
+  foreach pair {0 1} {
+    set low [[[beat_register [expr {$bit + 2 * $pair}]] findITerm D] getNet]
+    set high [[[beat_register [expr {$bit + 2 * $pair + 1}]] findITerm D] getNet]
+    lappend gates [list nonzero_${nibble}_nor_$pair nor [list [list net [$low getName]] [list net [$high getName]]]]
   }
-  foreach quad {0 1} {
-    lappend gates [list zero_${byte}_or4_$quad nand \
-      [list [list gate zero_${byte}_nor2_[expr {2 * $quad}]] [list gate zero_${byte}_nor2_[expr {2 * $quad + 1}]]]]
-  }
-  lappend gates [list zero_${byte}_next nor [list [list gate zero_${byte}_or4_0] [list gate zero_${byte}_or4_1]]]
-  lappend gates [list zero_${byte}_mux mux [list [list gate load_enable] [list gate zero_${byte}_next] \
-    [list gate load_enable_inverted] [list gate zero_${byte}_held]]]
-  lappend gates [list zero_${byte} flop [list [list gate zero_${byte}_mux]]]
-  lappend gates [list zero_${byte}_held inverter [list [list gate zero_$byte]]]
+  lappend gates [list nonzero_${nibble}_next nand [list [list gate nonzero_${nibble}_nor_0] [list gate nonzero_${nibble}_nor_1]]]
+  lappend gates [list nonzero_${nibble}_load_inverted nand [list [list net [$beat_clock_enable getName]] [list net [$beat_load getName]]]]
+  lappend gates [list nonzero_${nibble}_load inverter [list [list gate nonzero_${nibble}_load_inverted]]]
+  lappend gates [list nonzero_${nibble}_mux mux [list [list gate nonzero_${nibble}_load] [list gate nonzero_${nibble}_next] \
+    [list gate nonzero_${nibble}_load_inverted] [list gate nonzero_${nibble}_held]]]
+  lappend gates [list nonzero_$nibble flop [list [list gate nonzero_${nibble}_mux]]]
+  lappend gates [list nonzero_${nibble}_held inverter [list [list gate nonzero_$nibble]]]
+  lappend gates [list nonzero_${nibble}_zero buffer [list [list gate nonzero_$nibble]]]
 }
-lappend gates [list value_zero nor [list [list gate zero_0] [list gate zero_1]]]
-lappend gates [list floor_address nor [list [list gate value_zero] [list net [$address_bit_1 getName]]]]
+lappend gates [list nonzero_low nand [list [list gate nonzero_0_zero] [list gate nonzero_1_zero]]]
+lappend gates [list nonzero_high nand [list [list gate nonzero_2_zero] [list gate nonzero_3_zero]]]
+lappend gates [list floor_hold buffer [list [list net [$floor_hold getName]]]]
+lappend gates [list floor_address mux [list [list net $address_bit_1_low] [list gate nonzero_low] \
+  [list net $address_bit_1_low] [list gate nonzero_high]]]
 
-# placed from the decode back to the ports, so that the decode side, which has the least
-# slack, gets the spares nearest the decode
-set placement_order {
-  floor_address value_zero zero_0 zero_1 zero_0_held zero_1_held zero_0_mux zero_1_mux
-  load_enable load_enable_inverted zero_0_next zero_1_next
-  zero_0_or4_0 zero_0_or4_1 zero_1_or4_0 zero_1_or4_1
-  zero_0_nor2_0 zero_0_nor2_1 zero_0_nor2_2 zero_0_nor2_3 zero_1_nor2_0 zero_1_nor2_1 zero_1_nor2_2 zero_1_nor2_3
-}
-set fixed_points [dict create floor_address [list [$decode_input getInst]]]
-
-# spare groups
-set groups [dict create]
-foreach inst [$block getInsts] {
-  if {![regexp {^(spare_\w+_g\d+)_(nand|nor|inverter|mux|buffer|flop)(_\d)?$} [$inst getName] -> group kind]} continue
-  dict lappend groups $kind $inst
-}
-
-# each gate on the free spare of its kind nearest its placed neighbours
+# spare groups and their free cells
 proc location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-set kinds [dict create]
-set neighbours [dict create]
-foreach gate $gates {
-  lassign $gate name kind inputs
-  dict set kinds $name $kind
-  foreach input $inputs {
-    lassign $input type reference
-    dict lappend neighbours $name $input
-    if {$type eq "gate"} {
-      dict lappend neighbours $reference [list gate $name]
-    }
-  }
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_\w+_g\d+)_(nand|nor|inverter|mux|buffer|flop)(_\d)?$} [$inst getName] -> group kind]} continue
+  dict lappend free $group $kind $inst
 }
 
-set placed [dict create]
-set used {}
-foreach name $placement_order {
-  set kind [dict get $kinds $name]
-  set points {}
-  if {[dict exists $fixed_points $name]} {
-    foreach inst [dict get $fixed_points $name] {
-      lappend points [location $inst]
-    }
-  }
-  foreach neighbour [dict get $neighbours $name] {
-    lassign $neighbour type reference
-    switch $type {
-      gate {
-        if {[dict exists $placed $reference]} {
-          lappend points [location [dict get $placed $reference]]
-        }
-      }
-      net {
-        set driver [[$block findNet $reference] getFirstOutput]
-        lappend points [location [$driver getInst]]
-      }
-    }
+# the group nearest the given cells that holds the given gates, which are then taken from it
+proc take_group {names near} {
+  global free gates placed
+  set kinds [dict create]
+  foreach gate $gates {
+    dict set kinds [lindex $gate 0] [lindex $gate 1]
   }
   set best ""
   set best_distance 1e30
-  foreach inst [dict get $groups $kind] {
-    if {[lsearch -exact $used $inst] >= 0} continue
-    lassign [location $inst] cx cy
+  dict for {group cells} $free {
+    set count [dict create]
+    foreach {kind inst} $cells {
+      dict incr count $kind
+    }
+    set enough 1
+    foreach name $names {
+      dict incr count [dict get $kinds $name] -1
+    }
+    dict for {kind left} $count {
+      if {$left < 0} {
+        set enough 0
+      }
+    }
+    if {!$enough} continue
+    lassign [location [lindex $cells 1]] gx gy
     set distance 0.0
-    foreach point $points {
-      lassign $point px py
-      set distance [expr {$distance + abs($px - $cx) + abs($py - $cy)}]
+    foreach inst $near {
+      lassign [location $inst] px py
+      set distance [expr {$distance + abs($px - $gx) + abs($py - $gy)}]
     }
     if {$distance < $best_distance} {
-      set best $inst
+      set best $group
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "no free $kind spare for $name"
+    error "no spare group holds $names"
   }
-  lappend used $best
-  dict set placed $name $best
+  set cells [dict get $free $best]
+  foreach name $names {
+    set kind [dict get $kinds $name]
+    set index [lsearch -exact $cells $kind]
+    dict set placed $name [lindex $cells [expr {$index + 1}]]
+    set cells [lreplace $cells $index [expr {$index + 1}]]
+  }
+  dict set free $best $cells
+}
+
+# the decode's gates first, since that side has the least slack, then one group a flag, nearest
+# the drivers of its four value bits, then the buffer of the hold term nearest its loads
+set placed [dict create]
+take_group {floor_address nonzero_low nonzero_high} [list [$decode_input getInst]]
+foreach nibble {0 1 2 3} {
+  set buffers {}
+  for {set bit [expr {16 + 4 * $nibble}]} {$bit < 20 + 4 * $nibble} {incr bit} {
+    lappend buffers [[[[[beat_register $bit] findITerm D] getNet] getFirstOutput] getInst]
+  }
+  take_group [list nonzero_${nibble}_nor_0 nonzero_${nibble}_nor_1 nonzero_${nibble}_next nonzero_${nibble}_mux \
+    nonzero_$nibble nonzero_${nibble}_held nonzero_${nibble}_load_inverted nonzero_${nibble}_load] $buffers
+}
+set hold_loads {}
+foreach term [$floor_hold getITerms] {
+  if {![$term isOutputSignal] && [$term getInst] ne $floor_load_inverter} {
+    lappend hold_loads [$term getInst]
+  }
+}
+take_group {floor_hold} $hold_loads
+
+# each flag's wire to the decode gets its own group's buffer, where the hold term left it one
+foreach nibble {0 1 2 3} {
+  set flop [dict get $placed nonzero_$nibble]
+  regexp {^(spare_\w+_g\d+)_flop$} [$flop getName] -> group
+  set cells [dict get $free $group]
+  set index [lsearch -exact $cells buffer]
+  if {$index >= 0} {
+    dict set placed nonzero_${nibble}_zero [lindex $cells [expr {$index + 1}]]
+    dict set free $group [lreplace $cells $index [expr {$index + 1}]]
+  } else {
+    set gates [lsearch -all -inline -not -index 0 $gates nonzero_${nibble}_zero]
+    set gates [string map [list "gate nonzero_${nibble}_zero" "gate nonzero_$nibble"] $gates]
+  }
 }
 if {[dict size $placed] != [llength $gates]} {
-  error "the placement order leaves out gates"
+  error "gates left without a spare"
 }
 
 # connections
@@ -223,6 +240,15 @@ foreach gate $gates {
 touch [$decode_input getNet]
 $decode_input disconnect
 $decode_input connect [$block findNet eco_floor_address]
+
+# the hold term of the floor shadow registers moves to a spare buffer, so that the AO32 that
+# makes it drives only the inverter of their load term, which is on the critical path
+set hold_buffer [dict get $placed floor_hold]
+foreach term [$floor_hold getITerms] {
+  if {[$term isOutputSignal] || [$term getInst] eq $floor_load_inverter || [$term getInst] eq $hold_buffer} continue
+  $term disconnect
+  $term connect [$block findNet eco_floor_hold]
+}
 
 # bit 0 of the floor no longer ORs in "all other bits zero": the gate that loads it takes the
 # merged bit 0 that staged_floor[0] loads
@@ -295,6 +321,7 @@ report_worst_slack -min >> $eco/metal_eco_timing.rpt
 report_checks -path_delay max -through [get_nets eco_floor_address] -format full > $eco/metal_eco_paths.rpt
 report_checks -path_delay min -through [get_nets eco_floor_address] -format full >> $eco/metal_eco_paths.rpt
 report_checks -path_delay max -group_path_count 5 -format full >> $eco/metal_eco_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full >> $eco/metal_eco_paths.rpt
 close $report
 
 write_db $eco/final.odb
