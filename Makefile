@@ -10,7 +10,7 @@ LIBRARIES := flow/libraries.tcl tools/tools.mk
 include eco/sources.mk
 include tools/eco_bench.mk
 
-.PHONY: metal-eco metal-eco-derive metal-eco-gate eco-equiv signoff-eco
+.PHONY: metal-eco metal-eco-derive metal-eco-gate eco-equiv eco-views signoff-eco names
 .PHONY: all synth floorplan place clock-tree route eco gds lef abstract-check views picture check-floorplan utilization vt-mix \
 	flow-gate early model-test bench test-checks memory-clocks worst-paths top-timing feed-alignment ci signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -171,6 +171,30 @@ $(VIEWS)/sutlej_mdr.lef: $(FLOW)/sutlej_mdr.lef
 
 views: $(VIEW_FILES) $(VIEWS)/sutlej_mdr.gds $(VIEWS)/sutlej_mdr.lef
 
+# release 1.1 views from the metal-only database
+# The LEF must equal release 1.0's, since pins and outline are frozen, and the Liberty views are
+# compared with release 1.0's pin by pin.
+ECO_VIEWS := $(ECO)/views
+
+eco-views: $(ECO)/final.odb $(ECO)/final.gds views
+	@mkdir -p $(ECO_VIEWS)/work
+	BUILD_DIR=$(ECO) VIEW_MODE=func $(LAYOUT) flow/mode_sdc.tcl > $(ECO)/views_func.log 2>&1 || (tail -20 $(ECO)/views_func.log; exit 1)
+	BUILD_DIR=$(ECO) VIEW_MODE=shift $(LAYOUT) flow/mode_sdc.tcl > $(ECO)/views_shift.log 2>&1 || (tail -20 $(ECO)/views_shift.log; exit 1)
+	for mode in func shift; do for corner in slow fast; do \
+		BUILD_DIR=$(ECO) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(ECO)/views_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 $(ECO)/views_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cp $(ECO_VIEWS)/work/sutlej_mdr_slow.v $(ECO_VIEWS)/sutlej_mdr.v
+	cp $(ECO_VIEWS)/work/sutlej_mdr_slow.spef $(ECO_VIEWS)/sutlej_mdr.spef
+	cp $(ECO)/final.gds $(ECO_VIEWS)/sutlej_mdr.gds
+	BUILD_DIR=$(ECO) $(LAYOUT) flow/abstract.tcl > $(ECO)/abstract.log 2>&1 || (tail -20 $(ECO)/abstract.log; exit 1)
+	cp $(ECO)/sutlej_mdr.lef $(ECO_VIEWS)/sutlej_mdr.lef
+	cmp $(ECO_VIEWS)/sutlej_mdr.lef $(VIEWS)/sutlej_mdr.lef
+	for view in ss ff shift_ss shift_ff; do \
+		echo "sutlej_mdr_$$view.lib:"; \
+		python3 scripts/liberty_changes.py $(VIEWS)/sutlej_mdr_$$view.lib $(ECO_VIEWS)/sutlej_mdr_$$view.lib || exit 1; \
+	done | tee $(ECO)/liberty_changes.rpt
+
 # that top timed at SS and FF with the block's Liberty views and with its netlist and SPEF
 # Both are timed by the layout tool, whose timer wrote the views. The standalone timer computes a
 # cell loaded below its table's first index differently, which alone put 6 ps between the flat
@@ -266,8 +290,12 @@ model-test:
 bench:
 	$(SIGNOFF) run signoff/sutlej_mdr.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
-ci: model-test unit-test test-checks bench eco abstract-check memory-clocks flow-gate check-floorplan early equiv \
+ci: names model-test unit-test test-checks bench eco abstract-check memory-clocks flow-gate check-floorplan early equiv \
 	eco-test eco-bench metal-eco metal-eco-gate eco-equiv eco-bench-netlist
+
+# no file outside tools/ names a tool of the flow or a shared folder
+names:
+	python3 tools/check_names.py
 
 # the metal-only stage's own reports against signoff/pending
 metal-eco-gate: $(ECO)/final.def

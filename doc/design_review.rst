@@ -94,7 +94,7 @@ Architecture
    * - A14
      - A noise floor of zero could be written, which gives a noise of zero on a flat region.
      - minor
-     - A FLOOR of 0 is stored as 1.
+     - A FLOOR of 0 is stored as 1 in release 1.0, and ignored in release 1.1 (E1).
      - bench runs ``config`` (a packet that writes zero) and ``extremes``
    * - A15
      - At LANES = 1, ``s_axis_tready`` equal to ``advance`` took a beat every cycle.
@@ -299,6 +299,52 @@ that now covers it.
      - minor
      - The notch trial's top is timed at SS and FF from the Liberty views and flat from the netlist and SPEF, under the port budgets, in the timer that wrote the views.
      - ``make top-timing`` in ``make signoff`` (integration notes, section Timing at a top)
+
+Release 1.1
+-----------
+
+These items were closed for release 1.1, the metal-only change on the spare
+cells of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A FLOOR write of 0 was stored as 1 (1/16 DN²), unlike every other out-of-range write, which is ignored.
+     - minor
+     - The interface document (Registers, Configuration cases) and the specification (Configuration) give the release 1.1 rule and say that release 1.0 stores 1. The reference model follows, as a patch.
+     - the patched model's own tests (``make eco-test``) and bench run ``config`` on the patched RTL
+   * - E2
+     - The RTL, model and bench change had to leave the release 1.0 sources buildable.
+     - major
+     - The changes are patches in ``eco/`` that ``make eco-sources`` applies to a copy. The directed cases (a FLOOR of 0 alone after reset, after and before a non-zero FLOOR in one packet, among writes that commit, and every single-bit FLOOR) join the ``config`` run, and every other case file regenerates byte for byte.
+     - ``make eco-bench`` (the cases fail on the release 1.0 RTL and final netlist and pass on the patched RTL), ``make eco-bench-netlist`` on the ECO netlist, and sign-off's ``bench``, ``mutants`` and ``coverage`` at the ECO level
+   * - E3
+     - A sixteen-input zero test on the floor write decode missed setup by 308 to 336 ps, since the decode had 29 ps to spare and each spare level cost 55 to 117 ps.
+     - serious
+     - Four nibble flags registered from the beat registers' D pins, each inside one spare group, an AO22 decode on the early address-bit-1 input, and a spare buffer on the floor hold term (specification, Metal-only change of release 1.1).
+     - ``make metal-eco`` and ``make metal-eco-gate`` in CI, and ``runs/metal-eco.rst``
+   * - E4
+     - The ECO level needs its own sign-off with a frozen start.
+     - major
+     - ``signoff/sutlej_mdr_eco.toml`` includes the locked ECO limits, freezes base layers, placement, ports, pins and their order, outline and clock tree against the release 1.0 final DEF, and bounds cells added, removed, moved and resized at 0 and rerouted nets at 66.
+     - sign-off of the ECO level with ``--record`` and ``--release`` (``runs/release-1.1.rst``)
+   * - E5
+     - The hand-off views had to come from the ECO database, with the abstract unchanged.
+     - minor
+     - ``make eco-views`` writes every view from the ECO database, compares the LEF with release 1.0's byte for byte and lists the Liberty pins that differ.
+     - ``make eco-views`` (``runs/release-1.1.rst``), and CI's ECO stage, gate and equivalence
+   * - E6
+     - The release 1.0 record named a shared folder and quoted the equivalence tool's verdict, and the interface document gave the skid FIFO four beats at every lane count.
+     - minor
+     - The record gives the clone and make command and the outcome in the project's words. The interface document gives two entries at ``LANES = 1`` (peak 2) and four at ``LANES = 2`` (peak 3), and its latency section names both right neighbours of the last column.
+     - ``make names`` in CI (no tool name or shared folder outside ``tools/``), and the bench's ``fifo_check`` (peak 2 and 3)
 
 Surviving mutants
 -----------------

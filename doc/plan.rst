@@ -881,6 +881,71 @@ If the mix is still missed, the next steps are, in order:
 2. one more stage in a reciprocal, taken from the six spare latency cycles,
 3. a new partition of the weight scaling and residual groups.
 
+Metal-only change of release 1.1
+================================
+
+Release 1.1 ignores a FLOOR write of 0 (see Configuration). Release 1.0 is
+signed off and its base layers are fixed, so the change is made on its final
+database with spare cells and metal alone. The RTL, model and bench changes
+are patches that make applies to a copy of the release 1.0 sources, and
+``make`` still builds release 1.0 unchanged.
+
+The rule needs a sixteen-input zero test of the value field on the floor
+write. In release 1.0 the floor write decode reaches the floor shadow
+registers with 29 ps to spare at SS, and spare cells 40 to 60 µm apart cost
+60 to 110 ps a level once their wires are routed, more than the 18 ps of wire
+and 50 ps of gate that Spare cells estimates. A test after the beat registers
+missed by 308 to 336 ps (``runs/metal-eco.rst``). The test is therefore made
+one cycle ahead, on the value bits at the D pins of the beat registers, which
+have 167 ps or more to spare, into four registers that load with the beat
+registers. The patched RTL holds them as ``beat_value_nonzero[3:0]`` in the
+input stage, one flag for each nibble of the value field, and the parser's
+floor write needs one of them set. Reset leaves them as the beat registers
+are left, and a floor write is never decoded before a beat has loaded them.
+
+Each flag is built inside one spare group, the one nearest the drivers of its
+four value bits:
+
+==========================  ==========  ==============================================
+function                    spare       inputs
+==========================  ==========  ==============================================
+OR of each bit pair, low    NOR2        two value bits at the beat registers' D pins
+OR of the nibble            NAND2       the two NOR outputs
+load enable, low            NAND2       clock-gate enable and load of the beat registers
+load enable                 INV         the low load enable
+next flag                   AO22        load enable and OR, low enable and held flag
+flag                        SDFHx1      the AO22 (scan enable and scan input stay tied)
+held flag                   INV         the flag's inverted output
+wire to the decode          BUFx4       the flag's inverted output
+==========================  ==========  ==============================================
+
+The group nearest the decode holds two NAND2, each the OR of two flags, and
+its AO22, which ANDs the decode's inverted address bit 1 with either OR and
+takes the decode's address-bit-1 input. That input arrives about 120 ps
+before the decode's beat-type input, so the decode is not delayed. The
+hold term of the floor shadow registers, which the AO32 of the decode's
+load path drove together with the load term's inverter, moves to a spare
+BUFx4, and the AO32 then drives the inverter alone. One flag's group gives
+its buffer to the hold term, and that flag drives the decode directly. Bit 0
+of the floor no longer ORs in "all other bits zero": the gate that loads it
+takes the merged bit 0 that ``staged_floor[0]`` loads. The OAI21 that formed
+the old term keeps its place and drives nothing.
+
+The change uses 39 spare cells in 5 groups: 8 INVx2, 10 NAND2x1, 8 NOR2x1,
+5 AO22x1, 4 SDFHx1 and 4 BUFx4. After it, 48 INVx2, 46 NAND2x1, 48 NOR2x1,
+23 AO22x1, 24 SDFHx1 and 24 BUFx4 remain free. The flags stay out of the
+scan chains, as every spare flop does, so four registers of release 1.1 are
+not scanned.
+
+The nets that the router may rewire follow from the change: one for each
+used spare output (39), and each existing net that gains or loses a pin, that
+is the 16 value bits, the clock-gate enable, the load, the tie nets of the 5
+groups, the decode's old address-bit-1 net, the hold term, the old bit-0 term
+and the merged bit 0 (27). The sign-off configuration of the ECO level bounds
+the rerouted nets at these 66, and cells added, removed, moved or resized at
+0. The stage takes up the wires of these nets alone and routes them with the
+detailed router in incremental mode.
+
 Hierarchy
 =========
 

@@ -1,0 +1,130 @@
+Release 1.1: closing the metal-only change
+==========================================
+
+Release 1.1 ignores a FLOOR write of 0. The change was made on the release 1.0
+final database with spare cells and metal alone (``make metal-eco``,
+``flow/metal_eco.tcl``), and each attempt below was judged by the stage's own
+timing at SS and FF after extraction, then the chosen one by sign-off at the
+ECO level. The flow's figures of release 1.0 at the start of the stage were
+block setup +7.34 ps and hold +8.53 ps, and +29.18 ps setup at the 33 floor
+registers (``staged[3]``, ``staged_floor``, ``noise_floor``).
+
+Registers that change
+---------------------
+
+``make metal-eco-derive`` simulates the release 1.0 final netlist and the
+patched RTL resynthesised, 16 rounds of 16,384 patterns whose value fields are
+often all zero and whose addresses often decode, and lists the registers
+whose next state differs: ``staged[3]``, ``staged_floor[15:0]`` and
+``noise_floor[15:0]`` of the parser (33), with the four new flags of the
+input stage. The equivalence check of the ECO netlist against the patched RTL
+then proves the whole change.
+
+Attempts
+--------
+
+The first two attempts put a sixteen-input zero test of the beat registers'
+value field on the floor write decode, as a NAND and NOR tree of 16 spare
+gates. The decode reaches the floor registers through an AO32 that drives 17
+loads (130 ps) and an inverter that drives 16 (101 ps), which leaves 29 ps,
+and each level of the tree cost 55 to 117 ps with its routed wire:
+
+::
+
+    spare_band_g4_nand_0/Y (NAND2x1_ASAP7_75t_R)          117.19  595.32
+    spare_line_channel_1_g0_nor_0/Y (NOR2x1_ASAP7_75t_R)  112.34  707.66
+    ...
+    input_stage.parser.noise_floor[4]$_DFFE_PP_/D                   1323.05
+    slack (VIOLATED)                                                -335.94
+
+The test was then moved one cycle ahead, into registers that load with the
+beat registers, where the value bits have 167 ps or more to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 10 10 26
+
+   * - attempt
+     - block setup (ps)
+     - floor registers setup (ps)
+     - block hold (ps)
+     - limited by
+   * - zero test ANDed after the decode, gates nearest the parser
+     - -335.94
+     - -335.94
+     - 8.53
+     - tree and decode tail
+   * - zero test at the decode's address-bit-1 input
+     - -307.89
+     - -307.89
+     - 8.53
+     - tree
+   * - two byte flags from the input port, NOR decode, gates by their inputs
+     - -142.52
+     - -142.52
+     - 8.53
+     - flag to decode wire (101 µm)
+   * - the same, placed back from the decode
+     - -61.28
+     - -7.10
+     - 8.53
+     - input port to flag, three groups a byte
+   * - four nibble flags, one group each, shared load enable, AO22 decode
+     - -80.73
+     - -41.90
+     - 3.15
+     - load enable wired to four groups (120 µm)
+   * - the same, load enable in each group
+     - -40.06
+     - -40.06
+     - 3.71
+     - decode tail (AO32 with 17 loads)
+   * - hold term of the floor registers on a spare buffer, flag groups chosen nearer the decode
+     - -5.52
+     - -5.52
+     - 0.64
+     - buffer 65 µm from its loads
+   * - that buffer taken from the flag group nearest its loads (flag groups by their value bits, or nearer the decode)
+     - 7.34
+     - 14.04 or 18.08
+     - 3.15 or 0.73
+     - hold from the input port to a flag at FF
+   * - value bits taken at the beat registers' D pins, after their hold buffers
+     - 7.34
+     - 23.76
+     - 8.53
+     - release 1.0's own paths
+
+The two-flag design went through sign-off once (its ``slack`` check read
+-57.6 ps from ``s_axis_tdata[27]`` to a flag, against -61.28 ps in the flow),
+and in that run the router had moved three nets beside the change, so that
+``nets_rerouted`` read 54 for the 52 nets of that patch. The released design
+rewires exactly the 66 nets that the patch names: its DEF differs from release
+1.0's in those nets' wires and in no other.
+
+Release 1.1 stage
+-----------------
+
+::
+
+    before  block setup    7.34 ps  hold    8.53 ps  floor registers (33) setup   29.18 ps  hold   27.36 ps
+    nets touched 66, wires taken up 27
+    spare groups used: 5 (spare_band_g4 spare_band_g5 spare_band_g6 spare_input_corner_g0 spare_line_channel_1_g0)
+    wire of the touched nets 1557.4 um
+    spares left: inverter 48 nand 46 nor 48 mux 23 flop 24 buffer 24
+    after   block setup    7.34 ps  hold    8.53 ps  floor registers (33) setup   23.76 ps  hold   27.40 ps
+
+The flags' own slack is +21.95 ps setup and +35.26 ps hold or more. The new
+nets (one for each of the 39 spare outputs) are 377 µm long together, the
+longest 80.7 µm, from the flag in ``spare_band_g6`` to the decode group. The
+detailed router left no violation. The sign-off figures of this database are
+in ``runs/release-1.1.rst``.
+
+Not checked
+-----------
+
+The flags are outside the scan chains, as every spare flop is. The wire
+model's estimate in the specification (Spare cells) was low by a factor of
+about two against these routed levels. The derivation's simulation is a
+random search: the equivalence proof, not the simulation, shows that nothing
+else changed.
