@@ -79,6 +79,41 @@ constraints without ``set_driving_cell``, so a top's own drivers are not
 counted twice. Paths through the memories rest on their typical-only views,
 derated by 10%, and are estimates.
 
+Release 1.1
+-----------
+
+``make eco-views`` writes the same files into ``build/eco/views/`` from the
+database of the metal-only change. The LEF is byte for byte the release 1.0
+abstract, since pins, outline and base layers are frozen, so a chip placed
+and routed with release 1.0 takes release 1.1 without a change of
+floorplan. The Liberty views differ from release 1.0 only at these pins
+(``build/eco/liberty_changes.rpt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - pin
+     - arc
+     - change and cause
+   * - ``s_axis_tdata[31:16]``
+     - setup
+     - 92 to 139 ps more at SS and 38 to 63 ps more at FF, in both modes. The
+       value field now also reaches the four zero-test flags of release 1.1
+       through three spare gates. The pins still meet the aligner's 300 ps
+       budget.
+   * - ``rst_n``
+     - setup
+     - 4.1 ps more at SS and 2.0 ps at FF, functional mode. The input stage's
+       clock-gate enable, which the reset reaches, drives four more gates.
+   * - ``s_axis_tdata[64]``, ``[67]``, ``[75]``
+     - setup
+     - 1.6 to 2.2 ps more at SS. Wires of the change pass near theirs.
+   * - ``scan_out[13]``
+     - clock to output
+     - the model writer chose other load indices for the table. At the
+       indices that both tables share, the delays differ by 0.15 ps.
+
 Footprint
 =========
 
