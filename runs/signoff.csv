@@ -14,3 +14,18 @@ sutlej_mdr,setup_slack_ns,0.012371
 sutlej_mdr,synth_cells,73655
 sutlej_mdr,timed_endpoints,78755
 sutlej_mdr,wire_length_um,414326
+sutlej_mdr_eco,bench_cycles,8372
+sutlej_mdr_eco,bench_latency_cycles,42
+sutlej_mdr_eco,bench_positions_per_lane_cycle,1
+sutlej_mdr_eco,cell_area_um2,12759.9
+sutlej_mdr_eco,core_area_um2,48009
+sutlej_mdr_eco,die_area_um2,48987.1
+sutlej_mdr_eco,excepted_endpoints,0
+sutlej_mdr_eco,exceptions,2
+sutlej_mdr_eco,hold_slack_ns,0.008098
+sutlej_mdr_eco,period_ns,0.7407
+sutlej_mdr_eco,power_mw,159.133
+sutlej_mdr_eco,setup_slack_ns,0.012357
+sutlej_mdr_eco,synth_cells,74005
+sutlej_mdr_eco,timed_endpoints,78763
+sutlej_mdr_eco,wire_length_um,415760
