@@ -30,7 +30,7 @@ equiv: $(EQUIV)/in/hints/hints.lec
 	gatesyn ref --top sutlej_mdr $(EQUIV_LIBRARIES:%=--lib %) --remove-port scan_out --threads 4 \
 		--findings $(EQUIV)/in/ref.v.found -o $(EQUIV)/in/ref.v $(EQUIV_RTL) > $(EQUIV)/ref.log 2>&1 \
 		|| (tail -20 $(EQUIV)/ref.log; exit 1)
-	python3 tools/equiv_job.py $(NETLIST) $(EQUIV) $(EQUIV_LIBRARIES)
+	python3 tools/equiv_job.py $(if $(EQUIV_RENAMES),--rename $(EQUIV_RENAMES)) $(NETLIST) $(EQUIV) $(EQUIV_LIBRARIES)
 	cd "$$(realpath $(EQUIV))" && eqcheck --config job.yaml > run.log 2>&1 || (tail -20 run.log; exit 1)
 	@grep -h Verdict $(EQUIV)/run.log
 

@@ -2,7 +2,15 @@ import re
 import sys
 from pathlib import Path
 
-netlist, folder, *libraries = sys.argv[1:]
+arguments = sys.argv[1:]
+renames = {}
+if arguments[:1] == ["--rename"]:
+    # registers that a metal-only change built from spare flops, under the patched RTL's names
+    for line in Path(arguments[1]).read_text().splitlines():
+        old, new = line.split()
+        renames[old] = new
+    arguments = arguments[2:]
+netlist, folder, *libraries = arguments
 inputs = Path(folder) / "in"
 
 # findings that would need golden_x: dont_care
@@ -19,6 +27,10 @@ text, header = re.subn(r",\s*scan_out\s*\)", ")", text, count=1)
 text, declaration = re.subn(r"output \[15:0\] scan_out;", "wire [15:0] scan_out;", text, count=1)
 if header != 1 or declaration != 1:
     sys.exit(f"{netlist}: no scan_out port to take off")
+for old, new in renames.items():
+    text, count = re.subn(r"(^\s*\w+\s+)%s(\s*\()" % re.escape(old), lambda m: m.group(1) + "\\" + new + " " + m.group(2), text, flags=re.M)
+    if count != 1:
+        sys.exit(f"{netlist}: no instance {old} to rename")
 (inputs / "net.v").write_text(text)
 
 library_list = ", ".join(f"'{library}'" for library in libraries)
