@@ -113,7 +113,8 @@ metal-eco: $(ECO)/final.def $(ECO)/final.gds
 
 # the release 1.1 netlist against the patched RTL
 eco-equiv: $(ECO)/final.v $(ECO_RTL)
-	$(MAKE) --no-print-directory equiv NETLIST=$(ECO)/final.v EQUIV=$(CHECKS)/equiv_eco EQUIV_RTL="$(ECO_RTL)"
+	$(MAKE) --no-print-directory equiv NETLIST=$(ECO)/final.v EQUIV=$(CHECKS)/equiv_eco EQUIV_RTL="$(ECO_RTL)" \
+		EQUIV_RENAMES=$(ECO)/registers.txt
 
 # registers whose next state differs between release 1.0 and the patched RTL, and the points
 # of release 1.0 at which the difference can be made

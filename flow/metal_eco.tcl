@@ -324,6 +324,13 @@ report_checks -path_delay max -group_path_count 5 -format full >> $eco/metal_eco
 report_checks -path_delay min -group_path_count 5 -format full >> $eco/metal_eco_paths.rpt
 close $report
 
+# the flags' registers of the patched RTL, for the equivalence job's copy of the netlist
+set names [open $eco/registers.txt w]
+foreach nibble {0 1 2 3} {
+  puts $names "[[dict get $placed nonzero_$nibble] getName] input_stage.beat_value_nonzero\[$nibble\]\$_DFFE_PP_"
+}
+close $names
+
 write_db $eco/final.odb
 write_def $eco/final.def
 write_verilog $eco/final.v

@@ -154,6 +154,33 @@ macros) of the stage's netlist.
      - 0
      - 12,760
      - drc-windows.rst
+   * - metal-only change, zero test after the beat registers (0d0974c, earlier stage)
+     - metal-only stage
+     - -335.9, then -307.9
+     - not recorded
+     - +8.5
+     - not rerouted globally
+     - 0
+     - 12,760
+     - metal-eco.rst
+   * - metal-only change, two byte flags (0d0974c)
+     - sign-off of the ECO level, FAIL (slack -57.6 ps, 54 nets rerouted)
+     - -57.6
+     - not recorded
+     - +8.1
+     - not rerouted globally
+     - 0
+     - 12,760
+     - metal-eco.rst
+   * - metal-only change, four nibble flags, release 1.1 (36823a2)
+     - sign-off of the ECO level with --record, PASS
+     - +12.4
+     - 0
+     - +8.1
+     - not rerouted globally
+     - 0
+     - 12,760
+     - metal-eco.rst, release-1.1.rst
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures of the release run, against which the record check

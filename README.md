@@ -20,9 +20,20 @@ stand in four mirrored pairs on the bottom edge, the line memories in two
 pairs on the top edge, and the notch at the top right is left to the
 aligner's frame-store macros.
 
-**Status: release 1.0, commit a723272.** The layout of that commit,
-rebuilt from a clean clone by `make signoff SIGNOFF_FLAGS=--record` through
-the ECO stage, gives
+**Status: release 1.1, commit RELEASE_COMMIT.** Release 1.1 ignores a FLOOR
+write of 0, which release 1.0 stores as 1 (1/16 DN²). It is a metal-only
+change of the release 1.0 layout on that layout's spare cells: 39 spare
+cells in 5 groups, no cell added, removed, moved or resized, and only the 66
+nets of the change rerouted ([runs/metal-eco.rst](runs/metal-eco.rst)). It is
+built by `make signoff-eco`, which rebuilds release 1.0, applies the patches
+in `eco/` to a copy of its sources and runs the metal-only stage, sign-off of
+the ECO level and the project's checks of the new netlist. Sign-off of the
+ECO level gives `SIGNOFF PASS sutlej_mdr_eco: 29 passed`, and with
+`--release` as well; the record is [runs/release-1.1.rst](runs/release-1.1.rst).
+
+Release 1.0 (commit a723272) stays the block's signed-off base and is built
+by `make signoff`, which still gives its unchanged layout. From a clean
+clone, `make signoff SIGNOFF_FLAGS=--record` through the ECO stage gives
 `SIGNOFF PASS sutlej_mdr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
 and every project script of that run passes (vt-mix, memory-clocks,
 worst-paths, top-timing, equiv, reset-x, scan-shift). The run took
@@ -31,12 +42,15 @@ and `runs/signoff.csv`. `signoff run --release` on the same database gives
 `SIGNOFF PASS sutlej_mdr: 29 passed` with nothing open (the
 release bars add the comparison with the recorded figures). The RTL and the outline are frozen at commit fbe98d8,
 with two later RTL changes whose reasons are review findings: f190fd8 (C3)
-and ed6f7e5 (C7).
+and ed6f7e5 (C7). Release 1.1 changes no file of release 1.0's RTL or
+scripts.
 
 ## Targets and results
 
-All figures are from the release run of commit a723272 on the final
-database, unless the row says otherwise.
+All figures are from the release run of commit a723272 on the release 1.0
+final database, unless the row says otherwise. Release 1.1 gives the same
+figures (setup +12.4 ps, hold +8.1 ps, drop 2.64% and 2.25%, power
+159.1 mW) except where the table at the end of this section says.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -62,6 +76,22 @@ database, unless the row says otherwise.
 | spare cells | groups within 40 µm of every cell | 28 groups of 10 cells, 31.0 µm², farthest cell 36.2 µm | `make check-floorplan` |
 | standard cells | about 45,000 at one lane, 80,000 at two (estimates) | 73,655 synthesized, 83,012 placed | sign-off size and placement |
 | mutants caught, all and control | >= 85%, >= 70% | 93.3%, 90% | sign-off mutants |
+
+Release 1.1, from sign-off of the ECO level on its database and from the
+metal-only stage's own timing (`build/eco/metal_eco.rpt`):
+
+| target | required | measured | source |
+|---|---|---|---|
+| setup slack, func, SS / TT / FF | >= 0 | +12.4 / +127.6 / +184.1 ps | sign-off slack |
+| hold slack, func, FF / SS | >= 0 | +8.1 / +26.5 ps | sign-off slack |
+| setup and hold of the new paths (flags, floor registers), SS / FF | >= 0 | flags +21.95 / +35.26 ps, floor registers +23.76 / +27.40 ps (release 1.0: +29.18 / +27.36 ps) | metal-only stage |
+| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | sign-off frozen |
+| nets rerouted | <= 66 (specification) | 66 | sign-off frozen |
+| spare cells used, left | | 39 in 5 groups; 241 left | metal-only stage |
+| FLOOR of 0 cases on release 1.0 RTL and netlist / patched RTL and ECO netlist | fail / pass | fail / pass | `make eco-bench eco-bench-netlist` |
+| LEF abstract | unchanged | byte for byte release 1.0's | `make eco-views` |
+| static IR drop, least favourable alignment | <= 3% | 2.64% VDD | sign-off ir |
+| mutants caught, all and control (patched RTL) | >= 85%, >= 70% | 93.3%, 90% | sign-off mutants |
 
 Power at the bench's workload is 159.1 mW at TT, 87.7 mW of it in the
 memories (their Liberty power plus 4 mW per 256x128 and 2.5 mW per 256x64).
