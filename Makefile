@@ -10,7 +10,7 @@ LIBRARIES := flow/libraries.tcl tools/tools.mk
 include eco/sources.mk
 include tools/eco_bench.mk
 
-.PHONY: metal-eco metal-eco-derive metal-eco-gate eco-equiv eco-views signoff-eco names
+.PHONY: metal-eco metal-eco-derive metal-eco-gate eco-equiv eco-proof eco-views signoff-eco names
 .PHONY: all synth floorplan place clock-tree route eco gds lef abstract-check views picture check-floorplan utilization vt-mix \
 	flow-gate early model-test bench test-checks memory-clocks worst-paths top-timing feed-alignment ci signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -111,7 +111,12 @@ $(ECO)/final.gds: $(ECO)/gds.sums
 
 metal-eco: $(ECO)/final.def $(ECO)/final.gds
 
-# the release 1.1 netlist against the patched RTL
+# the release 1.1 netlist against the patched RTL, by sign-off's own equivalence checks: equiv
+# with the patched RTL resynthesised and rtl with the patched RTL
+eco-proof: $(ECO)/final.def $(ECO)/synth/synth.v $(ECO_SRC)/patched
+	$(SIGNOFF) run signoff/sutlej_mdr_eco.toml --only equiv,rtl --out $(ECO)/signoff-equiv
+
+# the same by the project's equivalence tool, which has found no proof in its budget (runs/metal-eco.rst)
 eco-equiv: $(ECO)/final.v $(ECO_RTL)
 	$(MAKE) --no-print-directory equiv NETLIST=$(ECO)/final.v EQUIV=$(CHECKS)/equiv_eco EQUIV_RTL="$(ECO_RTL)" \
 		EQUIV_RENAMES=$(ECO)/registers.txt
@@ -292,7 +297,7 @@ bench:
 	$(SIGNOFF) run signoff/sutlej_mdr.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 ci: names model-test unit-test test-checks bench eco abstract-check memory-clocks flow-gate check-floorplan early equiv \
-	eco-test eco-bench metal-eco metal-eco-gate eco-equiv eco-bench-netlist
+	eco-test eco-bench metal-eco metal-eco-gate eco-proof eco-bench-netlist
 
 # no file outside tools/ names a tool of the flow or a shared folder
 names:

@@ -120,6 +120,34 @@ longest 80.7 µm, from the flag in ``spare_band_g6`` to the decode group. The
 detailed router left no violation. The sign-off figures of this database are
 in ``runs/release-1.1.rst``.
 
+Equivalence
+-----------
+
+Sign-off's ``equiv`` (the ECO netlist against the patched RTL resynthesised)
+and ``rtl`` (against the patched RTL) pass, and CI runs both on the ECO
+stage's netlist (``make eco-proof``). The project's own equivalence check of
+the ECO netlist against the patched RTL (``make eco-equiv``) ends without an
+answer (exit 2) after its 900 s budget:
+
+::
+
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 775 s;
+    no-proof no relation between the registers was found
+
+It proves release 1.0's netlist in about 20 s, guided by the intermediate
+netlists of the same synthesis run on the same RTL. Here those come from the
+patched RTL, whose synthesis differs from release 1.0's in structure across
+the whole block (74,005 cells against 73,655), while the ECO netlist keeps
+release 1.0's structure, so no stage of the guide matches the candidate.
+Four more jobs also ended without an answer: the flags named as the patched
+RTL's registers with the reset named (``rst_n`` low for 4 cycles), release
+1.0's guide alone or beside the patched one, and the enable flops of
+``staged_floor`` renamed as the patched synthesis names them. A job that read
+clock gates as enables was stopped after 12 minutes without an answer. The release 1.0 netlist against the
+patched RTL, which differs in the parser, also found neither a proof nor a
+difference within the budget. The check stays in ``make signoff-eco`` as a
+listed miss.
+
 Not checked
 -----------
 
