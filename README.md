@@ -20,7 +20,7 @@ stand in four mirrored pairs on the bottom edge, the line memories in two
 pairs on the top edge, and the notch at the top right is left to the
 aligner's frame-store macros.
 
-**Status: release 1.1, commit RELEASE_COMMIT.** Release 1.1 ignores a FLOOR
+**Status: release 1.1.** Release 1.1 ignores a FLOOR
 write of 0, which release 1.0 stores as 1 (1/16 DN²). It is a metal-only
 change of the release 1.0 layout on that layout's spare cells: 39 spare
 cells in 5 groups, no cell added, removed, moved or resized, and only the 66
@@ -156,6 +156,15 @@ simulation (`tests/bench/run_bench.py --lanes 2`).
 
 ## Open items and known limits
 
+- The project's own equivalence check (`make eco-equiv`) finds neither a
+  proof nor a difference for the release 1.1 netlist within its 900 s
+  budget, in six job variants; its guide comes from the patched RTL's own
+  synthesis, whose structure differs from release 1.0's across the block
+  ([runs/metal-eco.rst](runs/metal-eco.rst)). Sign-off's `equiv` and `rtl`
+  checks pass on that netlist, and CI runs them (`make eco-proof`).
+- The four zero-test flags of release 1.1 are spare flops outside the scan
+  chains, so four registers are not scanned.
+
 - Four mutants survive sign-off's draw, within its bars. Each has a test
   or an argument of the project ([doc/design_review.rst](doc/design_review.rst),
   rows M1 to M5): the N25 tie bit is equivalent by an exhaustive unit test,
@@ -191,7 +200,8 @@ The test command, which CI runs from a clean clone, is
 
     make ci
 
-It runs the model's own tests; the unit tests of the reciprocal (its
+It runs the name check (no file outside `tools/` names a tool of the flow
+or a shared folder); the model's own tests; the unit tests of the reciprocal (its
 reset with `advance` low included), the lane back end and the estimator;
 the bench with its bound checks on the RTL and on the mutated copies that
 each check must pass or fail; the tests of the project's checks; the
@@ -201,13 +211,20 @@ clock check; the notch trial that routes a net of a top to every pin; the
 flow gate (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies, unrouted nets, router DRC and negative slack, each
 unless `signoff/pending` lists it); the floorplan, scan and spare-cell
-check; `signoff run --early` on the placed design; and the equivalence of
-the last netlist with the RTL. `make signoff` rebuilds everything from
+check; `signoff run --early` on the placed design; the equivalence of
+the last netlist with the RTL; and for release 1.1 the patched sources and
+their model tests, the FLOOR cases on the release 1.0 and patched RTL, the
+metal-only stage with its gate, sign-off's `equiv` and `rtl` checks of its
+netlist, and the FLOOR cases on that netlist. `make signoff` rebuilds everything from
 synthesis to the GDS and the hand-off views, runs the whole sign-off, and
 then the project's own scripts: the Vt mix, the memory clocks, the worst
 paths, the views timed at a top, equivalence, the four-state reset
 simulation and the scan shift simulation. `make signoff
-SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`. Every stage keeps a database and a DEF in
+SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`. `make signoff-eco`
+builds release 1.1 on top of that: the patched sources, the metal-only
+stage, sign-off of the ECO level (`signoff/sutlej_mdr_eco.toml`), then the
+equivalence, FLOOR cases, reset, scan shift and Vt mix of the ECO netlist;
+`make eco-views` writes its hand-off views. Every stage keeps a database and a DEF in
 `build/flow/` and reruns only when the content of its inputs changes.
 CI (`.ci/run` on a clean clone) took 16 minutes, `make signoff` of the
 release 22 minutes and `signoff run --release` 13 minutes on this machine.
@@ -227,7 +244,8 @@ sign-off command `signoff`, which is the project's sign-off: only
 | tests/ | case files and their generator, unit tests, reset and scan tests, tests of the checks |
 | constraints/ | SDC of each mode and of the flow |
 | flow/ | the layout stages (OpenROAD Tcl) and the GDS merge |
-| scripts/ | the floorplan check, utilization, Vt mix, flow gate, memory clocks, worst paths, port slack comparison and feed points |
+| scripts/ | the floorplan check, utilization, Vt mix, flow gate, memory clocks, worst paths, port slack comparison, feed points, the ECO derivation and the Liberty comparison |
+| eco/ | the release 1.1 patches of RTL, model and bench, and the patched copy's design description |
 | signoff/ | the sign-off configuration and the locked limits |
 | runs/ | the table of runs and their records |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
