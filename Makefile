@@ -10,7 +10,7 @@ LIBRARIES := flow/libraries.tcl tools/tools.mk
 include eco/sources.mk
 include tools/eco_bench.mk
 
-.PHONY: metal-eco metal-eco-derive metal-eco-gate eco-equiv eco-proof eco-views signoff-eco names
+.PHONY: metal-eco metal-eco-derive metal-eco-gate eco-equiv eco-proof eco-views eco-top-timing eco-memory-clocks signoff-eco names
 .PHONY: all synth floorplan place clock-tree route eco gds lef abstract-check views picture check-floorplan utilization vt-mix \
 	flow-gate early model-test bench test-checks memory-clocks worst-paths top-timing feed-alignment ci signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -201,6 +201,25 @@ eco-views: $(ECO)/final.odb $(ECO)/final.gds views
 		python3 scripts/liberty_changes.py $(VIEWS)/sutlej_mdr_$$view.lib $(ECO_VIEWS)/sutlej_mdr_$$view.lib || exit 1; \
 	done | tee $(ECO)/liberty_changes.rpt
 
+# release 1.1: that top timed with the release 1.1 views, whose LEF is release 1.0's
+eco-top-timing: eco-views abstract-check
+	@mkdir -p $(ECO)/top_timing
+	rm -rf $(ECO)/notch_trial
+	cp -r $(FLOW)/notch_trial $(ECO)/notch_trial
+	python3 scripts/port_spef.py $(ECO_VIEWS)/sutlej_mdr.spef block notch_trial $(ECO)/top_timing/ports.spef
+	for corner in slow fast; do for view in flat liberty; do \
+		BUILD_DIR=$(ECO) VIEW_CORNER=$$corner TOP_VIEW=$$view $(LAYOUT) flow/top_timing.tcl > $(ECO)/top_timing_$${view}_$$corner.log 2>&1 \
+			|| { tail -20 $(ECO)/top_timing_$${view}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/compare_port_slack.py $(ECO)/top_timing/flat_slow.txt $(ECO)/top_timing/liberty_slow.txt
+	python3 scripts/compare_port_slack.py $(ECO)/top_timing/flat_fast.txt $(ECO)/top_timing/liberty_fast.txt
+
+# release 1.1: memory clocks on the ECO database, against the tree of release 1.0
+eco-memory-clocks: $(ECO)/final.odb $(FLOW)/memory_clocks_tree.rpt
+	MEMORY_CLOCK_DB=$(ECO)/final.odb MEMORY_CLOCK_REPORT=$(ECO)/memory_clocks_final.rpt $(LAYOUT) scripts/memory_clocks.tcl \
+		> $(ECO)/memory_clocks_final.log 2>&1 || (tail -20 $(ECO)/memory_clocks_final.log; exit 1)
+	python3 scripts/check_memory_clocks.py $(FLOW)/memory_clocks_tree.rpt $(ECO)/memory_clocks_final.rpt
+
 # that top timed at SS and FF with the block's Liberty views and with its netlist and SPEF
 # Both are timed by the layout tool, whose timer wrote the views. The standalone timer computes a
 # cell loaded below its table's first index differently, which alone put 6 ps between the flat
@@ -322,16 +341,20 @@ signoff: gds views
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW)/final.v || echo scan-shift >> $(FLOW)/signoff.failed
 	@if [ -s $(FLOW)/signoff.failed ]; then echo "failed: $$(tr '\n' ' ' < $(FLOW)/signoff.failed)"; exit 1; fi
 
-# release 1.1: sign-off of the metal-only change at the ECO level, then the project's own checks of
-# its netlist (scan shift runs through the unchanged chains)
-signoff-eco: metal-eco eco-sources
+# release 1.1: sign-off of the metal-only change at the ECO level, then the project's own checks on
+# its database and netlist: Vt mix, memory clocks, worst paths, the views at a top, equivalence,
+# the FLOOR cases, reset from X and scan shift through the unchanged chains
+signoff-eco: metal-eco eco-sources eco-views
 	@rm -f $(ECO)/signoff.failed
 	$(SIGNOFF) run signoff/sutlej_mdr_eco.toml $(SIGNOFF_FLAGS) || echo signoff >> $(ECO)/signoff.failed
+	python3 scripts/vt_mix.py $(ECO)/final.def > $(ECO)/vt_mix.rpt && cat $(ECO)/vt_mix.rpt || echo vt-mix >> $(ECO)/signoff.failed
+	$(MAKE) --no-print-directory eco-memory-clocks || echo memory-clocks >> $(ECO)/signoff.failed
+	python3 scripts/worst_paths.py build/signoff/sutlej_mdr_eco/timing > $(ECO)/worst_paths.rst || echo worst-paths >> $(ECO)/signoff.failed
+	$(MAKE) --no-print-directory eco-top-timing || echo top-timing >> $(ECO)/signoff.failed
 	$(MAKE) --no-print-directory eco-equiv || echo eco-equiv >> $(ECO)/signoff.failed
 	$(MAKE) --no-print-directory eco-bench eco-bench-netlist NETLIST=$(ECO)/final.v || echo eco-bench >> $(ECO)/signoff.failed
 	$(MAKE) --no-print-directory reset-x NETLIST=$(ECO)/final.v RTL="$(ECO_RTL)" || echo reset-x >> $(ECO)/signoff.failed
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO)/final.v || echo scan-shift >> $(ECO)/signoff.failed
-	python3 scripts/vt_mix.py $(ECO)/final.def > $(ECO)/vt_mix.rpt || echo vt-mix >> $(ECO)/signoff.failed
 	@if [ -s $(ECO)/signoff.failed ]; then echo "failed: $$(tr '\n' ' ' < $(ECO)/signoff.failed)"; exit 1; fi
 
 clean:
