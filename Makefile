@@ -22,7 +22,7 @@ all: gds picture
 # A stage's .sums file holds the hashes of its inputs and is rewritten only when one of them
 # changes, so a stage reruns on new content and never on a new date alone.
 define stamp
-	@mkdir -p $(FLOW)
+	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
