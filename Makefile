@@ -344,7 +344,7 @@ signoff: gds views
 # release 1.1: sign-off of the metal-only change at the ECO level, then the project's own checks on
 # its database and netlist: Vt mix, memory clocks, worst paths, the views at a top, equivalence,
 # the FLOOR cases, reset from X and scan shift through the unchanged chains
-signoff-eco: metal-eco eco-sources eco-views
+signoff-eco: metal-eco eco-sources $(ECO)/synth/synth.v eco-views
 	@rm -f $(ECO)/signoff.failed
 	$(SIGNOFF) run signoff/sutlej_mdr_eco.toml $(SIGNOFF_FLAGS) || echo signoff >> $(ECO)/signoff.failed
 	python3 scripts/vt_mix.py $(ECO)/final.def > $(ECO)/vt_mix.rpt && cat $(ECO)/vt_mix.rpt || echo vt-mix >> $(ECO)/signoff.failed
