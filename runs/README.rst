@@ -172,7 +172,7 @@ macros) of the stage's netlist.
      - 0
      - 12,760
      - metal-eco.rst
-   * - metal-only change, four nibble flags, release 1.1 (36823a2)
+   * - metal-only change, four nibble flags (36823a2)
      - sign-off of the ECO level with --record, PASS
      - +12.4
      - 0
@@ -180,7 +180,25 @@ macros) of the stage's netlist.
      - not rerouted globally
      - 0
      - 12,760
-     - metal-eco.rst, release-1.1.rst
+     - metal-eco.rst
+   * - make signoff-eco and --record from a clean clone, then signoff run --release, release 1.1 (76bab3a)
+     - sign-off of the ECO level, PASS (release bars PASS, nothing open); every script PASS but the equivalence tool (no answer)
+     - +12.4
+     - 0
+     - +8.1
+     - not rerouted globally
+     - 0
+     - 12,760
+     - release-1.1.rst, metal-eco.rst
+   * - make signoff of release 1.0 from a clean clone (886f63b)
+     - sign-off, PASS; every script PASS; final DEF as release 1.0
+     - +12.4
+     - 0
+     - +8.1
+     - none reported
+     - 0
+     - 12,760
+     - release-1.1.rst
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures of the release run, against which the record check

@@ -127,14 +127,9 @@ Sign-off's ``equiv`` (the ECO netlist against the patched RTL resynthesised)
 and ``rtl`` (against the patched RTL) pass, and CI runs both on the ECO
 stage's netlist (``make eco-proof``). The project's own equivalence check of
 the ECO netlist against the patched RTL (``make eco-equiv``) ends without an
-answer (exit 2) after its 900 s budget:
-
-::
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 775 s;
-    no-proof no relation between the registers was found
-
-It proves release 1.0's netlist in about 20 s, guided by the intermediate
+answer (exit 2) after its 900 s budget: its search found no relation between
+the two designs' registers in 775 s (the tool's lines are in
+``tools/excerpts/eco_equiv.txt``). It proves release 1.0's netlist in about 20 s, guided by the intermediate
 netlists of the same synthesis run on the same RTL. Here those come from the
 patched RTL, whose synthesis differs from release 1.0's in structure across
 the whole block (74,005 cells against 73,655), while the ECO netlist keeps

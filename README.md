@@ -20,16 +20,22 @@ stand in four mirrored pairs on the bottom edge, the line memories in two
 pairs on the top edge, and the notch at the top right is left to the
 aligner's frame-store macros.
 
-**Status: release 1.1.** Release 1.1 ignores a FLOOR
+**Status: release 1.1, commit 76bab3a.** Release 1.1 ignores a FLOOR
 write of 0, which release 1.0 stores as 1 (1/16 DN²). It is a metal-only
 change of the release 1.0 layout on that layout's spare cells: 39 spare
 cells in 5 groups, no cell added, removed, moved or resized, and only the 66
 nets of the change rerouted ([runs/metal-eco.rst](runs/metal-eco.rst)). It is
 built by `make signoff-eco`, which rebuilds release 1.0, applies the patches
 in `eco/` to a copy of its sources and runs the metal-only stage, sign-off of
-the ECO level and the project's checks of the new netlist. Sign-off of the
-ECO level gives `SIGNOFF PASS sutlej_mdr_eco: 29 passed`, and with
-`--release` as well; the record is [runs/release-1.1.rst](runs/release-1.1.rst).
+the ECO level and the project's checks of the new netlist. From a clean
+clone, `make signoff-eco SIGNOFF_FLAGS=--record` gives
+`SIGNOFF PASS sutlej_mdr_eco: 29 passed` and `signoff run --release` at the
+ECO level `SIGNOFF PASS sutlej_mdr_eco: 30 passed` with nothing open. Every
+project script of that run passes (Vt mix, memory clocks, worst paths, views
+at a top, FLOOR cases, reset from X, scan shift) except the project's own
+equivalence check, which ends without an answer on the ECO netlist (see Open
+items); sign-off's `equiv` and `rtl` checks prove it. The record is
+[runs/release-1.1.rst](runs/release-1.1.rst).
 
 Release 1.0 (commit a723272) stays the block's signed-off base and is built
 by `make signoff`, which still gives its unchanged layout. From a clean
