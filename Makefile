@@ -10,7 +10,7 @@ LIBRARIES := flow/libraries.tcl tools/tools.mk
 include eco/sources.mk
 include tools/eco_bench.mk
 
-.PHONY: metal-eco metal-eco-derive metal-eco-gate eco-equiv eco-proof eco-views eco-top-timing eco-memory-clocks signoff-eco names
+.PHONY: metal-eco metal-eco-derive metal-eco-gate eco-equiv eco-proof eco-views eco-top-timing eco-memory-clocks eco-cases-netlist signoff-eco names
 .PHONY: all synth floorplan place clock-tree route eco gds lef abstract-check views picture check-floorplan utilization vt-mix \
 	flow-gate early model-test bench test-checks memory-clocks worst-paths top-timing feed-alignment ci signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -316,7 +316,11 @@ bench:
 	$(SIGNOFF) run signoff/sutlej_mdr.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 ci: names model-test unit-test test-checks bench eco abstract-check memory-clocks flow-gate check-floorplan early equiv \
-	eco-test eco-bench metal-eco metal-eco-gate eco-proof eco-bench-netlist
+	eco-test eco-bench metal-eco metal-eco-gate eco-proof eco-cases-netlist
+
+# the FLOOR cases on the ECO netlist, which must pass
+eco-cases-netlist: $(ECO)/final.v
+	$(MAKE) --no-print-directory eco-bench-netlist NETLIST=$(ECO)/final.v
 
 # no file outside tools/ names a tool of the flow or a shared folder
 names:
