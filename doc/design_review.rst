@@ -324,7 +324,7 @@ cells of release 1.0.
      - The RTL, model and bench change had to leave the release 1.0 sources buildable.
      - major
      - The changes are patches in ``eco/`` that ``make eco-sources`` applies to a copy. The directed cases (a FLOOR of 0 alone after reset, after and before a non-zero FLOOR in one packet, among writes that commit, and every single-bit FLOOR) join the ``config`` run, and every other case file regenerates byte for byte.
-     - ``make eco-bench`` (the cases fail on the release 1.0 RTL and final netlist and pass on the patched RTL), ``make eco-bench-netlist`` on the ECO netlist, and sign-off's ``bench``, ``mutants`` and ``coverage`` at the ECO level
+     - ``make eco-bench`` (the cases fail on the release 1.0 RTL and final netlist and pass on the patched RTL), ``make eco-cases-netlist`` on the ECO netlist, and sign-off's ``bench``, ``mutants`` and ``coverage`` at the ECO level
    * - E3
      - A sixteen-input zero test on the floor write decode missed setup by 308 to 336 ps, since the decode had 29 ps to spare and each spare level cost 55 to 117 ps.
      - serious

@@ -75,6 +75,18 @@ database and the recorded figures. It started at 00:14 UTC, took 16 minutes
 Nothing is open. The DRC deck ran on 101 of the die's 504 windows, as in
 every sign-off run.
 
+CI
+--
+
+CI (``.ci/run``, a clean clone with an empty HOME) of the release commit
+76bab3a passed every step but its last: it ran the FLOOR cases on the
+default netlist, release 1.0's, on which they must fail, and they failed as
+they should. Commit 0a85377 points that step at the ECO netlist, and CI of
+0a85377 passed in 22 minutes 4 seconds (exit 0), with the metal-only stage,
+its gate, sign-off's ``equiv`` and ``rtl`` of its netlist (8 minutes of the
+22) and the FLOOR cases on it. The release's layout and sign-off do not
+depend on that step.
+
 Release 1.0 in the same clone
 -----------------------------
 

@@ -94,7 +94,7 @@ metal-only stage's own timing (`build/eco/metal_eco.rpt`):
 | cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | sign-off frozen |
 | nets rerouted | <= 66 (specification) | 66 | sign-off frozen |
 | spare cells used, left | | 39 in 5 groups; 241 left | metal-only stage |
-| FLOOR of 0 cases on release 1.0 RTL and netlist / patched RTL and ECO netlist | fail / pass | fail / pass | `make eco-bench eco-bench-netlist` |
+| FLOOR of 0 cases on release 1.0 RTL and netlist / patched RTL and ECO netlist | fail / pass | fail / pass | `make eco-bench eco-cases-netlist` |
 | LEF abstract | unchanged | byte for byte release 1.0's | `make eco-views` |
 | static IR drop, least favourable alignment | <= 3% | 2.64% VDD | sign-off ir |
 | mutants caught, all and control (patched RTL) | >= 85%, >= 70% | 93.3%, 90% | sign-off mutants |
@@ -255,8 +255,11 @@ stage, sign-off of the ECO level (`signoff/sutlej_mdr_eco.toml`), then the
 equivalence, FLOOR cases, reset, scan shift and Vt mix of the ECO netlist;
 `make eco-views` writes its hand-off views. Every stage keeps a database and a DEF in
 `build/flow/` and reruns only when the content of its inputs changes.
-CI (`.ci/run` on a clean clone) took 16 minutes, `make signoff` of the
-release 22 minutes and `signoff run --release` 13 minutes on this machine.
+CI (`.ci/run` on a clean clone with an empty HOME) took 22 minutes for
+commit 0a85377, `make signoff` of release 1.0 22 to 26 minutes, `make
+signoff-eco` 37 minutes (15 of them in the equivalence tool's budget), and
+`signoff run --release` 13 minutes for release 1.0 and 16 for release 1.1
+on this machine.
 
 The project needs the installed tools for synthesis, place and route,
 simulation and equivalence (their command lines and versions are in
