@@ -48,33 +48,93 @@ report_slack $report before
 # the decode's AND5 at its address-bit-1 input, which arrives about 120 ps before its beat-type
 # input, through a NAND pair and the AO22 of the group nearest the decode.
 
-# nets and pins of release 1.0 at which the change is made (make metal-eco-derive lists the
-# registers whose next state changes)
-set decode_input [[$block findInst _109255_] findITerm A]
-set beat_load [$block findNet net5297]
-set beat_clock_enable [[[$block findInst input_stage.gate.icg] findITerm ENA] getNet]
-set store_one [[$block findInst _125405_] findITerm A3]
-set merged_floor_0 [[[$block findInst {input_stage.parser.staged_floor[0]$_DFF_P_}] findITerm D] getNet]
-foreach object [list $decode_input $beat_load $beat_clock_enable $store_one $merged_floor_0] {
-  if {$object eq "NULL"} {
-    error "a net or pin of the change is missing"
-  }
-}
-set address_bit_1_low [[$decode_input getNet] getName]
-set floor_hold [$block findNet _044793_]
-set floor_load_inverter [$block findInst _109258_]
-
-# value bits at the D pins of their beat registers, after the load mux and the hold buffers
-# The flags load only when the beat registers do, so the muxed value is the port's value then.
-proc beat_register {bit} {
-  set inst [[ord::get_db_block] findInst "input_stage.beat_data\[$bit\]\$_DFFE_PP_"]
+# release 1.0 cells and nets of the change (make metal-eco-derive lists the registers whose next
+# state changes), found from named registers through known pins
+proc named_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
-    error "no beat register for bit $bit"
+    error "no instance $name"
   }
   return $inst
 }
 
+proc pin_net {inst pin} {
+  set term [$inst findITerm $pin]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    error "no net at [$inst getName]/$pin"
+  }
+  return [$term getNet]
+}
+
+# the one cell that drives a net, which must be the given master through the given pin
+proc driver {net master pin what} {
+  set drivers {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      lappend drivers $term
+    }
+  }
+  if {[llength $drivers] != 1} {
+    error "$what: expected one $master driving [$net getName] from $pin, found [llength $drivers] drivers"
+  }
+  set term [lindex $drivers 0]
+  set inst [$term getInst]
+  set found "[[$inst getMaster] getName] pin [[$term getMTerm] getName]"
+  if {$found ne "$master pin $pin"} {
+    error "$what: expected $master pin $pin driving [$net getName], found $found ([$inst getName])"
+  }
+  return $inst
+}
+
+proc beat_register {bit} {
+  return [named_inst "input_stage.beat_data\[$bit\]\$_DFFE_PP_"]
+}
+
+# decode of the FLOOR address, the AND5 at the load pin of staged_floor[15]'s mux
+set staged_floor_mux [driver [pin_net [named_inst {input_stage.parser.staged_floor[15]$_DFF_P_}] D] \
+  AO32x1_ASAP7_75t_R Y "staged_floor\[15\] mux"]
+set decode [driver [pin_net $staged_floor_mux B1] AND5x1_ASAP7_75t_SL Y "floor write decode"]
+set address_net [pin_net $decode A]
+set address_register [driver $address_net SDFHx1_ASAP7_75t_R QN "floor write decode address bit 1"]
+if {$address_register ne [beat_register 1]} {
+  error "floor write decode: expected beat_data\[1\] QN at pin A, found [$address_register getName]"
+}
+set decode_input [$decode findITerm A]
+set address_bit_1_low [$address_net getName]
+
+# load of the beat registers, at the load mux behind beat_data[16]'s hold buffers
+set term [[pin_net [beat_register 16] D] getFirstOutput]
+while {$term ne "NULL" && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+  set term [[pin_net [$term getInst] A] getFirstOutput]
+}
+if {$term eq "NULL"} {
+  error "beat_data\[16\] load mux: expected AO32x1_ASAP7_75t_R behind the hold buffers, found none"
+}
+set beat_mux [driver [$term getNet] AO32x1_ASAP7_75t_R Y "beat_data\[16\] load mux"]
+set beat_load [pin_net $beat_mux B2]
+driver $beat_load INVx2_ASAP7_75t_R Y "beat load"
+
+set beat_clock_enable [pin_net [named_inst input_stage.gate.icg] ENA]
+
+# load mux of noise_floor[0], whose A3 takes the old "all other bits zero" term
+set noise_floor_mux [driver [pin_net [named_inst {input_stage.parser.noise_floor[0]$_DFFE_PP_}] D] \
+  AO32x1_ASAP7_75t_L Y "noise_floor\[0\] mux"]
+driver [pin_net $noise_floor_mux A3] OAI21x1_ASAP7_75t_R Y "noise_floor\[0\] zero term"
+set store_one [$noise_floor_mux findITerm A3]
+
+set merged_floor_0 [pin_net [named_inst {input_stage.parser.staged_floor[0]$_DFF_P_}] D]
+
+# hold term of the floor shadow registers and the inverter that makes their load term
+set floor_hold [pin_net $noise_floor_mux B1]
+driver $floor_hold AO32x1_ASAP7_75t_R Y "floor hold term"
+set floor_load_inverter [driver [pin_net $noise_floor_mux A2] INVx1_ASAP7_75t_L Y "floor load term"]
+if {[pin_net $floor_load_inverter A] ne $floor_hold} {
+  error "floor load term: expected its inverter to take the hold term [$floor_hold getName]"
+}
+
 # the gates, as name, kind and inputs
+# The value bits are taken at the D pins of their beat registers, after the load mux and the hold
+# buffers. The flags load only when the beat registers do, so the muxed value is the port's value.
 set gates {}
 foreach nibble {0 1 2 3} {
   set bit [expr {16 + 4 * $nibble}]
