@@ -33,7 +33,8 @@ set_design_rules -same_polarity
 
 read_rtl -top sutlej_mdr $rtl_files
 link_design sutlej_mdr
-read_sdc -read_dir /opt/signoff constraints/flow.sdc
+# the flow's constraints of the level built: release 1.0's unless SYNTH_SDC names others
+read_sdc -read_dir /opt/signoff [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/flow.sdc"}]
 
 # clock gates stay, also those that are always open
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
