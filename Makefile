@@ -9,6 +9,7 @@ LIBRARIES := flow/libraries.tcl tools/tools.mk
 
 include eco/sources.mk
 include tools/eco_bench.mk
+include grade/flow.mk
 
 .PHONY: metal-eco metal-eco-derive metal-eco-gate eco-equiv eco-proof eco-views eco-top-timing eco-memory-clocks eco-cases-netlist signoff-eco names
 .PHONY: all synth floorplan place clock-tree route eco gds lef abstract-check views picture check-floorplan utilization vt-mix \

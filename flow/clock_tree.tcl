@@ -1,7 +1,7 @@
 source flow/libraries.tcl
 set build $::env(BUILD_DIR)
 read_db $build/placed.odb
-read_sdc constraints/flow.sdc
+read_sdc $flow_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -34,7 +34,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 # pair took about 115 ps over the 95 um to a line memory, more than the earliest tree net near the
 # top edge leaves for it, and those memories came 15 to 20 ps late.
 source flow/memory_clocks.tcl
-lassign [read_memory_clock_targets flow/memory_clock_targets.txt] kinds
+lassign [read_memory_clock_targets [flow_setting MEMORY_CLOCK_TARGETS flow/memory_clock_targets.txt]] kinds
 
 set free_buffers {}
 foreach net [$block getNets] {
@@ -204,7 +204,7 @@ puts [format "register mean %.1f ps" $reference]
 global_connect
 
 # port budgets against the built tree
-read_sdc constraints/flow.sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement

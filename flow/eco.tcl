@@ -2,7 +2,7 @@ source flow/libraries.tcl
 set build $::env(BUILD_DIR)
 read_db $build/routed.odb
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -2,7 +2,7 @@ source flow/libraries.tcl
 set build $::env(BUILD_DIR)
 read_verilog $build/synth.v
 link_design sutlej_mdr
-read_sdc constraints/flow.sdc
+read_sdc $flow_sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -145,7 +145,7 @@ foreach port $ports {
   incr i
 }
 
-source flow/power_grid.tcl
+source [flow_setting POWER_GRID flow/power_grid.tcl]
 
 source flow/scan_replace.tcl
 

@@ -1,5 +1,12 @@
 set platform $::env(PLATFORM_DIR)
 
+# the flow's constraints, power grid and memory clock targets: release 1.0's unless a level
+# names its own
+proc flow_setting {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+set flow_sdc [flow_setting FLOW_SDC constraints/flow.sdc]
+
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef

@@ -1,7 +1,7 @@
 source flow/libraries.tcl
 set build $::env(BUILD_DIR)
 read_db $build/floorplan.odb
-read_sdc constraints/flow.sdc
+read_sdc $flow_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 

@@ -3,7 +3,7 @@ source flow/memory_clocks.tcl
 set database $::env(MEMORY_CLOCK_DB)
 read_db $database
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
