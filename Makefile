@@ -10,8 +10,10 @@ LIBRARIES := flow/libraries.tcl tools/tools.mk
 include eco/sources.mk
 include tools/eco_bench.mk
 include grade/flow.mk
+-include grade/views.mk
 
-.PHONY: metal-eco metal-eco-derive metal-eco-gate eco-equiv eco-proof eco-views eco-top-timing eco-memory-clocks eco-cases-netlist signoff-eco names
+.PHONY: metal-eco metal-eco-derive metal-eco-gate eco-equiv eco-proof eco-views eco-top-timing eco-memory-clocks eco-cases-netlist signoff-eco names \
+	signoff-1.0 signoff-grade
 .PHONY: all synth floorplan place clock-tree route eco gds lef abstract-check views picture check-floorplan utilization vt-mix \
 	flow-gate early model-test bench test-checks memory-clocks worst-paths top-timing feed-alignment ci signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -331,36 +333,76 @@ names:
 metal-eco-gate: $(ECO)/final.def
 	python3 scripts/flow_gate.py $(ECO) --metal-eco
 
-# whole sign-off of the final design, then the project's own checks of its netlist
+# whole sign-off of every level, one verdict line for each level and each of its parts
+# Each level's target also runs alone. A level whose build stops before its verdicts are written
+# counts as failed.
+VERDICT_FILES := $(FLOW)/signoff.verdicts $(ECO)/signoff.verdicts $(GRADE)/signoff.verdicts
+
+signoff:
+	@rm -f $(VERDICT_FILES)
+	$(MAKE) --no-print-directory signoff-1.0 || true
+	$(MAKE) --no-print-directory signoff-eco || true
+	$(MAKE) --no-print-directory signoff-grade || true
+	@for file in $(VERDICT_FILES); do test -s $$file && cat $$file || echo "FAIL $$file missing"; done | tee build/signoff.verdicts
+	@! grep -q '^FAIL' build/signoff.verdicts
+
+# one part of a level's sign-off: $(1) verdict file, $(2) level, $(3) part, $(4) command
+define verdict
+	$(4) && echo "PASS $(2) $(3)" >> $(1) || echo "FAIL $(2) $(3)" >> $(1)
+endef
+
+define verdicts_end
+	@cat $(1)
+	@! grep -q '^FAIL' $(1)
+endef
+
+# release 1.0: sign-off of the final design, then the project's own checks of its netlist
 # Every part runs even when one before it fails, so that one run lists all that is open. The
 # sign-off line stays apart from the lines that call make, which run even under make -n.
-signoff: gds views
-	@rm -f $(FLOW)/signoff.failed
-	$(SIGNOFF) run signoff/sutlej_mdr.toml $(SIGNOFF_FLAGS) || echo signoff >> $(FLOW)/signoff.failed
-	$(MAKE) --no-print-directory vt-mix || echo vt-mix >> $(FLOW)/signoff.failed
-	$(MAKE) --no-print-directory memory-clocks || echo memory-clocks >> $(FLOW)/signoff.failed
-	$(MAKE) --no-print-directory worst-paths || echo worst-paths >> $(FLOW)/signoff.failed
-	$(MAKE) --no-print-directory top-timing || echo top-timing >> $(FLOW)/signoff.failed
-	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW)/final.v || echo equiv >> $(FLOW)/signoff.failed
-	$(MAKE) --no-print-directory reset-x NETLIST=$(FLOW)/final.v || echo reset-x >> $(FLOW)/signoff.failed
-	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW)/final.v || echo scan-shift >> $(FLOW)/signoff.failed
-	@if [ -s $(FLOW)/signoff.failed ]; then echo "failed: $$(tr '\n' ' ' < $(FLOW)/signoff.failed)"; exit 1; fi
+signoff-1.0: gds views
+	@rm -f $(FLOW)/signoff.verdicts
+	$(call verdict,$(FLOW)/signoff.verdicts,sutlej_mdr,signoff,$(SIGNOFF) run signoff/sutlej_mdr.toml $(SIGNOFF_FLAGS))
+	$(call verdict,$(FLOW)/signoff.verdicts,sutlej_mdr,vt-mix,$(MAKE) --no-print-directory vt-mix)
+	$(call verdict,$(FLOW)/signoff.verdicts,sutlej_mdr,memory-clocks,$(MAKE) --no-print-directory memory-clocks)
+	$(call verdict,$(FLOW)/signoff.verdicts,sutlej_mdr,worst-paths,$(MAKE) --no-print-directory worst-paths)
+	$(call verdict,$(FLOW)/signoff.verdicts,sutlej_mdr,top-timing,$(MAKE) --no-print-directory top-timing)
+	$(call verdict,$(FLOW)/signoff.verdicts,sutlej_mdr,equiv,$(MAKE) --no-print-directory equiv NETLIST=$(FLOW)/final.v)
+	$(call verdict,$(FLOW)/signoff.verdicts,sutlej_mdr,reset-x,$(MAKE) --no-print-directory reset-x NETLIST=$(FLOW)/final.v)
+	$(call verdict,$(FLOW)/signoff.verdicts,sutlej_mdr,scan-shift,$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW)/final.v)
+	$(call verdicts_end,$(FLOW)/signoff.verdicts)
 
 # release 1.1: sign-off of the metal-only change at the ECO level, then the project's own checks on
 # its database and netlist: Vt mix, memory clocks, worst paths, the views at a top, equivalence,
 # the FLOOR cases, reset from X and scan shift through the unchanged chains
 signoff-eco: metal-eco eco-sources $(ECO)/synth/synth.v eco-views
-	@rm -f $(ECO)/signoff.failed
-	$(SIGNOFF) run signoff/sutlej_mdr_eco.toml $(SIGNOFF_FLAGS) || echo signoff >> $(ECO)/signoff.failed
-	python3 scripts/vt_mix.py $(ECO)/final.def > $(ECO)/vt_mix.rpt && cat $(ECO)/vt_mix.rpt || echo vt-mix >> $(ECO)/signoff.failed
-	$(MAKE) --no-print-directory eco-memory-clocks || echo memory-clocks >> $(ECO)/signoff.failed
-	python3 scripts/worst_paths.py build/signoff/sutlej_mdr_eco/timing > $(ECO)/worst_paths.rst || echo worst-paths >> $(ECO)/signoff.failed
-	$(MAKE) --no-print-directory eco-top-timing || echo top-timing >> $(ECO)/signoff.failed
-	$(MAKE) --no-print-directory eco-equiv || echo eco-equiv >> $(ECO)/signoff.failed
-	$(MAKE) --no-print-directory eco-bench eco-bench-netlist NETLIST=$(ECO)/final.v || echo eco-bench >> $(ECO)/signoff.failed
-	$(MAKE) --no-print-directory reset-x NETLIST=$(ECO)/final.v RTL="$(ECO_RTL)" || echo reset-x >> $(ECO)/signoff.failed
-	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO)/final.v || echo scan-shift >> $(ECO)/signoff.failed
-	@if [ -s $(ECO)/signoff.failed ]; then echo "failed: $$(tr '\n' ' ' < $(ECO)/signoff.failed)"; exit 1; fi
+	@rm -f $(ECO)/signoff.verdicts
+	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,signoff,$(SIGNOFF) run signoff/sutlej_mdr_eco.toml $(SIGNOFF_FLAGS))
+	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,vt-mix,python3 scripts/vt_mix.py $(ECO)/final.def > $(ECO)/vt_mix.rpt && cat $(ECO)/vt_mix.rpt)
+	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,memory-clocks,$(MAKE) --no-print-directory eco-memory-clocks)
+	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,worst-paths,python3 scripts/worst_paths.py build/signoff/sutlej_mdr_eco/timing > $(ECO)/worst_paths.rst)
+	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,top-timing,$(MAKE) --no-print-directory eco-top-timing)
+	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,equiv,$(MAKE) --no-print-directory eco-equiv)
+	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,floor-cases,$(MAKE) --no-print-directory eco-bench eco-bench-netlist NETLIST=$(ECO)/final.v)
+	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,reset-x,$(MAKE) --no-print-directory reset-x NETLIST=$(ECO)/final.v RTL="$(ECO_RTL)")
+	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,scan-shift,$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO)/final.v)
+	$(call verdicts_end,$(ECO)/signoff.verdicts)
+
+# release 1.2: sign-off of the grade, then the project's own checks on its database and netlist,
+# the rail drop of VSS on sign-off's own figures among them
+signoff-grade: grade-gds grade-views
+	@rm -f $(GRADE)/signoff.verdicts
+	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,signoff,$(SIGNOFF) run signoff/sutlej_mdr_1p5g.toml -D build=$(GRADE) $(SIGNOFF_FLAGS))
+	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,vss-drop,python3 scripts/rail_drop.py build/signoff/sutlej_mdr_1p5g)
+	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,vt-mix,$(MAKE) --no-print-directory grade-vt-mix)
+	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,memory-clocks,$(MAKE) --no-print-directory grade-memory-clocks)
+	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,worst-paths,$(MAKE) --no-print-directory grade-worst-paths)
+	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,lef-pins,$(MAKE) --no-print-directory grade-lef-check)
+	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,top-timing,$(MAKE) --no-print-directory grade-top-timing)
+	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,equiv,$(MAKE) --no-print-directory grade-equiv)
+	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,floor-cases,$(MAKE) --no-print-directory eco-bench-netlist NETLIST=$(GRADE)/final.v)
+	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,reset-x,$(MAKE) --no-print-directory grade-reset-x)
+	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,scan-shift,$(MAKE) --no-print-directory grade-scan-shift)
+	$(call verdicts_end,$(GRADE)/signoff.verdicts)
 
 clean:
 	rm -rf $(FLOW)
