@@ -946,6 +946,103 @@ the rerouted nets at these 66, and cells added, removed, moved or resized at
 0. The stage takes up the wires of these nets alone and routes them with the
 detailed router in incremental mode.
 
+The 1.5 GHz grade (release 1.2)
+===============================
+
+Release 1.2 is a faster grade of the same tap, for a product whose aligner
+and comparator also run at 1.5 GHz. It is a new implementation of release
+1.1 (sign-off level ``sutlej_mdr_1p5g``), built from the same checkout as
+releases 1.0 and 1.1, which keep building unchanged.
+
+What stays
+----------
+
+The grade is a drop-in for release 1.1. The following are identical:
+
+* the function, including the release 1.1 rule that a FLOOR write of 0 is
+  ignored (the grade's sources are release 1.1's, with no patch of their
+  own);
+* the ports, their sides and order, the L outline (bounding rectangle
+  279.990 by 174.960 µm) and the LEF pins;
+* the twelve memories and their placement, the scan ports and the 16 scan
+  chains;
+* the latency of 42 cycles at ``LANES = 1`` and one pixel position per lane
+  and cycle, which the locked testbench checks cycle by cycle;
+* the shift mode (100 MHz, 4 ns port delays) and the threshold mix limits
+  (SLVT at most 32%, RVT at least 30%).
+
+Its base layers are its own: it is synthesized, placed and routed anew.
+
+Period and budgets
+------------------
+
+The functional period at SS is 666.7 ps, with the same 22 ps setup and 8 ps
+hold uncertainty. The constraints (``constraints/grade/functional.sdc``)
+set the period once and derive every port budget from it, rounded to the
+picosecond, as the shares of Port budgets:
+
+=================  =============  ===============  ==========
+ports              share          external delay   remaining
+=================  =============  ===============  ==========
+``s_axis_*``       40%            267 ps           378 ps
+``m_axis_*``       50%            333 ps           312 ps
+``rst_n``, scan    40%            267 ps           378 ps
+=================  =============  ===============  ==========
+
+Uncertainty, setup and clock-to-output do not scale, so each stage loses
+the full 74 ps of the shorter period. By the Stage budget the logic of one
+stage then has
+
+   666.7 - 100 - 45 - 22 - 33 = 467 ps
+
+in RVT terms, which the flow meets by moving the critical stages' cells to
+LVT and SLVT. ``rst_n`` must clear ``s_axis_tready`` and ``m_axis_tvalid``
+in the cycle after the edge that first samples it low, so that path keeps
+no register and crosses the block from the left edge to the output corner
+inside its 378 ps.
+
+Power used for the drop
+-----------------------
+
+Dynamic power scales with the clock. The drop analysis gives each
+``fakeram_256x128`` 4.45 mW and each ``fakeram_256x64`` 2.78 mW, the
+figures of Power grid and IR drop scaled by 1.5 / 1.35. At the faster clock
+the chip's own share of the 3% per rail grows from 0.36% to 0.40% on VDD
+and from 0.75% to 0.83% on VSS, so the grade's own drop is held to 2.60% on
+VDD (sign-off's limit) and 2.17% on VSS (``scripts/rail_drop.py`` on
+sign-off's figures), each rail at its least favourable alignment. Scaled
+from release 1.0 the grade would reach about 2.93% and 2.50%. The grade's
+grid is therefore its own (``flow/grade/power_grid.tcl``), with the gain
+taken on M9, M5 and M6, since M8 is already at its densest; the grids that
+were tried and their figures are in ``runs/grade-power-grid.rst``.
+
+Levers
+------
+
+The grade is closed with these levers, in this order, and the first four
+were enough (``runs/grade-trial.rst``):
+
+1. synthesis mapped for 666.7 ps with every threshold and the register
+   policy of release 1.0;
+2. placement on release 1.0's floorplan, with the macro rows, pin sides and
+   spare-cell groups kept;
+3. the tree built to the same memory-clock leads (60 ps, within 15 ps),
+   which the memory read paths keep at any period;
+4. repair after the tree and at global route, and the threshold recovery,
+   aiming at 28% SLVT to leave room for ECO cells. Hold at FF keeps its
+   5 ps repair margin;
+5. retiming inside the existing stages, which adds no register and keeps
+   the latency of 42 cycles. A retimed register takes the reset state that
+   is the image of the old one through the logic it crosses, and keeps its
+   stage's enable, and each retimed unit is proven equivalent at its ports
+   to its release 1.1 version from reset, wherever the unit's valid is
+   asserted, because data registers have no reset;
+6. an RTL change inside a stage (restructured arithmetic, or work moved to
+   a neighbouring stage with slack), as a patch of the grade's own on
+   release 1.1's sources. A new stage is not allowed.
+
+No unit of the grade is retimed and its RTL is release 1.1's.
+
 Hierarchy
 =========
 
