@@ -19,7 +19,7 @@ include grade/flow.mk
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
-all: gds picture
+all: gds picture grade-gds grade-picture
 
 # content stamps
 # A stage's .sums file holds the hashes of its inputs and is rewritten only when one of them

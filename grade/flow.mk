@@ -13,7 +13,7 @@ GRADE_ENV := BUILD_DIR=$(GRADE) FLOW_SDC=constraints/grade/flow.sdc SYNTH_SDC=co
 GRADE_INPUTS := $(GRADE_SDC) $(LIBRARIES) grade/flow.mk
 
 .PHONY: grade-sources grade-synth grade-floorplan grade-place grade-clock-tree grade-route grade-eco grade-gds \
-	grade-flow grade-early grade-gate
+	grade-flow grade-early grade-gate grade-picture
 
 define grade_run
 	$(GRADE_ENV) $(1) > $(GRADE)/$(2).log 2>&1 || (tail -20 $(GRADE)/$(2).log; exit 1)
@@ -101,3 +101,12 @@ grade-early: $(GRADE)/placed.def
 
 grade-gate: $(GRADE)/final.def
 	python3 scripts/flow_gate.py $(GRADE)
+
+# picture of the final layout
+$(GRADE)/picture.sums: $(GRADE)/final.def flow/picture.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(GRADE)/routed.png: $(GRADE)/picture.sums
+	$(call grade_run,PICTURE_DEF=$(GRADE)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=900 $(PICTURE) flow/picture.tcl,picture)
+
+grade-picture: $(GRADE)/routed.png
