@@ -31,7 +31,8 @@ if {$view eq "flat"} {
   read_spef -path block $views/sutlej_mdr.spef
   read_spef $results/ports.spef
 }
-read_sdc flow/top_trial.sdc
+set top_sdc [expr {[info exists ::env(TOP_SDC)] ? $::env(TOP_SDC) : "flow/top_trial.sdc"}]
+read_sdc $top_sdc
 
 # mean clock arrival of the block
 # The flat view measures it at the register that the views' constraints name as their reference,
@@ -57,7 +58,8 @@ if {$view eq "flat"} {
   lassign [read $input] reference reference_early reference_late
   close $input
 }
-read_sdc flow/top_trial_ports.sdc
+set ports_sdc [expr {[info exists ::env(TOP_PORTS_SDC)] ? $::env(TOP_PORTS_SDC) : "flow/top_trial_ports.sdc"}]
+read_sdc $ports_sdc
 
 # worst setup and hold slack of the paths from each input and to each output
 set output [open $results/${view}_$corner.txt w]
