@@ -10,7 +10,7 @@ LIBRARIES := flow/libraries.tcl tools/tools.mk
 include eco/sources.mk
 include tools/eco_bench.mk
 include grade/flow.mk
--include grade/views.mk
+include grade/views.mk
 
 .PHONY: metal-eco metal-eco-derive metal-eco-gate eco-equiv eco-proof eco-views eco-top-timing eco-memory-clocks eco-cases-netlist signoff-eco names \
 	signoff-1.0 signoff-grade
