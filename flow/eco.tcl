@@ -54,6 +54,78 @@ foreach net [$block getNets] {
   }]]
 }
 
+# memory clock leads on the extracted wires
+# The tree stage sets each lead on estimated wires, and memories fed over long taps come out early
+# once the wires are extracted. A level that asks for it moves each lead that has left the middle
+# third of its band back into it, one buffer size at a time: first the tap buffer that drives the
+# long wire, while the slew at the pin buffer stays inside the memory's limit, then the buffer at
+# the memory's clock pin, while the slew there stays 15 ps inside it. The repair below then reroutes those nets and mends any hold
+# that the move costs.
+if {[flow_setting MEMORY_CLOCK_TRIM 0]} {
+  source flow/memory_clocks.tcl
+  lassign [read_memory_clock_targets [flow_setting MEMORY_CLOCK_TARGETS flow/memory_clock_targets.txt]] kinds
+  set reference [mean_clock_arrival clk slow]
+  set sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+  proc driver_of {term} {
+    set driver [[$term getNet] getFirstOutput]
+    if {$driver eq "NULL" || [lsearch $::sizes [[[$driver getInst] getMaster] getName]] < 0} {
+      error "the clock of [[$term getInst] getName] is not driven by a buffer of the trim's list"
+    }
+    $driver getInst
+  }
+
+  # one size step of a buffer, kept only if the slew at the pin it drives stays inside the limit
+  proc step_buffer {buffer load direction limit} {
+    set from [[$buffer getMaster] getName]
+    set index [expr {[lsearch $::sizes $from] + $direction}]
+    if {$index < 0 || $index >= [llength $::sizes]} {
+      return 0
+    }
+    replace_cell [sta::db_to_sta_inst $buffer] [sta::find_liberty_cell [lindex $::sizes $index]]
+    if {[get_property $load slew_max] > $limit} {
+      replace_cell [sta::db_to_sta_inst $buffer] [sta::find_liberty_cell $from]
+      return 0
+    }
+    return 1
+  }
+
+  foreach inst [memory_instances $block] {
+    set kind [dict get $kinds [[$inst getMaster] getName]]
+    set band [expr {[dict get $kind tolerance] / 3.0}]
+    set tap_limit [dict get $kind slew]
+    set pin_limit [expr {$tap_limit - 15.0}]
+    set pin [get_pins [$inst getName]/clk]
+    set pin_buffer [driver_of [$inst findITerm clk]]
+    set tap_buffer [driver_of [$pin_buffer findITerm A]]
+    set tap_load [get_pins [$pin_buffer getName]/A]
+    set first [expr {$reference - [mid_arrival $pin slow]}]
+    set sizes_before "[[$tap_buffer getMaster] getName] [[$pin_buffer getMaster] getName]"
+    while {1} {
+      set lead [expr {$reference - [mid_arrival $pin slow]}]
+      if {$lead > [dict get $kind lead] + $band} {
+        set direction -1
+        set order [list $tap_buffer $tap_load $tap_limit $pin_buffer $pin $pin_limit]
+      } elseif {$lead < [dict get $kind lead] - $band} {
+        set direction 1
+        set order [list $pin_buffer $pin $pin_limit $tap_buffer $tap_load $tap_limit]
+      } else {
+        break
+      }
+      lassign $order first_buffer first_load first_limit second_buffer second_load second_limit
+      if {![step_buffer $first_buffer $first_load $direction $first_limit]
+          && ![step_buffer $second_buffer $second_load $direction $second_limit]} {
+        break
+      }
+    }
+    puts $report [format "memory    %s lead %.1f to %.1f ps, tap and pin buffers %s to %s %s" \
+      [string map {\\ {}} [$inst getName]] $first [expr {$reference - [mid_arrival $pin slow]}] $sizes_before \
+      [[$tap_buffer getMaster] getName] [[$pin_buffer getMaster] getName]]
+  }
+  flush $report
+}
+
 # last setup and hold violations
 # Hold is repaired only where an end misses the margin, because the repair also pads the ends that
 # meet it narrowly, which added 1,142 buffers to a routed design that met hold.
