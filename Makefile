@@ -318,8 +318,12 @@ model-test:
 bench:
 	$(SIGNOFF) run signoff/sutlej_mdr.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
-ci: names model-test unit-test test-checks bench eco abstract-check memory-clocks flow-gate check-floorplan early equiv \
-	eco-test eco-bench metal-eco metal-eco-gate eco-proof eco-cases-netlist
+# release 1.0's flow and the grade's run side by side, then the checks one at a time
+ci:
+	$(MAKE) --no-print-directory -j2 eco grade-eco
+	$(MAKE) --no-print-directory names model-test unit-test test-checks bench abstract-check memory-clocks flow-gate \
+		check-floorplan early equiv eco-test eco-bench metal-eco metal-eco-gate eco-proof eco-cases-netlist \
+		grade-gate grade-early grade-equiv
 
 # the FLOOR cases on the ECO netlist, which must pass
 eco-cases-netlist: $(ECO)/final.v
