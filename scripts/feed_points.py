@@ -2,6 +2,7 @@
 import argparse
 import math
 import os
+import re
 import sys
 
 import numpy
@@ -29,21 +30,64 @@ def inside(x, y):
     return 0.0 <= x <= WIDTH and 0.0 <= y <= HEIGHT and not (x > NOTCH_X and y > NOTCH_Y)
 
 
+# M9 straps read from a DEF, in place of the ones above
+LAID = {}
+
+
 def straps(rail):
+    if LAID:
+        return LAID[rail]
     centre = STRAP_CENTRE[rail]
     found = []
     while centre + STRAP_HALF <= WIDTH - MARGIN:
         long_part = centre + STRAP_HALF <= NOTCH_X - MARGIN
-        found.append((centre, HEIGHT - MARGIN if long_part else NOTCH_Y - MARGIN))
+        found.append((centre, MARGIN, HEIGHT - MARGIN if long_part else NOTCH_Y - MARGIN))
         centre = round(centre + STRAP_PITCH, 3)
     return found
+
+
+def read_straps(path):
+    """Each rail's vertical M9 wires in the DEF's special nets, as (x, bottom, top) in um."""
+    units = None
+    net = None
+    found = {rail: set() for rail in RAIL_SHIFT}
+    point = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+    with open(path) as text:
+        for line in text:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("SPECIALNETS"):
+                break
+        for line in text:
+            if line.startswith("END SPECIALNETS"):
+                break
+            start = re.match(r"\s*-\s+(\S+)", line)
+            if start:
+                net = start.group(1)
+            if net not in found or not re.search(r"\bM9\s+\d+\s+\+\s+SHAPE\s+STRIPE\b", line):
+                continue
+            ends = point.findall(line)
+            if len(ends) != 2:
+                raise SystemExit("%s: cannot read the M9 wire '%s'" % (path, line.strip()))
+            (x1, y1), (x2, y2) = ends
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            if x1 != x2:
+                continue
+            found[net].add((int(x1) / units, min(int(y1), int(y2)) / units, max(int(y1), int(y2)) / units))
+    if units is None:
+        raise SystemExit("%s has no UNITS DISTANCE MICRONS" % path)
+    for rail, wires in found.items():
+        if not wires:
+            raise SystemExit("%s has no vertical M9 wire on %s" % (path, rail))
+    return {rail: sorted(wires) for rail, wires in found.items()}
 
 
 def feed_point(rail, x, y):
     """The point on the nearest M9 strap of the rail, for a bump centred at (x, y) in the L."""
     best = None
-    for centre, top in straps(rail):
-        point = (centre, min(max(y, MARGIN), top))
+    for centre, bottom, top in straps(rail):
+        point = (centre, min(max(y, bottom), top))
         distance = math.hypot(point[0] - x, point[1] - y)
         if best is None or distance < best[0]:
             best = (distance, point)
@@ -132,7 +176,12 @@ def main():
     parser.add_argument("--step", nargs=2, type=float, default=(0.9, 1.0), metavar=("X", "Y"))
     parser.add_argument("--rank", nargs=2, metavar=("DIR", "LOG"), help="rank the alignments by the analysis log")
     parser.add_argument("--keep", type=int, default=12)
+    parser.add_argument("--def", dest="def_file", metavar="FILE",
+                        help="take the M9 straps from this DEF (default: release 1.0's grid)")
     args = parser.parse_args()
+
+    if args.def_file:
+        LAID.update(read_straps(args.def_file))
 
     if args.sources:
         count = write_sources(args.sources, *args.step)
