@@ -208,7 +208,7 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}[setup_margin]
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement

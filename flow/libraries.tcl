@@ -7,6 +7,12 @@ proc flow_setting {name default} {
 }
 set flow_sdc [flow_setting FLOW_SDC constraints/flow.sdc]
 
+# setup margin of the repairs after the tree and at global route, none unless a level names one
+proc setup_margin {} {
+  set margin [flow_setting REPAIR_SETUP_MARGIN 0]
+  expr {$margin == 0 ? {} : [list -setup_margin $margin]}
+}
+
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef

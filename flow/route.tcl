@@ -18,7 +18,7 @@ global_route -congestion_report_file $build/congestion.rpt
 estimate_parasitics -global_routing
 
 # repair on the routed estimate
-repair_timing -setup
+repair_timing -setup {*}[setup_margin]
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
