@@ -1,0 +1,219 @@
+Power grid of the 1.5 GHz grade
+===============================
+
+The grade draws the same current as release 1.0 scaled to the faster
+clock, through the same L outline and the same bump array (43.2 by 50 um,
+VSS columns 18 um beside the VDD columns). Its own static drop must stay
+at most 2.60% on VDD (sign-off's limit) and at most 2.17% on VSS
+(``scripts/rail_drop.py`` on sign-off's figures), each rail at its least
+favourable alignment of the array. With release 1.0's grid the grade read
+3.04% on VDD and 2.59% on VSS at release 1.0's worst alignment, so the
+grade has a grid of its own (``flow/grade/power_grid.tcl``).
+
+The grid
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - spacing (um)
+     - pitch (um)
+     - release 1.0
+   * - M1, M2
+     - 0.018
+     -
+     - cell rows
+     - same
+   * - M5
+     - 0.408
+     - 0.072
+     - 2.7
+     - 0.216 wide
+   * - M6
+     - 0.544
+     - 0.096
+     - 2.7
+     - 0.288 wide
+   * - M7
+     - 0.544
+     - 0.48
+     - 2.7
+     - pitch 5.4
+   * - M8
+     - 0.8
+     - 1.0
+     - 3.6
+     - same
+   * - M9
+     - 2.0
+     - 1.0
+     - 6.0
+     - spacing 1.6, pitch 10.8
+
+The deck limits M9 (like M8) to 2 um of width (rule M9.W.5), so M9 can
+only gain by density. Straps 2 um wide and 1 um apart at a 6 um pitch carry
+1.8 times release 1.0's M9 metal, and every bump is within 3 um of a strap
+of its rail whatever the alignment. M5 and M6 take the widest entries of
+their width tables below the deck's maximum (0.48 and 0.64 um). M7 at half
+its former pitch was needed beyond the plan's M9, M5 and M6 to leave VDD a
+margin, because the current into the top edge of the L runs upward, along
+M5, M7 and M9. The cut pitches of the V6 and V8 arrays and the M8 spacing
+of 1 um are those of release 1.0.
+
+Grids tried
+-----------
+
+Each grid went through ``make GRADE=build/grade_irN grade-gds`` (the trial
+grids from a copy in the build folder, named by ``GRADE_GRID``) and sign-off's drop check
+(``signoff run signoff/sutlej_mdr_1p5g.toml -D build=build/grade_irN
+--only power,ir --out build/grade_irN/signoff-ir``). Slack is the flow's
+own after the last repair (setup at SS, hold at FF), and overflow counts the
+gcell edges over their adjusted capacity after the incremental global
+route (all of them still had free tracks). The router left no violation on
+any of them. The rows up to grade_ir3 are at release 1.0's worst alignment
+(first VDD column at 40.5 um, first VSS column at 22.5 um, first row at
+25 um), mapped to each grid's straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run folder
+     - grid
+     - VDD
+     - VSS
+     - setup (ps)
+     - hold (ps)
+     - overflow
+   * - grade_ir0
+     - release 1.0 (``flow/power_grid.tcl``)
+     - 3.04%
+     - 2.59%
+     - +5.96
+     - +8.03
+     - 0
+   * - grade_ir1
+     - M9 2.0 at 6.0
+     - 2.73%
+     - 2.21%
+     - +5.35
+     - +7.91
+     - 0
+   * - grade_ir2
+     - M9 2.0 at 6.0, M5 0.408, M6 0.544
+     - 2.54%
+     - 1.90%
+     - +3.44
+     - +8.50
+     - 26
+   * - grade_ir3
+     - as grade_ir2, M7 at 2.7
+     - 2.34%
+     - 1.66%
+     - +0.27
+     - +5.83
+     - 99
+   * - grade_ir4
+     - as grade_ir3, M6 0.288
+     - not run
+     - not run
+     - -30.37
+     - +9.17
+     - 5
+   * - grade_ir5
+     - ``flow/grade/power_grid.tcl`` (as grade_ir3), each rail at its worst
+     - 2.35%
+     - 1.66%
+     - +1.10
+     - +5.83
+     - 99
+
+grade_ir4 failed setup by 30 ps on a datapath of lane 0
+(``lane[0].back.residual``), so it was not analyzed. grade_ir3 and
+grade_ir5 have the same floorplan and routed database, and their last
+repair ends 0.8 ps apart.
+
+Least favourable alignment
+--------------------------
+
+The alignments were searched with the flow's own analysis
+(``flow/feed_alignment.tcl``) on grade_ir3, with the feed points from
+``scripts/feed_points.py --def build/grade_ir3/final.def --sources``: 48
+column offsets 0.9 um apart by 50 row offsets 1 um apart, 3,700 distinct
+sets of feed points, at the instance power of grade_ir3's sign-off run.
+That script adds release 1.0's memory allowance (4 and 2.5 mW), so the
+instance file was given the difference to the grade's 4.45 and 2.78 mW.
+The solves ran in two sessions of two threads, rows 20 to 30 um first,
+and took about 55 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - alignment (first column, first row)
+     - flow VDD
+     - flow VSS
+   * - VDD 38.7 or 39.6 um, 25 um
+     - 1.86%
+     - 1.63%
+   * - VDD 40.5 um, VSS 22.5 um, 25 um (release 1.0's)
+     - 1.83%
+     - 1.82%
+   * - VSS 11.7 or 12.6 um, 25 um
+     - 1.67%
+     - 2.10%
+
+Both rails are worst with the first row at 25 um, which leaves the top of
+the L 50 um from the nearest row, as on release 1.0's grid. Every other
+row offset reads lower, by 0.06 points or more on VDD and 0.04 points or
+more on VSS.
+The 0.02 um refinement around each worst was not run.
+
+Sign-off on grade_ir5 confirms VDD at 38.7 um, but reads VSS lower at the
+flow's worst column than at 22.5 um, so the sign-off configuration feeds
+VSS at 22.5 um (``scripts/feed_points.py --def build/grade_ir5/final.def
+--offset 38.7 25 --vss-offset 22.5 25``)::
+
+    build/grade_ir5/signoff-ir2 (VDD 38.7 um, VSS 22.5 um)
+    pass drop/VDD: 2.3544 % (at most 2.6), 16.5 mV at die[2].estimator.gradient.line_memory.macro (98.634, 153.072)
+    pass drop/VSS: 1.6637 % (at most 2.6), 11.6 mV at memory_clock_buffer_2 (59.184, 173.34)
+
+    build/grade_ir5/signoff-ir (VDD 38.7 um, VSS 11.7 um)
+    pass drop/VDD: 2.3544 % (at most 2.6), 16.5 mV at die[2].estimator.gradient.line_memory.macro (98.634, 153.072)
+    pass drop/VSS: 1.5934 % (at most 2.6), 11.2 mV at memory_clock_buffer_2 (59.184, 173.34)
+
+    python3 scripts/rail_drop.py build/grade_ir5/signoff-ir2
+    PASS  drop/VSS  1.6637 % (at most 2.6), 11.6 mV at memory_clock_buffer_2 (59.184, 173.34), within 2.17 %
+
+The grade keeps 0.25 points of VDD and 0.51 points of VSS below its
+bounds. The VSS check fails, as it must, on release 1.0's grid
+(``build/grade_ir0/signoff-ir``, 2.589%), on a truncated report and on a
+missing one.
+
+The flow's analysis reads below sign-off on VDD and above it on VSS, by
+more than on release 1.0's grid: 0.5 points on VDD and 0.1 to 0.5 points
+on VSS here. It puts VSS's two columns that sign-off read in the opposite
+order, so an alignment that it ranks lower could read higher in sign-off.
+On this grid sign-off was run with the VDD columns at 40.5 and 38.7 um and
+the VSS columns at 22.5 and 11.7 um, all with the first row at 25 um.
+
+Open
+----
+
+* M7 carries part of the gain, where the plan names M9, M5 and M6. Without
+  it (grade_ir2) VDD read 2.54% already at release 1.0's alignment.
+* The setup margin is thin: +1.1 ps on grade_ir5 and +0.27 ps on
+  grade_ir3 from the same routed database, and grade_ir4, with M6 at its
+  old width, failed by 30 ps. The grid costs the router 9,600 um of signal
+  wire (421,073 against 411,445 um) and 99 gcell edges over their adjusted
+  capacity.
+* Sign-off's drc, routing, grid and slack checks were not run on the new
+  grid. M9 keeps to the deck's 2 um maximum width and 1 um spacing, and the
+  M5 straps leave 110 VSS pins of one column memory (at x = 150.048 um)
+  without a via, where release 1.0's grid leaves 55 VDD pins of one line
+  memory (PDN-0110). Both memories have other M5 crossings on those pins.
+* ``flow/feed_alignment.tcl`` carries release 1.0's memory allowance, and
+  the ``feed-alignment`` rule runs on the release 1.0 build folder only, so
+  the search was run by hand with an adjusted instance file.
+* The sign-off configuration feeds the grade's straps, so a build folder
+  laid with release 1.0's grid no longer matches it.
