@@ -202,9 +202,10 @@ Open
 
 * M7 carries part of the gain, where the plan names M9, M5 and M6. Without
   it (grade_ir2) VDD read 2.54% already at release 1.0's alignment.
-* The setup margin is thin: +1.1 ps on grade_ir5 and +0.27 ps on
+* The setup margin was thin: +1.1 ps on grade_ir5 and +0.27 ps on
   grade_ir3 from the same routed database, and grade_ir4, with M6 at its
-  old width, failed by 30 ps. The grid costs the router 9,600 um of signal
+  old width, failed by 30 ps. The repair margin of commit 7d8cac5 changes
+  the grade's layout, and sign-off's drop has not been run on that layout. The grid costs the router 9,600 um of signal
   wire (421,073 against 411,445 um) and 99 gcell edges over their adjusted
   capacity.
 * Sign-off's drc, routing, grid and slack checks were not run on the new
