@@ -1011,10 +1011,30 @@ the chip's own share of the 3% per rail grows from 0.36% to 0.40% on VDD
 and from 0.75% to 0.83% on VSS, so the grade's own drop is held to 2.60% on
 VDD (sign-off's limit) and 2.17% on VSS (``scripts/rail_drop.py`` on
 sign-off's figures), each rail at its least favourable alignment. Scaled
-from release 1.0 the grade would reach about 2.93% and 2.50%. The grade's
-grid is therefore its own (``flow/grade/power_grid.tcl``), with the gain
-taken on M9, M5 and M6, since M8 is already at its densest; the grids that
-were tried and their figures are in ``runs/grade-power-grid.rst``.
+from release 1.0 the grade would reach about 2.93% and 2.50%, and on the
+grade's own layout release 1.0's grid read 3.04% and 2.59%. The grade's grid
+is therefore its own (``flow/grade/power_grid.tcl``). M8 is already at its
+densest, and M9 is at the deck's largest width (2 µm), so M9 gains by
+density alone, and M5, M6 and M7 carry the rest:
+
+=====  =========  =========  ========  ===============================
+layer  width      spacing    pitch     change from release 1.0
+=====  =========  =========  ========  ===============================
+M5     0.408 µm   0.072 µm   2.7 µm    wider (0.216 µm)
+M6     0.544 µm   0.096 µm   2.7 µm    wider (0.288 µm)
+M7     0.544 µm   0.48 µm    2.7 µm    half the pitch (5.4 µm)
+M8     0.8 µm     1.0 µm     3.6 µm    none
+M9     2.0 µm     1.0 µm     6.0 µm    denser (1.6 µm apart, 10.8 µm)
+=====  =========  =========  ========  ===============================
+
+At a pitch of 6 µm every bump lies within 3 µm of M9 of a strap of its
+rail, whatever the alignment. M9, M5 and M6 alone left VDD at 2.54%, too
+near the limit, which is why M7 is halved as well. The wider straps take
+signal tracks on M5 to M7, and the repairs after the tree and at global
+route aim at 20 ps of setup margin to make up for the longer wires. Each
+rail's least favourable alignment was searched again on this grid (VDD
+first column at 38.7 µm, VSS at 22.5 µm, first row at 25 µm for both). The
+grids that were tried and their figures are in ``runs/grade-power-grid.rst``.
 
 Levers
 ------
@@ -1028,9 +1048,12 @@ were enough (``runs/grade-trial.rst``):
    spare-cell groups kept;
 3. the tree built to the same memory-clock leads (60 ps, within 15 ps),
    which the memory read paths keep at any period;
-4. repair after the tree and at global route, and the threshold recovery,
-   aiming at 28% SLVT to leave room for ECO cells. Hold at FF keeps its
-   5 ps repair margin;
+4. repair after the tree and at global route toward a 20 ps setup margin,
+   and the threshold recovery, aiming at 28% SLVT to leave room for ECO
+   cells. Hold at FF keeps its 5 ps repair margin. The last repair stage
+   sets each memory's clock lead again on the extracted wires, one buffer
+   size at a time, because memories fed over long taps come out up to
+   18 ps early once the wires are extracted;
 5. retiming inside the existing stages, which adds no register and keeps
    the latency of 42 cycles. A retimed register takes the reset state that
    is the image of the old one through the logic it crosses, and keeps its

@@ -3,8 +3,8 @@ set build $::env(BUILD_DIR)
 read_db $build/final.odb
 
 # instance power at the workload, from the sign-off power report, with the plan's allowance for
-# the memories' arrays, which their Liberty views leave out
-set allowance {fakeram_256x128 4e-3 fakeram_256x64 2.5e-3}
+# the memories' arrays, which their Liberty views leave out (a level at another clock names its own)
+set allowance [flow_setting MEMORY_ALLOWANCE {fakeram_256x128 4e-3 fakeram_256x64 2.5e-3}]
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   dict set instances [string map {\\ {}} [$inst getName]] [$inst getName]

@@ -14,7 +14,7 @@ GRADE_ENV := BUILD_DIR=$(GRADE) FLOW_SDC=constraints/grade/flow.sdc SYNTH_SDC=co
 GRADE_INPUTS := $(GRADE_SDC) $(LIBRARIES) grade/flow.mk
 
 .PHONY: grade-sources grade-synth grade-floorplan grade-place grade-clock-tree grade-route grade-eco grade-gds \
-	grade-flow grade-early grade-gate grade-picture
+	grade-flow grade-early grade-gate grade-picture grade-feed-alignment
 
 define grade_run
 	$(GRADE_ENV) $(1) > $(GRADE)/$(2).log 2>&1 || (tail -20 $(GRADE)/$(2).log; exit 1)
@@ -111,3 +111,17 @@ $(GRADE)/routed.png: $(GRADE)/picture.sums
 	$(call grade_run,PICTURE_DEF=$(GRADE)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=900 $(PICTURE) flow/picture.tcl,picture)
 
 grade-picture: $(GRADE)/routed.png
+
+# least favourable alignment of the bump array over the grade's grid, by the flow's drop analysis
+# at the workload's power of the grade's last whole sign-off run and the memories' allowance
+# scaled to the grade's clock
+GRADE_FEED := $(GRADE)/feed_alignment
+GRADE_INSTANCE_POWER ?= build/signoff/sutlej_mdr_1p5g/power/instances.tsv
+
+grade-feed-alignment: $(GRADE)/final.odb
+	rm -rf $(GRADE_FEED)
+	python3 scripts/feed_points.py --def $(GRADE)/final.def --sources $(GRADE_FEED) --step 0.9 1.0
+	$(call grade_run,INSTANCE_POWER=$(GRADE_INSTANCE_POWER) FEED_SOURCES=$(GRADE_FEED) \
+		MEMORY_ALLOWANCE="fakeram_256x128 4.45e-3 fakeram_256x64 2.78e-3" $(LAYOUT) flow/feed_alignment.tcl,feed_alignment)
+	python3 scripts/feed_points.py --rank $(GRADE_FEED) $(GRADE)/feed_alignment.log > $(GRADE)/feed_alignment.rpt
+	@cat $(GRADE)/feed_alignment.rpt
