@@ -43,10 +43,11 @@ $(GRADE_VIEWS)/sutlej_mdr.lef: $(GRADE)/sutlej_mdr.lef
 
 grade-views: $(GRADE_VIEW_FILES) $(GRADE_VIEWS)/sutlej_mdr.gds $(GRADE_VIEWS)/sutlej_mdr.lef
 
-# abstract against release 1.0's: name, size, outline and pins must match
-# Release 1.0's views are read as they stand and never rebuilt from here.
+# abstract against release 1.0's: name, size, outline and signal pins must match
+# The grade's grid is its own, so its supply pins keep their names, use and layer (M9) but not
+# release 1.0's straps. Release 1.0's views are read as they stand and never rebuilt from here.
 grade-lef-check: $(GRADE_VIEWS)/sutlej_mdr.lef
-	python3 scripts/lef_pins.py $(VIEWS)/sutlej_mdr.lef $< > $(GRADE)/lef_pins.rpt || (cat $(GRADE)/lef_pins.rpt; exit 1)
+	python3 scripts/lef_pins.py --own-grid $(VIEWS)/sutlej_mdr.lef $< > $(GRADE)/lef_pins.rpt || (cat $(GRADE)/lef_pins.rpt; exit 1)
 	@cat $(GRADE)/lef_pins.rpt
 
 # the notch trial's top, built with the grade's abstract and timed at SS and FF with the grade's

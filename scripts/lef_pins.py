@@ -201,8 +201,9 @@ def outside_outline(boxes, outline, size):
     return cells(boxes, xs, ys) - cells(outline, xs, ys), xs, ys
 
 
-def compare(reference, block):
+def compare(reference, block, own_grid=False):
     failures = []
+    notes = []
     for key, label, joint in (("name", "MACRO", ""), ("units", "DATABASE MICRONS", ""), ("class", "CLASS", ""),
                               ("foreign", "FOREIGN", ""), ("origin", "ORIGIN", " "), ("size", "SIZE", " BY ")):
         ours, theirs = block.get(key), reference.get(key)
@@ -247,6 +248,17 @@ def compare(reference, block):
         for key in ("direction", "use", "shape"):
             if theirs.get(key) != ours.get(key):
                 failures.append("PIN %s %s %s, the reference has %s" % (name, key.upper(), ours.get(key), theirs.get(key)))
+        if own_grid and theirs.get("use") in ("POWER", "GROUND"):
+            # a level with a grid of its own keeps the supply pins' names, use and layers only
+            layers_ours = sorted({shape[0] for port in ours["ports"] for shape in port})
+            layers_theirs = sorted({shape[0] for port in theirs["ports"] for shape in port})
+            if layers_ours != layers_theirs:
+                failures.append("PIN %s on %s, the reference on %s" % (name, " ".join(layers_ours) or "no layer",
+                                                                      " ".join(layers_theirs)))
+            notes.append("PIN %s: %d shapes on %s, the reference %d (the level's own grid)" % (
+                name, sum(len(port) for port in ours["ports"]), " ".join(layers_ours),
+                sum(len(port) for port in theirs["ports"])))
+            continue
         if theirs["ports"] != ours["ports"]:
             ours_flat = sorted(shape for port in ours["ports"] for shape in port)
             theirs_flat = sorted(shape for port in theirs["ports"] for shape in port)
@@ -259,13 +271,15 @@ def compare(reference, block):
                 detail = "shapes grouped into other PORTs"
             failures.append("PIN %s: %s" % (name, detail))
         shapes_compared += sum(len(port) for port in theirs["ports"])
-    return failures, len(pins), shapes_compared, len(layers), outline
+    return failures, notes, len(pins), shapes_compared, len(layers), outline
 
 
 def main():
     parser = argparse.ArgumentParser(description="a block's LEF abstract against a reference: name, size, outline and pins")
     parser.add_argument("reference", help="LEF of the released footprint")
     parser.add_argument("lef", help="LEF to check")
+    parser.add_argument("--own-grid", action="store_true",
+                        help="compare the supply pins by name, use and layers only, for a level with its own grid")
     args = parser.parse_args()
     try:
         reference = read(args.reference)
@@ -274,7 +288,9 @@ def main():
         print("FAIL  %s" % error)
         return 1
 
-    failures, pins, shapes, layers, outline = compare(reference, block)
+    failures, notes, pins, shapes, layers, outline = compare(reference, block, args.own_grid)
+    for note in notes:
+        print("NOTE  %s" % note)
     for failure in failures[:MAX_REPORTS]:
         print("FAIL  %s" % failure)
     if len(failures) > MAX_REPORTS:
@@ -284,8 +300,9 @@ def main():
         return 1
     width, height = reference["size"]
     print("PASS  %s against %s: MACRO %s, SIZE %s BY %s, outline of %d rectangles, obstructions outside it as in "
-          "the reference on %d layers, %d pins with %d shapes equal"
-          % (args.lef, args.reference, reference["name"], width, height, len(outline), layers, pins, shapes))
+          "the reference on %d layers, %d pins with %d shapes equal%s"
+          % (args.lef, args.reference, reference["name"], width, height, len(outline), layers, pins, shapes,
+             ", supply pins by layer" if args.own_grid else ""))
     return 0
 
 

@@ -81,9 +81,9 @@ class LefPins(unittest.TestCase):
             handle.write(text)
         return path
 
-    def check(self, text, reference=REFERENCE):
+    def check(self, text, reference=REFERENCE, options=()):
         result = subprocess.run([sys.executable, LEF_PINS, self.write("reference.lef", reference),
-                                 self.write("block.lef", text)], capture_output=True, text=True)
+                                 self.write("block.lef", text), *options], capture_output=True, text=True)
         return result.returncode, result.stdout
 
     def test_same_abstract_passes(self):
@@ -139,6 +139,25 @@ class LefPins(unittest.TestCase):
         code, output = self.check(REFERENCE.replace("RECT 1.000 6.000 3.000 9.000", "RECT 1.000 6.000 3.000 8.000"))
         self.assertEqual(code, 1)
         self.assertIn("FAIL  PIN VDD:", output)
+
+    def test_own_grid_takes_other_supply_straps(self):
+        straps = REFERENCE.replace("RECT 1.000 6.000 3.000 9.000", "RECT 4.000 1.000 6.000 9.000")
+        code, output = self.check(straps, options=["--own-grid"])
+        self.assertEqual(code, 0, output)
+        self.assertIn("NOTE  PIN VDD: 2 shapes on M9, the reference 2", output)
+
+    def test_own_grid_supply_on_other_layer_fails(self):
+        code, output = self.check(REFERENCE.replace("""      LAYER M9 ;
+        RECT 1.000 1.000 3.000 5.000 ;""", """      LAYER M8 ;
+        RECT 1.000 1.000 3.000 5.000 ;"""), options=["--own-grid"])
+        self.assertEqual(code, 1)
+        self.assertIn("FAIL  PIN VDD on M8, the reference on M9", output)
+
+    def test_own_grid_still_compares_signal_pins(self):
+        moved = REFERENCE.replace("RECT 15.000 0.000 15.024 0.084", "RECT 15.216 0.000 15.240 0.084")
+        code, output = self.check(moved, options=["--own-grid"])
+        self.assertEqual(code, 1)
+        self.assertIn("FAIL  PIN ready: 1 shapes not in the reference", output)
 
     def test_supply_shapes_in_other_ports_fail(self):
         split = REFERENCE.replace("""        RECT 1.000 1.000 3.000 5.000 ;
