@@ -20,6 +20,17 @@ source flow/scan_stitch.tcl
 # ports and high fan-out nets, scan_en among them
 set_max_fanout 24 [current_design]
 buffer_ports
+
+# ports whose buffers must stay at the pin, named by the level
+# The repairs may take a port's buffer out and drive a long wire from the pin, which the block's
+# Liberty model then times 9 ps apart from flat timing at a top.
+foreach pattern [flow_setting KEEP_PORT_BUFFERS {}] {
+  foreach port [get_ports $pattern] {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+      set_dont_touch [get_cells -of_objects $load]
+    }
+  }
+}
 estimate_parasitics -placement
 repair_design
 

@@ -10,7 +10,7 @@ GRADE_SDC := constraints/grade/flow.sdc constraints/grade/functional.sdc
 GRADE_GRID := $(or $(wildcard flow/grade/power_grid.tcl),flow/power_grid.tcl)
 GRADE_SETUP_MARGIN ?= 20
 GRADE_ENV := BUILD_DIR=$(GRADE) FLOW_SDC=constraints/grade/flow.sdc SYNTH_SDC=constraints/grade/flow.sdc \
-	POWER_GRID=$(GRADE_GRID) MEMORY_CLOCK_TRIM=1 REPAIR_SETUP_MARGIN=$(GRADE_SETUP_MARGIN)
+	POWER_GRID=$(GRADE_GRID) MEMORY_CLOCK_TRIM=1 REPAIR_SETUP_MARGIN=$(GRADE_SETUP_MARGIN) KEEP_PORT_BUFFERS='scan_in*'
 GRADE_INPUTS := $(GRADE_SDC) $(LIBRARIES) grade/flow.mk
 
 .PHONY: grade-sources grade-synth grade-floorplan grade-place grade-clock-tree grade-route grade-eco grade-gds \
