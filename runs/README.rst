@@ -199,6 +199,51 @@ macros) of the stage's netlist.
      - 0
      - 12,760
      - release-1.1.rst
+   * - grade trial: release 1.1's RTL at 666.7 ps through release 1.0's flow and grid (flow of 65f2719)
+     - sign-off of the grade, all but ir (feed points of another grid) and record
+     - +8.2 (+5.6 in the flow)
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 12,918
+     - grade-trial.rst
+   * - grade, own power grid, no repair margin (f34f3fa)
+     - sign-off slack and electrical, and drop
+     - +4.8 (+1.1 in the flow)
+     - 0
+     - +5.8
+     - 98 gcell edges over their adjusted capacity, free tracks left
+     - 0
+     - not recorded
+     - grade-power-grid.rst
+   * - grade, repairs toward a 10 ps setup margin (build/grade_m)
+     - detailed routing and the last repair
+     - +4.4 in the flow
+     - 0
+     - +5.8
+     - 94 gcell edges, as above
+     - 0
+     - not recorded
+     - release-1.2.rst
+   * - grade, repairs toward a 20 ps setup margin (7d8cac5)
+     - sign-off slack, electrical, power and drop
+     - +17.6 (+14.4 in the flow)
+     - 0
+     - +7.9
+     - 12 gcell edges, as above
+     - 0
+     - not recorded
+     - release-1.2.rst
+   * - grade, scan input buffers kept at their pins (65bdae1)
+     - detailed routing, views and the notch trial's top
+     - +14.2 in the flow
+     - 0
+     - +9.5
+     - 38 gcell edges, as above
+     - 0
+     - not recorded
+     - release-1.2.rst
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures of the release run, against which the record check

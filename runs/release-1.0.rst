@@ -244,3 +244,26 @@ flat run, not the views: the standalone OpenSTA times AO32x1 below its
 first load index 5.5 ps slower than the layout tool's timer that wrote the
 views. Commit b93c491 times both sides of the comparison in the layout
 tool. Its layout is the one released here, with the same sign-off figures.
+
+Changes since the first signed-off layout (cd51ba3)
+---------------------------------------------------
+
+- The locked limits carry the frozen outline as a goal, and the project's
+  own copy is gone (e8dfb9f).
+- The shift mode times ``scan_en`` as a tester input, and the shift Liberty
+  views carry its arcs (c7afe5e, 79ecb8a).
+- The M8 straps are 0.8 µm wide at a 3.6 µm pitch, and sign-off feeds each
+  rail at its least favourable alignment of the bump array, found by a
+  search over one period in both directions (11fe3ff, 12aaeb3, 05b69cc).
+- Every memory clock has a target lead on the register mean, and the tree
+  stage builds to it and a script checks it (dec8c5e, 63c6248, 56f40aa).
+- The abstract opens M4 at the input pins, and the notch trial routes a net
+  of a top to every signal pin (99d2258).
+- The skid FIFO depth follows the lane count (ed6f7e5).
+- 28 spare-cell groups for metal-only ECOs (ddb1bc6).
+- The views are timed at a top, from Liberty and flat (b4b10b2, b93c491).
+- The release record lists the worst paths of each mode (7287e87).
+- New tests: a reset of the reciprocal with ``advance`` low, the bench with
+  bound checks of the FIFO, the column-state writes and the line gain, and
+  mutated copies that each test must pass or fail (a47b13d, 23f82f2,
+  0a946e1, 74bf3cb).

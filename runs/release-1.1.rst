@@ -184,3 +184,27 @@ Not checked or open
   +21.95 ps setup, +35.26 ps hold); sign-off times every path and reads the
   block's worst at +12.4 ps and +8.1 ps, but its reports list only the worst
   paths, which do not pass through the change.
+
+Changes in release 1.1
+----------------------
+
+- A FLOOR write of 0 is ignored, as any other out-of-range write
+  (doc/interface.rst, Registers). The RTL, model and
+  bench changes are patches in ``eco/``, applied to a copy of the sources,
+  with directed cases in the ``config`` run (b54879e, 45b0e91, fd09d05).
+- The metal-only stage ``flow/metal_eco.tcl`` builds four zero-test flags of
+  the value field from spare cells and feeds them into the floor write
+  decode (doc/plan.rst, Metal-only change of release 1.1;
+  36823a2).
+- Sign-off of the ECO level, ``signoff/sutlej_mdr_eco.toml``, freezes the base
+  layers, placement, pins, outline and clock tree of release 1.0 and bounds
+  the change (227a99a, e97ad00, 36823a2).
+- The views are rebuilt from the ECO database: the LEF is release 1.0's,
+  and the Liberty views differ only at the pins listed in
+  doc/integration.rst (0fc9a03).
+- CI runs the release 1.1 sources, FLOOR cases, metal-only stage, its gate
+  and sign-off's equivalence checks of its netlist, and a check that no
+  file outside ``tools/`` names a tool of the flow or a shared folder.
+- Review findings of release 1.0: the release record names no shared folder
+  and quotes no tool's message, and the interface document gives the skid
+  FIFO's depth by lane count (50fc0bb, 6ef1fcd, e7328c5).
