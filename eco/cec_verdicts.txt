@@ -1,6 +1,6 @@
 verdict lines of scripts/register_cec.py on the release 1.1 netlist against the patched RTL, working checkout at b000f1f
 
-make eco-cec (run with --threads 3), 23 min 47 s, 3.0 GB
+the command of make eco-cec, run by hand with --threads 3 because the Makefile does not include eco/equiv.mk yet, 23 min 47 s, 3.0 GB
 registers: rtl 15548, netlist 15206, paired by name 15182, rtl only 366, netlist only 24
 compared: 20917 inputs (4337 of them on one side only) and 16677 outputs a side (66 s)
 189 units written (67 s)
@@ -12,7 +12,7 @@ compared: 20917 inputs (4337 of them on one side only) and 16677 outputs a side 
 units: 184 equivalent, 0 different, 5 without an answer in 300 s each
 verdict: FAIL (exit 2): 5 units have no answer, in 1422 s
 
-make eco-cec-bad, the floor write decode _109255_ an OR5x1 in place of its AND5x1, 1 min 14 s
+the command of make eco-cec-bad, run by hand, the floor write decode _109255_ an OR5x1 in place of its AND5x1, 1 min 14 s
 3 units written (68 s)
   different: input_stage.parser (80 outputs), see build/eco_f2/bad/units/094.log
     differs: next input_stage.parser.noise_floor[10]
