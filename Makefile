@@ -8,6 +8,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 LIBRARIES := flow/libraries.tcl tools/tools.mk
 
 include eco/sources.mk
+include eco/equiv.mk
 include tools/eco_bench.mk
 include grade/flow.mk
 include grade/views.mk
