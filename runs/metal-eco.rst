@@ -143,6 +143,25 @@ patched RTL, which differs in the parser, also found neither a proof nor a
 difference within the budget. The check stays in ``make signoff-eco`` as a
 listed miss.
 
+A guide with release 1.0's structure was not built: the equivalence tool
+takes three of synthesis's stages as its guide, and none of the cells or
+nets that the metal-only stage edits exists in them, since layout made
+them. One different attempt was made instead, with open tools standing in
+for the equivalence tool (``make eco-cec``, ``scripts/register_cec.py``).
+It pairs the registers of the ECO netlist and of the patched RTL by name
+and checks the pairing both ways (15,182 paired; 366 RTL bits and the 24
+unused spare flops unpaired and made free inputs of both sides), folds the
+clock gates into their registers' enables, holds ``scan_en`` at 0, and
+proves the next-state and output logic unit by unit with ABC's ``&cec``.
+184 of its 189 units are equivalent, the input stage and the parser that
+the change touched among them. The five reciprocal units (the combiner's
+and the four weight units') end without an answer in 300 s each, most
+likely at the seed stage's 10 by 9 bit product, so the check exits 2 and is
+no proof either. A copy with the floor decode's AND5 swapped for an OR5
+fails at ``noise_floor[10]`` (exit 1). The verdict lines are in
+``eco/cec_verdicts.txt`` (working checkout at b000f1f, 23 min 47 s,
+3.0 GB).
+
 Not checked
 -----------
 
