@@ -2,7 +2,7 @@
 Sutlej-MDR design review
 ==========================
 
-The design was reviewed three times. The first review covered the architecture
+The design was reviewed three times, and the 1.5 GHz grade once more. The first review covered the architecture
 before design work began. The second covered the column state, configuration
 timing, line counting and flow control as they stood after the first fixes.
 The third covered the changes made since (one lane, the central-variance
@@ -345,6 +345,114 @@ cells of release 1.0.
      - minor
      - The record gives the clone and make command and the outcome in the project's words. The interface document gives two entries at ``LANES = 1`` (peak 2) and four at ``LANES = 2`` (peak 3), and its latency section names both right neighbours of the last column.
      - ``make names`` in CI (no tool name or shared folder outside ``tools/``), and the bench's ``fifo_check`` (peak 2 and 3)
+
+Release 1.2, the 1.5 GHz grade
+------------------------------
+
+These items were closed for release 1.2, the 1.5 GHz grade (level
+``sutlej_mdr_1p5g``). Rows I1 to I8 are the items of the grade's plan, rows
+G1 to G6 the findings of the grade's review, and rows F1 to F4 the findings
+of the release 1.1 review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The grade needs locked limits of its own, and its bench must not move while the layout is pushed for speed.
+     - major
+     - The grade's limits file and the bench pending list are copies of the locked ones, and ``tb/``, the case files and the 1.1 bench patch stay as locked at b1b2ba5.
+     - sign-off's ``lock`` check in every run of the grade
+   * - I2
+     - The specification and the integration notes said nothing of a second grade.
+     - major
+     - The specification's section The 1.5 GHz grade (release 1.2) gives what stays, the period and the budgets derived from it, the memory power and rail shares of the drop, the grid and the levers. The integration notes give the grade as a drop-in and its views.
+     - this table, and ``make grade-lef-check`` and ``make grade-top-timing``
+   * - I3
+     - The grade had to build from the same checkout without moving releases 1.0 and 1.1.
+     - serious
+     - ``grade/flow.mk`` builds release 1.1's sources in ``build/grade`` with ``grade/design.json`` (bench runs as at the ECO level) and ``constraints/grade/`` (period set once, budgets derived). Every flow setting that the grade adds (constraints, grid, repair margin, memory clock trim, kept port buffers) is off for release 1.0 by default.
+     - release 1.0's final DEF rebuilt byte for byte (2648c584...) after each flow change, and release 1.1's (d01c311a...) in the release run
+   * - I4
+     - The near-critical stages had to be known before closure.
+     - major
+     - The trial (``runs/grade-trial.rst``) placed at -37.9 ps, listed the 20 worst paths and eight stages with their threshold content and retiming room, and showed that the threshold and sizes of each stage's own cells close it.
+     - ``scripts/stage_paths.tcl`` on the trial's placed and final databases
+   * - I5
+     - Closure at 666.7 ps with the grade's grid, drop, tree, threshold mix, scan and spare cells.
+     - serious
+     - No retiming and no RTL change. Repair toward a 20 ps setup margin, the memory clock trim on extracted wires, the grade's grid, and the scan input buffers kept at their pins.
+     - sign-off of the grade and ``make signoff-grade`` (``runs/release-1.2.rst``)
+   * - I6
+     - The grade needs a sign-off of its own with every project script on its database.
+     - major
+     - ``signoff/sutlej_mdr_1p5g.toml`` includes the locked limits and the feed points of the grade's grid; ``make signoff-grade`` runs it and then the drop on VSS, the threshold mix, memory clocks, worst paths, the LEF against release 1.0's, the views at a top, equivalence, the FLOOR cases on the netlist, reset from X and scan shift.
+     - ``make signoff`` in the release run
+   * - I7
+     - ``make signoff`` and CI covered release 1.0 (and CI the ECO level) only.
+     - major
+     - ``make signoff`` signs off every level with one verdict line per level and part; CI runs release 1.0's flow and the grade's side by side, then the grade's gate, early look and equivalence.
+     - the release run's verdict lines and CI's run time
+   * - I8
+     - The release record.
+     - minor
+     - ``runs/release-1.2.rst`` and the README.
+     - the release run
+   * - G1
+     - ``rst_n`` to ``m_axis_tvalid`` and ``s_axis_tready`` was expected near -29 ps at 1.5 GHz, and the locked bench rules out a register.
+     - serious
+     - Closed by the flow's repair without a register or an RTL change: the path is buffered from the left edge to the output corner and ends in an SLVT gate at the output register.
+     - the trial's placed timing (+37.9 ps), the flow's extracted timing of the released layout (+28.3 ps) and sign-off's slack at SS (every path at +17.7 ps or more)
+   * - G2
+     - Release 1.0's grid would leave the grade over its share of the drop (3.04% VDD and 2.59% VSS measured on the grade's layout).
+     - serious
+     - The grade's own grid: M9 straps at a 6 µm pitch, M5 and M6 wider, M7 at half its pitch. Each rail's least favourable alignment was searched again on it.
+     - sign-off's ``ir`` check (VDD, limit 2.60%) and ``scripts/rail_drop.py`` on its VSS figure (at most 2.17%) in ``make signoff-grade``: 2.39% and 1.67% in the release run
+   * - G3
+     - The near-critical stages need about 12.7% less delay, with their threshold nearly spent.
+     - serious
+     - The trial measured each stage: at most 38 ps short at placement, with 8 to 13 LVT or RVT cells left on each worst path, so no stage needed retiming or an RTL change.
+     - ``runs/grade-trial.rst``, and sign-off's setup slack of +17.7 ps at SS
+   * - G4
+     - The limits file claimed threshold bounds that it does not hold.
+     - minor
+     - The threshold mix stays the project's check.
+     - ``make grade-vt-mix`` in ``make signoff-grade``: 11.0% SLVT, 70.6% RVT
+   * - G5
+     - CI would reach about 30 minutes with a third flow.
+     - minor
+     - The grade's flow runs beside release 1.0's (``make -j2``); its unit proofs are not needed, since no unit is retimed.
+     - CI's run time, 29 minutes for commit 94d9af0 (``runs/release-1.2.rst``)
+   * - G6
+     - A proof from reset fails on unreset data registers.
+     - minor
+     - No unit is retimed, so no unit proof is run; the grade's netlist is proven against its RTL as a whole by the equivalence check and by sign-off's ``equiv`` and ``rtl``.
+     - ``make grade-equiv`` and sign-off's ``equiv`` and ``rtl`` at the grade's level
+   * - F1
+     - ``make signoff`` built release 1.0 only.
+     - minor
+     - ``make signoff`` runs ``signoff-1.0``, ``signoff-eco`` and ``signoff-grade``, one verdict line per level and part.
+     - the release run's verdict lines
+   * - F2
+     - The project's equivalence check of the release 1.1 netlist ended undecided after six jobs of one approach.
+     - major
+     - One different attempt: open tools stand in for the equivalence tool, pairing registers by name (the pairing checked both ways) and proving the logic unit by unit. 184 of 189 units are equivalent, the input stage and parser among them; the five reciprocal units end without an answer, so the check is no proof and stays listed.
+     - ``make eco-cec`` (exit 2) and ``make eco-cec-bad`` (exit 1 on a swapped gate), ``runs/metal-eco.rst``
+   * - F3
+     - ``flow/metal_eco.tcl`` took release 1.0's cells and nets by generated names.
+     - minor
+     - Each is found from a named register through a known pin, with its cell type and pin checked, and the script stops with the expected cell named if a query finds none, several or the wrong one.
+     - the stage's DEF byte for byte as before (d01c311a...), and a run with one query pointed at the wrong register, which stopped
+   * - F4
+     - The README had grown to 17,700 characters.
+     - minor
+     - The README gives the design, the picture, one table of targets with a column per level, how to build and the open items; the change lists moved to the release records.
+     - the README
 
 Surviving mutants
 -----------------

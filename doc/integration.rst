@@ -114,6 +114,33 @@ floorplan. The Liberty views differ from release 1.0 only at these pins
      - the model writer chose other load indices for the table. At the
        indices that both tables share, the delays differ by 0.15 ps.
 
+Release 1.2, the 1.5 GHz grade
+------------------------------
+
+The grade (level ``sutlej_mdr_1p5g``) is a drop-in for release 1.1 in the
+same tap: the same function, ports, pin sides and order, outline,
+memories, scan ports and latency, clocked at 666.7 ps at SS. ``make
+grade-views`` writes its views into ``build/grade/views/`` with the names
+of the table above. The functional views are written from the grade's own
+constraints, so their port budgets are 267 ps for the input stream, reset
+and scan ports and 333 ps for the output stream, and the SS view's minimum
+period is 653.3 ps.
+
+The abstract keeps release 1.0's outline, its obstructions outside the L
+and all 218 signal pins with their shapes (``make grade-lef-check``). Its
+supply pins differ: the grade's grid has its own M9 straps, 46 for each
+rail at a 6 µm pitch against release 1.0's 26 at 10.8 µm. A chip whose bumps
+land on the block's M9 straps at any alignment takes the grade without a
+change of floorplan or of its own grid; one that had placed its supply vias
+on release 1.0's straps must place them again. The Liberty views time the
+notch trial's top within 3.51 ps of the flat netlist at SS and FF (``make
+grade-top-timing``, FF setup at ``scan_in[2]``).
+
+The grade draws more power with the faster clock (see Power), and its own
+static drop is held to 2.60% on VDD and 2.17% on VSS at each rail's least
+favourable alignment, so the chip keeps its share of the 3% per rail at
+1.5 GHz (0.40% on VDD and 0.83% on VSS).
+
 Footprint
 =========
 
@@ -188,6 +215,15 @@ rerun, ``runs/release-1.0.rst`` and ``runs/ir-alignment.rst``). The drops
 of the two levels add, so the chip's grid must bring the supply to the
 feed points within 0.36% of the supply on VDD and 0.75% on VSS, the rest of
 the 3% allowed for each rail, wherever the array falls on the block.
+
+The 1.5 GHz grade draws 181.8 mW at TT at the same workload, with each
+memory's allowance scaled with the clock (4.45 and 2.78 mW). Its grid has
+M9 straps at a 6 µm pitch, so every bump lies within 3 µm of a strap of its
+rail. Its least favourable alignments were searched again on that grid
+(VDD first column at 38.7 µm, VSS at 22.5 µm, first row at 25 µm), and
+there its own drop is 2.39% on VDD and 1.67% on VSS
+(``runs/release-1.2.rst``). At 1.5 GHz the chip's own drop grows to 0.40%
+on VDD and 0.83% on VSS, which the grade leaves it.
 
 Clock, reset and scan
 =====================
