@@ -14,6 +14,21 @@ sutlej_mdr,setup_slack_ns,0.012371
 sutlej_mdr,synth_cells,73655
 sutlej_mdr,timed_endpoints,78755
 sutlej_mdr,wire_length_um,414326
+sutlej_mdr_1p5g,bench_cycles,8372
+sutlej_mdr_1p5g,bench_latency_cycles,42
+sutlej_mdr_1p5g,bench_positions_per_lane_cycle,1
+sutlej_mdr_1p5g,cell_area_um2,13252.6
+sutlej_mdr_1p5g,core_area_um2,48009
+sutlej_mdr_1p5g,die_area_um2,48987.1
+sutlej_mdr_1p5g,excepted_endpoints,0
+sutlej_mdr_1p5g,exceptions,2
+sutlej_mdr_1p5g,hold_slack_ns,0.009525
+sutlej_mdr_1p5g,period_ns,0.6667
+sutlej_mdr_1p5g,power_mw,181.807
+sutlej_mdr_1p5g,setup_slack_ns,0.017676
+sutlej_mdr_1p5g,synth_cells,74098
+sutlej_mdr_1p5g,timed_endpoints,78775
+sutlej_mdr_1p5g,wire_length_um,421393
 sutlej_mdr_eco,bench_cycles,8372
 sutlej_mdr_eco,bench_latency_cycles,42
 sutlej_mdr_eco,bench_positions_per_lane_cycle,1
