@@ -244,6 +244,15 @@ macros) of the stage's netlist.
      - 0
      - not recorded
      - release-1.2.rst
+   * - make signoff of every level with --record from a clean clone, then signoff run --release at the grade's level, release 1.2 (94d9af0)
+     - sign-off of the grade, PASS (release bars PASS, nothing open), every grade script PASS; releases 1.0 and 1.1 rebuilt and signed off, only release 1.1's equivalence tool without an answer
+     - +17.7
+     - 0
+     - +9.5
+     - 38 gcell edges over their adjusted capacity, free tracks left
+     - 0
+     - 13,253
+     - release-1.2.rst
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures of the release run, against which the record check
