@@ -296,7 +296,9 @@ release 1.0's flow and the grade's side by side (``make -j2 eco
 grade-eco``), then every check listed in the README, the grade's gate,
 ``signoff run --early`` on its placed DEF and the equivalence of its final
 netlist (proven). The grade's DEF in CI is the release run's (SHA-256
-97dcdcd3…). CI of the previous layout (7dbc3fd) took 24 minutes 34
+97dcdcd3…). CI of c8409b2, which adds only documents, the record and
+the picture to 94d9af0, passed in 23 minutes 34 seconds with nothing
+beside it. CI of the previous layout (7dbc3fd) took 24 minutes 34
 seconds, and a run of 4f06183 stopped when the disk filled with old build
 folders, which were then removed.
 
