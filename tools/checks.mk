@@ -26,13 +26,18 @@ $(EQUIV)/in/hints/hints.lec: $(if $(filter command line,$(origin EQUIV_RTL)),$(E
 
 # eqcheck refuses inputs in its working folder and paths through a link, so it runs in the
 # real folder with its inputs in in/
+# proven.sums holds the hashes of the netlist and RTL of a run that ended equivalent, and is
+# removed first, so that later checks can tell whether a proof stands for the present files.
 equiv: $(EQUIV)/in/hints/hints.lec
+	rm -f $(EQUIV)/proven.sums
 	gatesyn ref --top sutlej_mdr $(EQUIV_LIBRARIES:%=--lib %) --remove-port scan_out --threads 4 \
 		--findings $(EQUIV)/in/ref.v.found -o $(EQUIV)/in/ref.v $(EQUIV_RTL) > $(EQUIV)/ref.log 2>&1 \
 		|| (tail -20 $(EQUIV)/ref.log; exit 1)
+	sha256sum $(NETLIST) $(EQUIV_RTL) > $(EQUIV)/proven.sums.new
 	python3 tools/equiv_job.py $(if $(EQUIV_RENAMES),--rename $(EQUIV_RENAMES)) $(NETLIST) $(EQUIV) $(EQUIV_LIBRARIES)
 	cd "$$(realpath $(EQUIV))" && eqcheck --config job.yaml > run.log 2>&1 || (tail -20 run.log; exit 1)
 	@grep -h Verdict $(EQUIV)/run.log
+	mv $(EQUIV)/proven.sums.new $(EQUIV)/proven.sums
 
 # kit cell models for netlists
 # The kit models only the RVT cells, so the LVT and SLVT names get renamed copies, without
