@@ -35,13 +35,15 @@ module scan_shift_tb;
 
   always #0.5 clk = ~clk;
 
-  int          scan_flops;
+  `include "scan_chains.svh"
+
   int          shortest;
   int          longest;
   int          length [CHAINS];
   logic [15:0] shifted [MAX_CYCLES];
   int          cycle = 0;
   int          errors = 0;
+  int          flop_errors = 0;
 
   // one shift, outputs seen after its edge
   task automatic shift(input logic [15:0] word);
@@ -57,23 +59,57 @@ module scan_shift_tb;
       $error("%s", text);
   endfunction
 
+  function automatic logic chain_inverts(input int chain);
+    return INPUT_INVERTS[chain] ^ (^(STAGE_INVERTS[chain] & ((LONGEST'(1) << LENGTH[chain]) - 1)));
+  endfunction
+
+  // every listed flop against the value the description predicts for it
+  // A scan flop stores its SI value and shows the complement at QN.
+  function automatic void check_flops();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      logic [LONGEST-1:0] outputs;
+      logic inversion;
+      outputs = chain_outputs(chain);
+      inversion = INPUT_INVERTS[chain];
+      for (int position = 1; position <= LENGTH[chain]; position++) begin
+        logic expected;
+        expected = ~(shifted[cycle - position][IN_BIT[chain]] ^ inversion);
+        if (outputs[position - 1] !== expected) begin
+          flop_errors++;
+          report($sformatf("chain %0d, shift %0d: flop %0d gives %b at QN, the description %b",
+                           chain, cycle, position, outputs[position - 1], expected));
+        end
+        inversion ^= STAGE_INVERTS[chain][position - 1];
+      end
+    end
+  endfunction
+
   initial begin
-    string flops_file;
-    int    file;
     int    total;
     int    flushed;
     logic  [15:0] settled;
     logic  [15:0] found;
 
-    // chains balanced to within one flop
-    if (!$value$plusargs("scan_flops=%s", flops_file))
-      $fatal(1, "no +scan_flops file");
-    file = $fopen(flops_file, "r");
-    if (file == 0 || $fscanf(file, "%d", scan_flops) != 1 || scan_flops < CHAINS)
-      $fatal(1, "cannot read the scan flop count from %s", flops_file);
-    $fclose(file);
-    shortest = scan_flops / CHAINS;
-    longest = (scan_flops + CHAINS - 1) / CHAINS;
+    // the description: its chains balanced to within one flop
+    if (LISTED_CHAINS != CHAINS)
+      $fatal(1, "the description lists %0d chains, the block has %0d", LISTED_CHAINS, CHAINS);
+    total = 0;
+    shortest = LONGEST;
+    longest = 0;
+    for (int i = 0; i < CHAINS; i++) begin
+      total += LENGTH[i];
+      shortest = LENGTH[i] < shortest ? LENGTH[i] : shortest;
+      longest = LENGTH[i] > longest ? LENGTH[i] : longest;
+      if (IN_BIT[i] != i || OUT_BIT[i] != i)
+        report($sformatf("chain %0d runs from scan_in[%0d] to scan_out[%0d]", i, IN_BIT[i], OUT_BIT[i]));
+    end
+    if (total != LISTED_FLOPS || longest != LONGEST)
+      report($sformatf("chains hold %0d flops, longest %0d, the description gives %0d, longest %0d",
+                       total, longest, LISTED_FLOPS, LONGEST));
+    if (longest - shortest > 1)
+      report($sformatf("chains of %0d to %0d flops, not balanced to within one", shortest, longest));
+    if (errors != 0)
+      $fatal(1, "scan chain description inconsistent, %0d errors", errors);
     flushed = 2 * longest + 8;
 
     // flush with zeros, then a rising step finds each chain's length
@@ -82,6 +118,10 @@ module scan_shift_tb;
     settled = scan_out;
     if ($isunknown(settled))
       $fatal(1, "scan_out %b still unknown after %0d shifts of zeros", settled, flushed);
+    for (int i = 0; i < CHAINS; i++)
+      if (settled[i] !== chain_inverts(i))
+        report($sformatf("chain %0d gave %b after zeros, the description %b", i, settled[i], chain_inverts(i)));
+    check_flops();
 
     found = '0;
     for (int step = 1; step <= flushed && found != '1; step++) begin
@@ -93,37 +133,31 @@ module scan_shift_tb;
         end
     end
 
-    total = 0;
     for (int i = 0; i < CHAINS; i++) begin
-      if (!found[i]) begin
+      if (!found[i])
         report($sformatf("chain %0d: no change at scan_out within %0d shifts", i, flushed));
-        continue;
-      end
-      total += length[i];
-      if (length[i] < shortest || length[i] > longest)
-        report($sformatf("chain %0d holds %0d flops, expected %0d to %0d", i, length[i], shortest, longest));
-      if (settled[i] !== 1'(length[i] % 2))
-        report($sformatf("chain %0d of %0d flops gave %b after zeros", i, length[i], settled[i]));
+      else if (length[i] != LENGTH[i])
+        report($sformatf("chain %0d holds %0d flops, the description %0d", i, length[i], LENGTH[i]));
     end
-    if (total != scan_flops)
-      report($sformatf("chains hold %0d flops, the netlist %0d", total, scan_flops));
     if (errors != 0)
-      $fatal(1, "scan chains broken, %0d errors", errors);
+      $fatal(1, "scan chains differ from the description, %0d errors", errors);
 
-    // random words, every bit checked as it leaves its chain
+    // random words, every bit checked as it leaves its chain and every flop after each shift
     for (int word = 0; word < flushed; word++) begin
       shift(16'($urandom));
       for (int i = 0; i < CHAINS; i++) begin
         logic expected;
-        expected = shifted[cycle - length[i]][i] ^ 1'(length[i] % 2);
+        expected = shifted[cycle - LENGTH[i]][i] ^ chain_inverts(i);
         if (scan_out[i] !== expected)
           report($sformatf("chain %0d, shift %0d: scan_out %b, expected %b", i, cycle, scan_out[i], expected));
       end
+      check_flops();
     end
 
     if (errors != 0)
-      $fatal(1, "%0d wrong bits at scan_out", errors);
-    $display("scan shift: pass (%0d chains of %0d to %0d flops, %0d shifts)", CHAINS, shortest, longest, cycle);
+      $fatal(1, "scan chains differ from the description, %0d errors (%0d at flops)", errors, flop_errors);
+    $display("scan shift: pass (%0d chains of %0d to %0d flops, %0d flops checked after each of %0d shifts, %0d shifts)",
+             CHAINS, shortest, longest, LISTED_FLOPS, flushed, cycle);
     $finish;
   end
 
