@@ -59,14 +59,67 @@ reset-x: $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
 	$(call check,poppy sim $(NETLIST_MODELS) $(NETLIST) tests/reset/reset_x_tb.sv \
 		--top reset_x_tb -nospecify --threads 4,$(CHECKS)/reset/netlist.log)
 
-# scan shift through all chains of the netlist
-# The spare flops stand outside the chains, so they are left out of the count.
-scan-shift: $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
-	@mkdir -p $(CHECKS)/scan
-	grep -v -E '^\s*SDF\w+\s+spare_' $(NETLIST) > $(CHECKS)/scan/chained.v
-	python3 tests/scan/scan_flops.py $(CHECKS)/scan/chained.v $(CHECKS)/scan/scan_flops.txt
-	$(call check,poppy sim $(NETLIST_MODELS) $(NETLIST) tests/scan/scan_shift_tb.sv \
-		--top scan_shift_tb -nospecify --threads 4 +scan_flops=$(CHECKS)/scan/scan_flops.txt,$(CHECKS)/scan/netlist.log)
+# scan chains of the netlist: their description, the full-scan check and scan shift
+# A description given on the command line is checked as it is, and any other is written first
+# into the checks' folder.
+SCAN_CHAINS ?= $(CHECKS)/scan/scan_chains.txt
+SCAN_WORK = $(CHECKS)/scan
+scan_description = $(if $(filter command line,$(origin SCAN_CHAINS)),,scan-chains)
+
+.PHONY: scan-chains full-scan full-scan-bad scan-shift-bad
+
+scan-chains:
+	@mkdir -p $(dir $(SCAN_CHAINS))
+	python3 scripts/scan_chains.py describe $(NETLIST) $(SCAN_CHAINS)
+
+# every scan flop that drives a net, read from the instances, must be listed once
+full-scan: $(scan_description)
+	python3 scripts/scan_chains.py full-scan $(NETLIST) $(SCAN_CHAINS)
+
+# a copy of the description without one flop must fail, naming that flop
+full-scan-bad: $(scan_description)
+	@mkdir -p $(SCAN_WORK)/drop
+	python3 tests/scan/bad_copy.py drop $(SCAN_CHAINS) $(SCAN_WORK)/drop/scan_chains.txt | tee $(SCAN_WORK)/drop/change.txt
+	dropped=$$(sed -n 's/^chain [0-9]*: \(.*\) left out from position [0-9]*$$/\1/p' $(SCAN_WORK)/drop/change.txt); \
+		python3 scripts/scan_chains.py full-scan $(NETLIST) $(SCAN_WORK)/drop/scan_chains.txt > $(SCAN_WORK)/drop/full_scan.log; \
+		status=$$?; cat $(SCAN_WORK)/drop/full_scan.log; \
+		if [ $$status != 1 ] || [ -z "$$dropped" ] || ! grep -q -F -x "missing  $$dropped" $(SCAN_WORK)/drop/full_scan.log; then \
+			echo "FAIL  full-scan-bad: the flop left out was not found missing (exit $$status)"; exit 1; fi
+
+# scan shift on a description: $(1) description, $(2) folder
+define scan_shift
+rm -f $(2)/netlist.log && python3 tests/scan/scan_include.py $(1) $(2)/scan_chains.svh && \
+	poppy sim $(NETLIST_MODELS) $(NETLIST) tests/scan/scan_shift_tb.sv --top scan_shift_tb -nospecify --threads 4 \
+		+incdir+$(2) > $(2)/netlist.log 2>&1
+endef
+
+scan-shift: $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v $(scan_description)
+	@mkdir -p $(SCAN_WORK)
+	$(call scan_shift,$(SCAN_CHAINS),$(SCAN_WORK)) || (tail -20 $(SCAN_WORK)/netlist.log; exit 1)
+	@grep -H ': pass' $(SCAN_WORK)/netlist.log
+
+# copies of the description with two neighbours swapped and with one stage's polarity flipped
+# must both fail, on the flops or the scan outputs and not for another reason
+scan-shift-bad: $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v $(scan_description)
+	@mkdir -p $(SCAN_WORK)/swap $(SCAN_WORK)/flip
+	python3 tests/scan/bad_copy.py swap $(SCAN_CHAINS) $(SCAN_WORK)/swap/scan_chains.txt
+	python3 tests/scan/bad_copy.py flip $(SCAN_CHAINS) $(SCAN_WORK)/flip/scan_chains.txt
+	for change in swap flip; do \
+		if { $(call scan_shift,$(SCAN_WORK)/$$change/scan_chains.txt,$(SCAN_WORK)/$$change); }; then \
+			echo "FAIL  scan-shift-bad: the $$change copy passed"; exit 1; fi; \
+		grep -q 'scan chains differ from the description' $(SCAN_WORK)/$$change/netlist.log \
+			|| { tail -20 $(SCAN_WORK)/$$change/netlist.log; echo "FAIL  scan-shift-bad: the $$change copy stopped for another reason"; exit 1; }; \
+		grep -H -m2 -E 'chain [0-9]+, shift|differ from' $(SCAN_WORK)/$$change/netlist.log; \
+	done
+
+# release 1.1's netlist with each flag put into a chain behind one inverter, in the form planned
+# for release 1.3, must pass
+.PHONY: scan-flag-trial
+scan-flag-trial:
+	@mkdir -p $(SCAN_WORK)/flag_trial
+	python3 tests/scan/flag_stages.py $(NETLIST) $(SCAN_WORK)/flag_trial/final.v
+	$(MAKE) --no-print-directory full-scan scan-shift scan-shift-bad full-scan-bad NETLIST=$(SCAN_WORK)/flag_trial/final.v \
+		CHECKS=$(SCAN_WORK)/flag_trial
 
 # the including makefile keeps its own default goal
 .DEFAULT_GOAL := $(outer_goal)
