@@ -254,6 +254,116 @@ farthest scan flop, which the shift mode's setup slack of +4.354 ns at
 SS (release run) already includes. The shift views carry ``scan_en`` arcs, so a chip that
 times its tester mode with them times that transition too.
 
+Scan chain description
+======================
+
+The order of the flops in each chain is handed off as a plain text view,
+``sutlej_mdr_scan.txt``, which ``make scan-chains`` writes from a level's
+final netlist (``NETLIST``) into the file named by ``SCAN_CHAINS``. Each
+chain is traced from ``scan_in[i]`` through port buffers, hold buffers and
+inverters to the first flop's SI, and from every flop's QN to the next SI,
+up to ``scan_out[i]``. An open chain, a loop, a fork into two SI pins, a flop
+on two chains or a line that cannot be read stops the tracing with an error,
+and no view is written. The instance names are those of the netlist view.
+
+The file holds a header and then one block per chain. Lines that begin with
+``#`` are comments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - line
+     - meaning
+   * - ``design``, ``netlist``, ``sha256``
+     - the top module, and the path and SHA-256 of the netlist traced
+   * - ``chains``, ``flops``, ``longest``
+     - the number of chains, the flops on all of them and the length of
+       the longest
+   * - ``chain i`` and ``end chain i``
+     - the start and end of chain i
+   * - ``scan_in``, ``scan_out``
+     - the chain's ports
+   * - ``length``
+     - the number of flops in the chain
+   * - ``input``
+     - the polarity of the path from ``scan_in`` to the first flop's SI
+   * - position, polarity, instance
+     - one flop in shift order, position 1 being the first after
+       ``scan_in``
+
+The polarity of a stage is ``invert`` when the value that arrives at the next
+flop's SI (or at ``scan_out`` after the last flop) is the complement of the
+value at this flop's SI, and ``keep`` when it is the same value. The kit's
+scan flop has only the inverting output, so a stage through buffers alone
+inverts. The first chain of release 1.0 begins and ends as follows:
+
+.. code-block:: text
+
+   chain 0
+   scan_in scan_in[0]
+   scan_out scan_out[0]
+   length 949
+   input keep
+   1 invert die[1].estimator.column_sums.lower_memory.hold_data[5]$_DFF_P_
+   2 invert die[1].estimator.column_sums.lower_memory.hold_data[3]$_DFF_P_
+   ...
+   949 invert lane[0].back.residual.scaled_words_5[19]$_DFF_P_
+   end chain 0
+
+All chains shift together, so a load or an unload takes as many shifts as
+the longest chain, 949 at every level including release 1.3. A pattern for a
+chain of 948 flops is padded by one bit ahead of its first. After a load, the
+flop at position p holds the bit applied p shifts before the end, inverted
+once for the input path if it is ``invert`` and once for every ``invert``
+stage at positions 1 to p - 1. The bit at ``scan_out`` is further inverted by
+the flop's own stage and every stage after it. A test must therefore take
+the polarities from the file and must not assume one inversion per flop.
+Release 1.3 adds the four flags of release 1.1 to four chains of 948, each
+reaching the next SI through an inverter, so their stages are ``keep``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops on chains
+     - scan flops driving a net
+     - full-scan check
+   * - release 1.0
+     - 10 of 949, 6 of 948
+     - 15,178
+     - 15,178
+     - pass
+   * - release 1.1
+     - 10 of 949, 6 of 948
+     - 15,178
+     - 15,182
+     - fail, the four flags are outside the chains (listed miss)
+   * - release 1.2
+     - 14 of 949, 2 of 948
+     - 15,182
+     - 15,182
+     - pass
+   * - release 1.3 (planned)
+     - 14 of 949, 2 of 948
+     - 15,182
+     - 15,182
+     - not run, its netlist is not yet built
+
+The full-scan check (``make full-scan``) reads the scan flops from the
+netlist's instances without tracing, and passes only if every scan flop
+whose output drives a net is listed exactly once. Spare flops with open
+outputs are not required. The scan shift simulation (``make scan-shift``)
+shifts random words through the netlist and compares every listed flop's QN
+and every ``scan_out`` with the values the description predicts, after each
+shift. Both take ``NETLIST`` and ``SCAN_CHAINS``. The figures above come from
+these targets run on the final netlists of releases 1.0, 1.1 and 1.2 at
+commit 69dd3f0, where every scan shift passed. The same run of ``make
+scan-flag-trial``, on release 1.1 with its flags put into chains as planned
+for release 1.3, passed the full-scan check with 15,182 flops and the scan
+shift with 14 chains of 949 and 2 of 948.
+
 Timing at a top
 ===============
 
