@@ -9,6 +9,7 @@ LIBRARIES := flow/libraries.tcl tools/tools.mk
 
 include eco/sources.mk
 include eco/equiv.mk
+include eco/eco2.mk
 include tools/eco_bench.mk
 include grade/flow.mk
 include grade/views.mk
@@ -341,13 +342,14 @@ metal-eco-gate: $(ECO)/final.def
 # whole sign-off of every level, one verdict line for each level and each of its parts
 # Each level's target also runs alone. A level whose build stops before its verdicts are written
 # counts as failed.
-VERDICT_FILES := $(FLOW)/signoff.verdicts $(ECO)/signoff.verdicts $(GRADE)/signoff.verdicts
+VERDICT_FILES := $(FLOW)/signoff.verdicts $(ECO)/signoff.verdicts $(GRADE)/signoff.verdicts $(ECO2)/signoff.verdicts
 
 signoff:
 	@rm -f $(VERDICT_FILES)
 	$(MAKE) --no-print-directory signoff-1.0 || true
 	$(MAKE) --no-print-directory signoff-eco || true
 	$(MAKE) --no-print-directory signoff-grade || true
+	$(MAKE) --no-print-directory signoff-eco2 || true
 	@for file in $(VERDICT_FILES); do test -s $$file && cat $$file || echo "FAIL $$file missing"; done | tee build/signoff.verdicts
 	@! grep -q '^FAIL' build/signoff.verdicts
 

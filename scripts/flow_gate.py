@@ -13,8 +13,9 @@ STAGES = (
     ("eco", "final.odb"),
 )
 METAL_ECO = (("metal_eco", "final.odb"),)
-ROUTED = ("route", "eco", "metal_eco")
-TIMED_HOLD = ("clock_tree", "route", "eco", "metal_eco")
+METAL_ECO2 = (("metal_eco2", "final.odb"),)
+ROUTED = ("route", "eco", "metal_eco", "metal_eco2")
+TIMED_HOLD = ("clock_tree", "route", "eco", "metal_eco", "metal_eco2")
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\] .*(not found|empty)")
 
 
@@ -168,11 +169,17 @@ def main():
     parser.add_argument("build", help="build folder of the flow")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--metal-eco", action="store_true", help="judge the metal-only stage of release 1.1")
+    parser.add_argument("--metal-eco2", action="store_true", help="judge the metal-only stage of release 1.3")
     args = parser.parse_args()
 
-    design = "sutlej_mdr_eco" if args.metal_eco else "sutlej_mdr"
+    if args.metal_eco2:
+        design, stages = "sutlej_mdr_eco2", METAL_ECO2
+    elif args.metal_eco:
+        design, stages = "sutlej_mdr_eco", METAL_ECO
+    else:
+        design, stages = "sutlej_mdr", STAGES
     gate = Gate(design, read_pending(args.pending, design))
-    reached = stages_reached(args.build, METAL_ECO if args.metal_eco else STAGES)
+    reached = stages_reached(args.build, stages)
     if not reached:
         gate.check("stage", False, "no stage log in %s" % args.build)
         return 1
