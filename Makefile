@@ -11,6 +11,7 @@ include eco/sources.mk
 include eco/equiv.mk
 include eco/eco2.mk
 include tools/eco_bench.mk
+include tools/top_bench.mk
 include grade/flow.mk
 include grade/views.mk
 
