@@ -181,14 +181,23 @@ $(VIEWS)/sutlej_mdr.gds: $(FLOW)/final.gds
 $(VIEWS)/sutlej_mdr.lef: $(FLOW)/sutlej_mdr.lef
 	cp $< $@
 
-views: $(VIEW_FILES) $(VIEWS)/sutlej_mdr.gds $(VIEWS)/sutlej_mdr.lef
+# scan chain description, from the final netlist
+$(VIEWS)/sutlej_mdr_scan.txt: $(FLOW)/final.v scripts/scan_chains.py
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory scan-chains NETLIST=$< SCAN_CHAINS=$@
+
+views: $(VIEW_FILES) $(VIEWS)/sutlej_mdr.gds $(VIEWS)/sutlej_mdr.lef $(VIEWS)/sutlej_mdr_scan.txt
 
 # release 1.1 views from the metal-only database
 # The LEF must equal release 1.0's, since pins and outline are frozen, and the Liberty views are
 # compared with release 1.0's pin by pin.
 ECO_VIEWS := $(ECO)/views
 
-eco-views: $(ECO)/final.odb $(ECO)/final.gds views
+$(ECO_VIEWS)/sutlej_mdr_scan.txt: $(ECO)/final.v scripts/scan_chains.py
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory scan-chains NETLIST=$< SCAN_CHAINS=$@
+
+eco-views: $(ECO)/final.odb $(ECO)/final.gds $(ECO_VIEWS)/sutlej_mdr_scan.txt views
 	@mkdir -p $(ECO_VIEWS)/work
 	BUILD_DIR=$(ECO) VIEW_MODE=func $(LAYOUT) flow/mode_sdc.tcl > $(ECO)/views_func.log 2>&1 || (tail -20 $(ECO)/views_func.log; exit 1)
 	BUILD_DIR=$(ECO) VIEW_MODE=shift $(LAYOUT) flow/mode_sdc.tcl > $(ECO)/views_shift.log 2>&1 || (tail -20 $(ECO)/views_shift.log; exit 1)
@@ -376,7 +385,8 @@ signoff-1.0: gds views
 	$(call verdict,$(FLOW)/signoff.verdicts,sutlej_mdr,top-timing,$(MAKE) --no-print-directory top-timing)
 	$(call verdict,$(FLOW)/signoff.verdicts,sutlej_mdr,equiv,$(MAKE) --no-print-directory equiv NETLIST=$(FLOW)/final.v)
 	$(call verdict,$(FLOW)/signoff.verdicts,sutlej_mdr,reset-x,$(MAKE) --no-print-directory reset-x NETLIST=$(FLOW)/final.v)
-	$(call verdict,$(FLOW)/signoff.verdicts,sutlej_mdr,scan-shift,$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW)/final.v)
+	$(call verdict,$(FLOW)/signoff.verdicts,sutlej_mdr,scan-shift,$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW)/final.v SCAN_CHAINS=$(VIEWS)/sutlej_mdr_scan.txt)
+	$(call verdict,$(FLOW)/signoff.verdicts,sutlej_mdr,full-scan,$(MAKE) --no-print-directory full-scan NETLIST=$(FLOW)/final.v SCAN_CHAINS=$(VIEWS)/sutlej_mdr_scan.txt)
 	$(call verdicts_end,$(FLOW)/signoff.verdicts)
 
 # release 1.1: sign-off of the metal-only change at the ECO level, then the project's own checks on
@@ -392,7 +402,11 @@ signoff-eco: metal-eco eco-sources $(ECO)/synth/synth.v eco-views
 	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,equiv,$(MAKE) --no-print-directory eco-equiv)
 	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,floor-cases,$(MAKE) --no-print-directory eco-bench eco-bench-netlist NETLIST=$(ECO)/final.v)
 	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,reset-x,$(MAKE) --no-print-directory reset-x NETLIST=$(ECO)/final.v RTL="$(ECO_RTL)")
-	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,scan-shift,$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO)/final.v)
+	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,scan-shift,$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO)/final.v SCAN_CHAINS=$(ECO_VIEWS)/sutlej_mdr_scan.txt)
+	@python3 scripts/scan_chains.py full-scan $(ECO)/final.v $(ECO_VIEWS)/sutlej_mdr_scan.txt > $(ECO)/full_scan.rpt; \
+		echo "exit $$?" >> $(ECO)/full_scan.rpt; cat $(ECO)/full_scan.rpt; \
+		echo "FAIL sutlej_mdr_eco full-scan (listed miss of release 1.1, closed by release 1.3: $$(grep -c '^missing' $(ECO)/full_scan.rpt) flops outside the chains)" \
+		>> $(ECO)/signoff.verdicts
 	$(call verdicts_end,$(ECO)/signoff.verdicts)
 
 # release 1.2: sign-off of the grade, then the project's own checks on its database and netlist,
@@ -410,6 +424,7 @@ signoff-grade: grade-gds grade-views
 	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,floor-cases,$(MAKE) --no-print-directory eco-bench-netlist NETLIST=$(GRADE)/final.v)
 	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,reset-x,$(MAKE) --no-print-directory grade-reset-x)
 	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,scan-shift,$(MAKE) --no-print-directory grade-scan-shift)
+	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,full-scan,$(MAKE) --no-print-directory grade-full-scan)
 	$(call verdicts_end,$(GRADE)/signoff.verdicts)
 
 clean:

@@ -72,6 +72,11 @@ so a clean clone rebuilds them.
      - ``make views``
      - shift
      - the same for the tester's mode
+   * - ``sutlej_mdr_scan.txt``
+     - ``make views``
+     - shift
+     - the scan chains: ports, flops in shift order and the polarity of
+       each stage, for the chip's test (see Scan chain description)
 
 Each Liberty view is written in a session with only its corner loaded, so
 the fast view carries fast delays only. The views are written from
@@ -113,6 +118,19 @@ floorplan. The Liberty views differ from release 1.0 only at these pins
      - clock to output
      - the model writer chose other load indices for the table. At the
        indices that both tables share, the delays differ by 0.15 ps.
+
+Release 1.3
+-----------
+
+Release 1.3 (level ``sutlej_mdr_eco2``) is release 1.1 with its four flags
+on the scan chains, and is the 1.35 GHz part that a chip takes from now on.
+``make eco2-views`` writes its views into ``build/eco2/views/``. Function,
+ports, pins, outline, clock tree and latency are those of release 1.1, the
+LEF is byte for byte release 1.0's, and only the scan chain description
+and the shift-mode arcs of the scan ports can differ from release 1.1's
+views. The chains are 14 of 949 flops and 2 of 948, so a chip's test keeps
+its shift count of 949 and takes the order and polarities from the new
+description.
 
 Release 1.2, the 1.5 GHz grade
 ------------------------------
@@ -244,8 +262,8 @@ in the first cycle.
 
 In the shift mode ``clk`` runs at 100 MHz with ``rst_n`` held at 1. There
 are 16 chains of 948 or 949 flops, from ``scan_in[i]`` to ``scan_out[i]``.
-Every scan flop gives its inverted state to the next, so a chain inverts
-once per flop. ``scan_en`` must be held at 0 in the functional mode, where
+The order of the flops and the polarity of every stage are given by the scan
+chain description (see Scan chain description). ``scan_en`` must be held at 0 in the functional mode, where
 the constraints hold it by case analysis. In the shift mode it is a tester
 input with 4 ns of input delay and no case analysis, so the shift, the
 transition of ``scan_en`` one cycle before a capture edge and the capture
@@ -320,7 +338,10 @@ stage at positions 1 to p - 1. The bit at ``scan_out`` is further inverted by
 the flop's own stage and every stage after it. A test must therefore take
 the polarities from the file and must not assume one inversion per flop.
 Release 1.3 adds the four flags of release 1.1 to four chains of 948, each
-reaching the next SI through an inverter, so their stages are ``keep``.
+reaching the next SI through its hold-loop inverter, so their stages are
+``keep``. Its chains are 14 of 949 and 2 of 948, every flop is scanned, and
+the tester's shift count stays at 949. Release 1.1's notes still hold for
+release 1.1, whose four flags are not scanned.
 
 .. list-table::
    :header-rows: 1
@@ -345,11 +366,11 @@ reaching the next SI through an inverter, so their stages are ``keep``.
      - 15,182
      - 15,182
      - pass
-   * - release 1.3 (planned)
+   * - release 1.3
      - 14 of 949, 2 of 948
      - 15,182
      - 15,182
-     - not run, its netlist is not yet built
+     - pass
 
 The full-scan check (``make full-scan``) reads the scan flops from the
 netlist's instances without tracing, and passes only if every scan flop
@@ -359,10 +380,8 @@ shifts random words through the netlist and compares every listed flop's QN
 and every ``scan_out`` with the values the description predicts, after each
 shift. Both take ``NETLIST`` and ``SCAN_CHAINS``. The figures above come from
 these targets run on the final netlists of releases 1.0, 1.1 and 1.2 at
-commit 69dd3f0, where every scan shift passed. The same run of ``make
-scan-flag-trial``, on release 1.1 with its flags put into chains as planned
-for release 1.3, passed the full-scan check with 15,182 flops and the scan
-shift with 14 chains of 949 and 2 of 948.
+commit 69dd3f0 and of release 1.3 at commit 2fff20b, where every scan shift
+passed.
 
 Timing at a top
 ===============

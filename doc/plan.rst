@@ -1066,6 +1066,138 @@ were enough (``runs/grade-trial.rst``):
 
 No unit of the grade is retimed and its RTL is release 1.1's.
 
+Full scan at 1.35 GHz (release 1.3)
+===================================
+
+Release 1.1 built its four FLOOR flags from spare SDFHx1 flops, which stay
+outside the scan chains, so 4 of its 15,182 flops are not scanned. Release
+1.3 (sign-off level ``sutlej_mdr_eco2``) puts them on the chains with metal
+and vias alone, on release 1.1's final database, and is the 1.35 GHz part
+from now on. Function, ports, pins, outline, clock tree and latency are
+those of release 1.1, and releases 1.0, 1.1 and 1.2 keep building
+unchanged.
+
+============================  ======================  ======================
+item                          release 1.1             release 1.3
+============================  ======================  ======================
+start                         release 1.0's database  release 1.1's database
+flops on the chains           15,178 of 15,182        15,182 of 15,182
+chains                        10 of 949, 6 of 948     14 of 949, 2 of 948
+longest chain (shift count)   949                     949
+============================  ======================  ======================
+
+Cuts
+----
+
+Each flag joins its own chain of 948 flops, so the chains stay within one
+flop of each other and the tester's shift count does not change. A flag
+is inserted at a hop that already ends in a hold buffer: the buffer's
+output, whose only load was the next flop's SI, moves to the flag's SI, and
+the next flop's SI takes the output of the flag's hold-loop inverter. That
+inverter's only functional load is the flag's own load mux, a loop inside
+the group with about 450 ps of setup to spare. No flop's output and no
+functional net gains a pin, so no functional path changes, and a flop that
+launches a near-critical path (the weight units' seed stage) is never
+loaded. The release 1.0 hold buffer of the broken hop keeps driving a
+scan input. Among the hops whose buffer output has at least 100 ps of setup
+slack at SS in the flow's constraints, the stage takes the four, one on each
+of four short chains, with the least total distance to their flags
+(19.9 µm). The flag's SE pin leaves its group's tie net for the nearest leaf
+net of the ``scan_en`` tree that drives scan enables only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nibble
+     - flag
+     - chain
+     - position
+     - fed by
+     - next flop
+     - scan enable leaf
+   * - 0
+     - ``spare_band_g4_flop``
+     - 11
+     - 1
+     - ``hold9678``
+     - ``die[2].estimator.box_window.box[0].tap[m1].edge_select.choice[3][1]``
+     - ``net1558``
+   * - 1
+     - ``spare_band_g5_flop``
+     - 12
+     - 394
+     - ``hold8966``
+     - ``die[3].estimator.box_window.box_floor[12]``
+     - ``net1801``
+   * - 2
+     - ``spare_line_channel_1_g0_flop``
+     - 15
+     - 689
+     - ``hold11060``
+     - ``die[2].estimator.sideband[1].stage_x[2]``
+     - ``net4802``
+   * - 3
+     - ``spare_band_g6_flop``
+     - 10
+     - 726
+     - ``hold9037``
+     - ``lane[0].back.combiner.shift_1[3][1]``
+     - ``net1746``
+
+The position is the flag's place in its chain after the change, counted from
+``scan_in``. Flag 0 is the first flop of chain 11, fed from the port through
+the port buffer and the hold buffer. The names of buffers and nets are the
+layout's own and are found by query, not written into the stage.
+
+Polarity
+--------
+
+A flag stores the value at its SI and gives its complement on QN, and the
+hold-loop inverter restores it, so the flag's stage does not invert. Every
+other stage inverts, as before. The flag takes the value that the next flop
+took before, one shift later, so the polarity of the chain at ``scan_out``
+is unchanged and only its length grows by one. The scan chain description
+of release 1.3 marks the four flag stages ``keep``.
+
+Timing of the change
+--------------------
+
+The stage times every pin that it reconnects at SS and FF in both modes,
+on release 1.1 and on release 1.3 (``make metal-eco2``,
+``build/eco2/touched_timing.rpt``, commit 2fff20b). Functional figures are
+setup at SS, shift figures hold at FF, in ps:
+
+================================  ===============  ===============
+pin                               release 1.1      release 1.3
+================================  ===============  ===============
+hold-loop inverter outputs, func  465.4 to 533.5   449.6 to 523.8
+hold buffer outputs, func         192.2 to 549.0   175.6 to 549.8
+flag SI, shift hold               (tied)           20.1 to 36.3
+next flop SI, shift hold          21.4 to 29.6     21.7 to 36.3
+flag SE, shift hold               (tied)           195.6 to 314.1
+floor registers, func setup       23.76            23.86
+block, func setup and hold        7.34 and 8.53    7.34 and 8.53
+================================  ===============  ===============
+
+Every new hop has at least 20 ps of shift hold at FF, so no further hold
+cell is needed, and no spare cell is used.
+
+Nets and spare cells
+--------------------
+
+Each flag touches four nets: the hold buffer's output (loses the next SI,
+gains the flag's SI), the hold-loop inverter's output (gains the next SI),
+the ``scan_en`` leaf (gains the flag's SE) and its group's tie net (loses
+SE and SI, and is left with the TIELOx1 alone). That is 16 nets, which the
+sign-off configuration of the level takes as its bound on rerouted nets,
+with cells added, removed, moved or resized at 0. The stage takes up the
+wires of these nets alone and routes them with the detailed router in
+incremental mode (101 µm of wire). No spare cell is taken, so the groups
+keep what release 1.1 left: 48 INVx2, 46 NAND2x1, 48 NOR2x1, 23 AO22x1,
+24 SDFHx1 and 24 BUFx4. The four groups of the flags have no logic cell
+left; a later hold fix on these hops would take a cell from the nearest
+untouched group, 25 to 48 µm away.
+
 Hierarchy
 =========
 

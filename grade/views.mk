@@ -8,7 +8,7 @@ GRADE_CHECKS ?= $(GRADE)/vtools
 GRADE_SIGNOFF ?= build/signoff/sutlej_mdr_1p5g
 
 .PHONY: grade-views grade-lef-check grade-top-timing grade-memory-clocks grade-vt-mix grade-worst-paths grade-equiv \
-	grade-reset-x grade-scan-shift
+	grade-reset-x grade-scan-shift grade-full-scan
 
 # views: Liberty at each corner, netlist, parasitics, constraints of each mode, GDS and LEF
 # The functional mode takes the grade's constraints, the shift mode release 1.0's, as sign-off does.
@@ -41,7 +41,7 @@ $(GRADE_VIEWS)/sutlej_mdr.lef: $(GRADE)/sutlej_mdr.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-grade-views: $(GRADE_VIEW_FILES) $(GRADE_VIEWS)/sutlej_mdr.gds $(GRADE_VIEWS)/sutlej_mdr.lef
+grade-views: $(GRADE_VIEW_FILES) $(GRADE_VIEWS)/sutlej_mdr.gds $(GRADE_VIEWS)/sutlej_mdr.lef $(GRADE_SCAN)
 
 # abstract against release 1.0's: name, size, outline and signal pins must match
 # The grade's grid is its own, so its supply pins keep their names, use and layer (M9) but not
@@ -98,13 +98,22 @@ grade-equiv: $(GRADE)/final.v $(GRADE_RTL)
 grade-reset-x: $(GRADE)/final.v $(GRADE_RTL)
 	$(MAKE) --no-print-directory reset-x NETLIST=$(GRADE)/final.v RTL="$(GRADE_RTL)" CHECKS=$(GRADE_CHECKS)
 
-# scan shift through every chain of the grade's netlist
-# The shift check counts scan flops only. A plain flop or latch outside the spares, or scan ports
-# other than 16 bits wide, would leave part of the netlist unchecked, and both stop the target.
-grade-scan-shift: $(GRADE)/final.v $(GRADE_RTL)
+# scan chain description, scan shift through every chain against it, and full scan
+# The shift check covers scan flops only. A plain flop or latch, or scan ports other than 16 bits
+# wide, would leave part of the netlist unchecked, and both stop the target.
+GRADE_SCAN := $(GRADE_VIEWS)/sutlej_mdr_scan.txt
+
+$(GRADE_SCAN): $(GRADE)/final.v scripts/scan_chains.py
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory scan-chains NETLIST=$< SCAN_CHAINS=$@
+
+grade-scan-shift: $(GRADE)/final.v $(GRADE_SCAN)
 	@grep -q -E '^\s*input \[15:0\] scan_in;' $< && grep -q -E '^\s*output \[15:0\] scan_out;' $< \
 		|| { echo "FAIL  $<: scan_in and scan_out are not 16 chains wide"; exit 1; }
-	@plain=$$(grep -E '^\s*(ASYNC_)?D(FF|HL|LL)\w*_ASAP7_75t_\w+\s' $< | grep -c -v -E '^\s*\w+\s+spare_'); \
+	@plain=$$(grep -c -E '^\s*(ASYNC_)?D(FF|HL|LL)\w*_ASAP7_75t_\w+\s' $<); \
 		if [ "$$plain" != 0 ]; then echo "FAIL  $<: $$plain flops or latches outside the scan chains"; exit 1; fi
-	@echo "$<: 16 chains, $$(grep -c -E '^\s*SDF\w+\s+spare_' $<) spare scan flops outside them, no other flop or latch"
-	$(MAKE) --no-print-directory scan-shift NETLIST=$< RTL="$(GRADE_RTL)" CHECKS=$(GRADE_CHECKS)
+	@echo "$<: 16 chains, no flop or latch without scan"
+	$(MAKE) --no-print-directory scan-shift NETLIST=$< SCAN_CHAINS=$(GRADE_SCAN) CHECKS=$(GRADE_CHECKS)
+
+grade-full-scan: $(GRADE)/final.v $(GRADE_SCAN)
+	$(MAKE) --no-print-directory full-scan NETLIST=$< SCAN_CHAINS=$(GRADE_SCAN)
