@@ -1,4 +1,5 @@
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -21,6 +22,11 @@ parser.add_argument("--drop-output", action="append", default=[], metavar="PORT"
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--budget", type=int, default=1800, help="seconds for the solver, each unit")
 parser.add_argument("--units", default="", help="solve only the units whose name holds this text, which never passes")
+parser.add_argument("--reference-netlist", help="netlist proven equal to the original RTL, for the units compared by structure")
+parser.add_argument("--structural", action="append", default=[], metavar="UNIT",
+                    help="unit compared with the reference netlist in place of the RTL")
+parser.add_argument("--original-design", help="design description of the RTL that the reference netlist was proven against")
+parser.add_argument("--reference-proof", help="hashes of the netlist and RTL that the reference netlist's proof was run on")
 arguments = parser.parse_args()
 
 folder = Path(arguments.folder)
@@ -50,9 +56,16 @@ for item in arguments.constant:
     port, value = item.split("=")
     constants[port] = int(value)
 
+if bool(arguments.structural) != bool(arguments.reference_netlist and arguments.original_design and arguments.reference_proof):
+    fail("units compared by structure need the reference netlist, the original design and the reference proof")
+
 # clock gates and macros stay boxes on both sides
 netlist_text = Path(arguments.netlist).read_text()
-clock_gates = sorted(set(re.findall(r"^\s*(ICG\w+)\s", netlist_text, flags=re.M)))
+clock_gates = set(re.findall(r"^\s*(ICG\w+)\s", netlist_text, flags=re.M))
+if arguments.reference_netlist:
+    reference_text = Path(arguments.reference_netlist).read_text()
+    clock_gates |= set(re.findall(r"^\s*(ICG\w+)\s", reference_text, flags=re.M))
+clock_gates = sorted(clock_gates)
 boxes = folder / "boxes.v"
 boxes.write_text("".join(
     f"(* blackbox *)\nmodule {name} (input CLK, input ENA, input SE, output GCLK);\nendmodule\n" for name in clock_gates))
@@ -61,6 +74,10 @@ boxes.write_text("".join(
 text, fill = re.subn(r"^ *(FILLER|TAPCELL|DECAP)\w* \w+ \(\);\n", "", netlist_text, flags=re.M)
 (folder / "netlist.v").write_text(text)
 del netlist_text, text
+if arguments.reference_netlist:
+    text, reference_fill = re.subn(r"^ *(FILLER|TAPCELL|DECAP)\w* \w+ \(\);\n", "", reference_text, flags=re.M)
+    (folder / "reference.v").write_text(text)
+    del reference_text, text
 
 design = json.loads(Path(arguments.design).read_text())
 top = design["top"]
@@ -77,13 +94,16 @@ macro_reads = "".join(f"read_liberty -lib {Path(name).resolve()}\n" for name in 
     f"write_json {(folder / 'rtl_words.json').resolve()}\n"
     f"techmap\nwrite_json {(folder / 'rtl_gates.json').resolve()}\n")
 library_reads = "".join(f"read_liberty -ignore_redef -ignore_miss_func {Path(name).resolve()}\n" for name in arguments.liberty)
-(folder / "netlist.ys").write_text(
-    f"read_verilog -lib {boxes.resolve()}\n{macro_reads}{library_reads}"
-    f"read_verilog {(folder / 'netlist.v').resolve()}\nhierarchy -top {top}\nflatten\n"
-    f"write_json {(folder / 'netlist_gates.json').resolve()}\n")
+for label in ("netlist", "reference"):
+    (folder / f"{label}.ys").write_text(
+        f"read_verilog -lib {boxes.resolve()}\n{macro_reads}{library_reads}"
+        f"read_verilog {(folder / f'{label}.v').resolve()}\nhierarchy -top {top}\nflatten\n"
+        f"write_json {(folder / f'{label}_gates.json').resolve()}\n")
 
 run(["yosys", "-q", "-l", str(folder / "rtl_yosys.log"), str(folder / "rtl.ys")], folder / "rtl_yosys.out", 1800)
 run(["yosys", "-q", "-l", str(folder / "netlist_yosys.log"), str(folder / "netlist.ys")], folder / "netlist_yosys.out", 1800)
+if arguments.reference_netlist:
+    run(["yosys", "-q", "-l", str(folder / "reference_yosys.log"), str(folder / "reference.ys")], folder / "reference_yosys.out", 1800)
 print(f"elaborated and flattened in {time.time() - started:.0f} s ({fill} fill and tap cells left out)")
 
 
@@ -96,6 +116,8 @@ class Graph:
         self.input_names = {}
 
     def input(self, name):
+        if name in self.input_names:
+            return self.input_names[name]
         self.nodes.append(("input", name))
         literal = 2 * (len(self.nodes) - 1)
         self.input_names[name] = literal
@@ -306,25 +328,45 @@ def trailing_indices(name):
         groups.insert(0, match.group(2))
 
 
-# netlist registers: the two flops that the library makes of one cell hold the same next state
+def library_registers(side, renames):
+    """registers of a netlist by instance name, with the polarity of their state
+
+    The two flops that the library makes of one cell hold the same next state. A flop that holds
+    IQN stores the complement."""
+    registers = {}
+    instances = {}
+    for name in side.registers:
+        match = re.fullmatch(r"\$flatten\\(.*)\.\$auto\$liberty[^\\]*", name)
+        if not match:
+            fail(f"{side.label}: register {name} is not a flop of a library cell")
+        register = re.sub(r"\$_[A-Z0-9]+_[A-Z0-9]*_?$", "", renames.get(match.group(1), match.group(1)))
+        registers.setdefault(register, []).append(name)
+        instances.setdefault(register, set()).add(match.group(1))
+    if set(renames) - {instance for found in instances.values() for instance in found}:
+        fail(f"{side.label}: no instance {', '.join(sorted(set(renames) - set().union(*instances.values())))} to rename")
+    twice = sorted(register for register, found in instances.items() if len(found) > 1)
+    if twice:
+        fail(f"{side.label}: {len(twice)} register names stand for more than one instance, first {twice[0]} for "
+             f"{', '.join(sorted(instances[twice[0]]))}", 1)
+    polarity = {}
+    for register, found in instances.items():
+        instance = next(iter(found))
+        held = [name for name in ("IQN", "IQ") if f"{instance}.{name}" in side.module["netnames"]]
+        if not held:
+            fail(f"{side.label}: register {register} has neither IQ nor IQN")
+        polarity[register] = int(held[0] == "IQN")
+    return registers, polarity
+
+
 netlist = Side("netlist", folder / "netlist_gates.json")
 renames = {}
 if arguments.rename:
     for line in Path(arguments.rename).read_text().splitlines():
         old, new = line.split()
+        if old in renames:
+            fail(f"netlist: instance {old} renamed twice in {arguments.rename}", 1)
         renames[old] = new
-netlist_registers = {}
-renamed = set()
-for name, cell in netlist.registers.items():
-    match = re.fullmatch(r"\$flatten\\(.*)\.\$auto\$liberty[^\\]*", name)
-    if not match:
-        fail(f"netlist: register {name} is not a flop of a library cell")
-    instance = renames.get(match.group(1), match.group(1))
-    renamed.add(match.group(1))
-    register = re.sub(r"\$_[A-Z0-9]+_[A-Z0-9]*_?$", "", instance)
-    netlist_registers.setdefault(register, []).append(name)
-if set(renames) - renamed:
-    fail(f"netlist: no instance {', '.join(set(renames) - renamed)} to rename")
+netlist_registers, inverted = library_registers(netlist, renames)
 netlist_depth = {}
 for register in netlist_registers:
     base, groups = trailing_indices(register)
@@ -412,10 +454,25 @@ with open(folder / "unpaired.txt", "w") as listing:
             print(f"  {label} only: {len(names) - 5} more in {folder / 'unpaired.txt'}")
 
 
-def inputs_of(side, registers, inverted):
+def group_of(output):
+    kind, name = output.split(" ", 1)
+    if kind == "port":
+        return "ports"
+    if kind == "macro":
+        name = name.split(" ", 1)[1]
+    return ".".join(name.split(".")[:-1]) or "top"
+
+
+def inputs_of(side, registers, inverted, graph=None):
     """inputs of one side's logic: ports less the constants, register states and macro outputs"""
-    graph = side.graph = Graph()
+    graph = side.graph = graph or Graph()
     side.literals = {}
+    side.own_inputs = set()
+
+    def named_input(name):
+        side.own_inputs.add(name)
+        return graph.input(name)
+
     side.gate_cells = {name for name, cell in side.boxes.items() if cell["type"] in clock_gates}
     side.macros = {name: cell for name, cell in side.boxes.items() if name not in side.gate_cells}
     for name, (direction, bit) in sorted(side.ports.items()):
@@ -425,10 +482,10 @@ def inputs_of(side, registers, inverted):
         if port in constants:
             side.literals[bit] = constants[port] >> int(index[0] if index else 0) & 1
         else:
-            side.literals[bit] = graph.input(f"port {name}")
+            side.literals[bit] = named_input(f"port {name}")
     side.state = {}
     for register, cells in sorted(registers.items()):
-        literal = side.state[register] = graph.input(f"state {register}")
+        literal = side.state[register] = named_input(f"state {register}")
         for cell in cells:
             side.literals[side.registers[cell]["connections"]["Q"][0]] = literal ^ inverted.get(register, 0)
     for name, cell in sorted(side.macros.items()):
@@ -436,7 +493,7 @@ def inputs_of(side, registers, inverted):
             bits = cell["connections"][port]
             if direction == "output":
                 for index, bit in enumerate(bits):
-                    side.literals[bit] = graph.input(f"macro output {name}.{bit_name(port, index, len(bits))}")
+                    side.literals[bit] = named_input(f"macro output {name}.{bit_name(port, index, len(bits))}")
 
 
 def next_state(side, register, cells, inverted):
@@ -452,18 +509,18 @@ def next_state(side, register, cells, inverted):
     return side.graph.select(enable, data, side.state[register])
 
 
-def outputs_of(side, registers, inverted):
+def outputs_of(side, registers, inverted, unit=None):
     """outputs of one side's logic: ports, next register states, macro inputs and macro clock enables"""
     result = {}
     for name, (direction, bit) in side.ports.items():
-        if direction == "output" and trailing_indices(name)[0] not in arguments.drop_output:
+        if direction == "output" and trailing_indices(name)[0] not in arguments.drop_output and unit in (None, "ports"):
             result[f"port {name}"] = side.literal(bit)
     for register, cells in registers.items():
         result[f"next {register}"] = next_state(side, register, cells, inverted)
     for name, cell in side.macros.items():
         for port, direction in cell["port_directions"].items():
             bits = cell["connections"][port]
-            if direction != "input":
+            if direction != "input" or unit not in (None, group_of(f"macro input {name}.{port}")):
                 continue
             for index, bit in enumerate(bits):
                 enable = side.clock(bit)
@@ -473,15 +530,6 @@ def outputs_of(side, registers, inverted):
                     result[f"macro input {name}.{bit_name(port, index, len(bits))}"] = side.literal(bit)
     return result
 
-
-# polarity of the netlist's state: a library flop that holds IQN stores the complement
-inverted = {}
-for register, cells in netlist_registers.items():
-    instance = re.fullmatch(r"\$flatten\\(.*)\.\$auto\$liberty[^\\]*", cells[0]).group(1)
-    held = [name for name in ("IQN", "IQ") if f"{instance}.{name}" in netlist.module["netnames"]]
-    if not held:
-        fail(f"netlist: register {register} has neither IQ nor IQN")
-    inverted[register] = int(held[0] == "IQN")
 
 # both sides over the same inputs and outputs, in name order
 for side, registers, polarity in ((rtl, rtl_registers, {}), (netlist, netlist_registers, inverted)):
@@ -506,15 +554,6 @@ print(f"compared: {len(common_inputs)} inputs ({len(free)} of them on one side o
       f"({time.time() - started:.0f} s)")
 
 
-def group_of(output):
-    kind, name = output.split(" ", 1)
-    if kind == "port":
-        return "ports"
-    if kind == "macro":
-        name = name.split(" ", 1)[1]
-    return ".".join(name.split(".")[:-1]) or "top"
-
-
 def support(graph, literals):
     names = set()
     seen = set()
@@ -536,10 +575,16 @@ def support(graph, literals):
 groups = {}
 for output in rtl.outputs:
     groups.setdefault(group_of(output), []).append(output)
+structural = sorted(set(arguments.structural))
+if set(structural) - set(groups):
+    fail(f"no unit {', '.join(sorted(set(structural) - set(groups)))} to compare by structure")
+problems = []
 jobs = []
+boundary = {"units": 0, "registers": 0, "unpaired": [], "alone": []}
+paired_set = set(paired)
 (folder / "units").mkdir(exist_ok=True)
 for number, (group, outputs) in enumerate(sorted(groups.items())):
-    if arguments.units not in group:
+    if arguments.units not in group or group in structural:
         continue
     outputs.sort()
     names = set()
@@ -548,6 +593,17 @@ for number, (group, outputs) in enumerate(sorted(groups.items())):
         found, nodes = support(side.graph, [side.outputs[output] for output in outputs])
         names |= found
         size += nodes
+
+    # boundary registers of the unit, each paired once by name on both sides
+    # A register that one side holds alone is an input of both, so that the unit's proof shows
+    # that its outputs do not depend on it.
+    read = {name.split(" ", 1)[1] for name in names if name.startswith("state ")}
+    written = {output.split(" ", 1)[1] for output in outputs if output.startswith("next ")}
+    boundary["units"] += 1
+    boundary["registers"] += len(read | written)
+    boundary["unpaired"] += [(group, register) for register in sorted(written - paired_set)]
+    boundary["alone"] += [(group, register) for register in sorted(read - paired_set)]
+
     paths = {}
     for side in (rtl, netlist):
         paths[side.label] = folder / "units" / f"{number:03d}_{side.label}.aig"
@@ -555,17 +611,163 @@ for number, (group, outputs) in enumerate(sorted(groups.items())):
                               [(output, side.outputs[output]) for output in outputs], paths[side.label])
         if outside:
             fail(f"{side.label}: {outside} reaches unit {group} but is not one of its inputs")
-    jobs.append((size, number, group, outputs, paths))
-if not jobs:
+    jobs.append((size, number, group, outputs, (paths["rtl"], paths["netlist"]), "units"))
+alone_units = {group for group, register in boundary["alone"]}
+alone_registers = {register for group, register in boundary["alone"]}
+print(f"{len(jobs)} units written ({time.time() - started:.0f} s)")
+print(f"boundary: {boundary['registers']} registers in {boundary['units']} units, "
+      f"{boundary['registers'] - len(boundary['alone'])} paired once by name and "
+      f"{len(alone_registers)} read by {len(alone_units)} units on the one side that holds them")
+with open(folder / "boundary.txt", "w") as listing:
+    for group, register in boundary["alone"]:
+        listing.write(f"{group} reads {register}, {'rtl' if register in rtl_registers else 'netlist'} only\n")
+for group, register in boundary["unpaired"][:10]:
+    print(f"  unpaired: {register} at the boundary of {group}")
+if boundary["unpaired"]:
+    problems.append((1, f"{len(boundary['unpaired'])} registers written by the units compared with the RTL are unpaired"))
+
+
+def design_modules(path):
+    """modules of a design description by name, with their files and their text less comments"""
+    design = json.loads(Path(path).read_text())
+    modules = {}
+    for name in design["files"]:
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", Path(name).read_text(), flags=re.S)
+        for match in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, flags=re.S):
+            if match.group(1) in modules:
+                fail(f"{path}: module {match.group(1)} is defined twice")
+            modules[match.group(1)] = (name, match.group(2))
+    return design["top"], modules
+
+
+def instances(modules, module):
+    pattern = r"\b(%s)\s*(?:#\s*\((?:[^()]|\((?:[^()]|\([^()]*\))*\))*\))?\s*(\w+)\s*(?:\[[^\]]*\]\s*)?\(" % \
+        "|".join(re.escape(name) for name in modules)
+    return {match.group(2): match.group(1) for match in re.finditer(pattern, modules[module][1])}
+
+
+def unchanged_rtl(unit, original, patched):
+    """files of a unit's module, of all that it instantiates and of the modules above it that set its parameters"""
+    top, modules = patched
+    module, chain = top, [top]
+    for element in unit.split("."):
+        base = re.sub(r"\[[^\]]*\]$", "", element)
+        below = instances(modules, module)
+        if base in below:
+            module = below[base]
+            chain.append(module)
+        elif not re.search(r"\bbegin\s*:\s*%s\b" % re.escape(base), modules[module][1]):
+            return 2, f"{unit}: {element} is neither an instance nor a generate block of {module}"
+    inside, stack = {module}, [module]
+    while stack:
+        for child in instances(modules, stack.pop()).values():
+            if child not in inside:
+                inside.add(child)
+                stack.append(child)
+    files = sorted({modules[name][0] for name in inside | set(chain)})
+    for name in sorted(inside | set(chain)):
+        if name not in original[1]:
+            return 1, f"{unit}: module {name} is not in the original RTL"
+        if Path(modules[name][0]).read_bytes() != Path(original[1][name][0]).read_bytes():
+            return 1, f"{unit}: {modules[name][0]} differs from {original[1][name][0]}"
+    return 0, (f"{unit} ({module}, {len(inside)} modules, {len(chain) - 1} above it): "
+               f"{len(files)} files equal to the original")
+
+
+def file_hash(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
+def reference_proof():
+    """the reference netlist's proof stands only for the netlist and RTL whose hashes it recorded"""
+    path = Path(arguments.reference_proof)
+    if not path.is_file():
+        return 2, f"no record {path} of the reference netlist's proof"
+    recorded = {}
+    for line in path.read_text().splitlines():
+        match = re.fullmatch(r"([0-9a-f]{64}) [ *](.+)", line)
+        if not match:
+            return 2, f"{path}: unparsed line {line!r}"
+        recorded[os.path.realpath(match.group(2))] = match.group(1)
+    expected = [arguments.reference_netlist] + json.loads(Path(arguments.original_design).read_text())["files"]
+    for name in expected:
+        if os.path.realpath(name) not in recorded:
+            return 2, f"{path} does not name {name}"
+        if file_hash(name) != recorded[os.path.realpath(name)]:
+            return 2, f"{name} has changed since its proof ({path})"
+    if set(recorded) - {os.path.realpath(name) for name in expected}:
+        return 2, f"{path} names files other than the reference netlist and the original RTL"
+    return 0, f"{arguments.reference_netlist} and {len(expected) - 1} RTL files as recorded in {path}"
+
+
+compared = {"outputs": 0, "equal": 0, "registers": 0}
+if structural:
+    # the reference netlist's own proof, and the RTL of these units unchanged
+    code, message = reference_proof()
+    print(f"reference proof: {message}")
+    if code:
+        problems.append((code, "the reference netlist has no proof that stands"))
+    original, patched = design_modules(arguments.original_design), design_modules(arguments.design)
+    for unit in structural:
+        code, message = unchanged_rtl(unit, original, patched)
+        print(f"rtl unchanged: {message}" if code == 0 else f"  rtl changed: {message}")
+        if code:
+            problems.append((code, f"the RTL of {unit} is not shown unchanged"))
+
+    # structural units in the netlist's own graph, so that equal cells and connections give equal literals
+    reference = Side("reference", folder / "reference_gates.json")
+    reference_registers, reference_inverted = library_registers(reference, {})
+    inputs_of(reference, reference_registers, reference_inverted, netlist.graph)
+    (folder / "structure").mkdir(exist_ok=True)
+    for number, unit in enumerate(structural):
+        if arguments.units not in unit:
+            continue
+        sides = {}
+        for side, registers, polarity in ((netlist, netlist_registers, inverted),
+                                          (reference, reference_registers, reference_inverted)):
+            own = {register: cells for register, cells in registers.items() if group_of(f"next {register}") == unit}
+            sides[side.label] = outputs_of(side, own, polarity, unit)
+        mine, theirs = sides["netlist"], sides["reference"]
+        names = set()
+        for outputs in (mine, theirs):
+            names |= support(netlist.graph, list(outputs.values()))[0]
+
+        # boundary registers paired once by name, both ways
+        read = {name.split(" ", 1)[1] for name in names if name.startswith("state ")}
+        written = {output.split(" ", 1)[1] for output in set(mine) | set(theirs) if output.startswith("next ")}
+        alone = sorted(f"netlist {name}" for name in names - netlist.own_inputs) + \
+            sorted(f"reference {name}" for name in names - reference.own_inputs)
+        alone += sorted(f"netlist output {name}" for name in set(theirs) - set(mine))
+        alone += sorted(f"reference output {name}" for name in set(mine) - set(theirs))
+        compared["registers"] += len(read | written)
+        if alone:
+            print(f"  unpaired: {unit}: {', '.join(alone[:5])}, {len(alone)} in all missing on the side named")
+            problems.append((1, f"the boundary of {unit} is not paired one to one"))
+            continue
+
+        equal = [output for output in sorted(mine) if mine[output] == theirs[output]]
+        rest = [output for output in sorted(mine) if mine[output] != theirs[output]]
+        compared["outputs"] += len(mine)
+        compared["equal"] += len(equal)
+        print(f"structure: {unit}: {len(read | written)} boundary registers paired ({len(written)} written, "
+              f"{len(read)} read), {len(equal)} of {len(mine)} outputs equal in structure")
+        if rest:
+            paths = []
+            for label, outputs in (("reference", theirs), ("netlist", mine)):
+                paths.append(folder / "structure" / f"{number:03d}_{label}.aig")
+                write_aiger(netlist.graph, [(name, netlist.graph.input_names[name]) for name in sorted(names)],
+                            [(output, outputs[output]) for output in rest], paths[-1])
+            jobs.append((len(rest), number, unit, rest, tuple(paths), "structure"))
+    del reference
+if not jobs and not compared["outputs"] and not problems:
     fail("no unit to solve")
 jobs.sort(reverse=True)
-print(f"{len(jobs)} units written ({time.time() - started:.0f} s)")
 
 
 def solve(job):
-    size, number, group, outputs, paths = job
-    log = folder / "units" / f"{number:03d}.log"
-    command = f"&r {paths['rtl']}; &cec -v -T {arguments.budget} {paths['netlist']}"
+    size, number, group, outputs, paths, kind = job
+    log = folder / kind / f"{number:03d}.log"
+    command = f"&r {paths[0]}; &cec -v -T {arguments.budget} {paths[1]}"
     environment = dict(os.environ, TMPDIR="/tmp", TERM="xterm")
     with open(log, "w") as output:
         try:
@@ -582,23 +784,42 @@ def solve(job):
     return job, "undecided", []
 
 
-results = {"equivalent": [], "different": [], "undecided": []}
+results = {kind: {"equivalent": [], "different": [], "undecided": []} for kind in ("units", "structure")}
 with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
     for job, outcome, differing in pool.map(solve, jobs):
-        results[outcome].append((job, differing))
+        results[job[5]][outcome].append((job, differing))
         if outcome != "equivalent":
-            print(f"  {outcome}: {job[2]} ({len(job[3])} outputs), see {folder / 'units' / f'{job[1]:03d}.log'}")
+            against = "the RTL" if job[5] == "units" else "the reference netlist"
+            print(f"  {outcome} from {against}: {job[2]} ({len(job[3])} outputs), see {folder / job[5] / f'{job[1]:03d}.log'}")
             for output in differing[:10]:
                 print(f"    differs: {output}")
 elapsed = time.time() - started
-print(f"units: {len(results['equivalent'])} equivalent, {len(results['different'])} different, "
-      f"{len(results['undecided'])} without an answer in {arguments.budget} s each")
-if results["different"]:
-    fail(f"the netlist differs from the RTL in {len(results['different'])} units, in {elapsed:.0f} s", 1)
-if results["undecided"]:
-    fail(f"{len(results['undecided'])} units have no answer, in {elapsed:.0f} s", 2)
+units = results["units"]
+print(f"units: {len(units['equivalent'])} equivalent, {len(units['different'])} different, "
+      f"{len(units['undecided'])} without an answer in {arguments.budget} s each")
+if units["different"]:
+    problems.append((1, f"the netlist differs from the RTL in {len(units['different'])} units"))
+if units["undecided"]:
+    problems.append((2, f"{len(units['undecided'])} units have no answer"))
+if structural:
+    solved = results["structure"]
+    print(f"structure: {compared['registers']} boundary registers paired both ways, "
+          f"{compared['equal']} of {compared['outputs']} outputs equal in structure, the other "
+          f"{compared['outputs'] - compared['equal']} in {len(solved['equivalent'])} units equivalent by cec, "
+          f"{len(solved['different'])} units different, {len(solved['undecided'])} without an answer")
+    if solved["different"]:
+        problems.append((1, f"the netlist differs from the reference netlist in {len(solved['different'])} units"))
+    if solved["undecided"]:
+        problems.append((2, f"{len(solved['undecided'])} units have no answer against the reference netlist"))
+if problems:
+    for code, message in problems[:-1]:
+        print(f"  failed (exit {code}): {message}")
+    fail(f"{problems[-1][1]}, in {elapsed:.0f} s", min(code for code, message in problems if code in (1, 2)))
 if arguments.units:
-    fail(f"only the {len(jobs)} units named with {arguments.units} were solved, in {elapsed:.0f} s", 3)
-print(f"verdict: EQUIVALENT (exit 0): {len(rtl.outputs)} outputs a side in {len(jobs)} units, {len(paired)} registers "
-      f"paired by name, no output depends on the {len(rtl_only)} rtl and {len(netlist_only)} netlist registers left "
-      f"unpaired, {', '.join(arguments.constant)}, in {elapsed:.0f} s")
+    fail(f"only the units named with {arguments.units} were solved, in {elapsed:.0f} s", 3)
+composed = (f"{len(structural)} of them equal to the reference netlist, whose own proof stands, and unchanged in the RTL, "
+            if structural else "")
+print(f"verdict: EQUIVALENT (exit 0): {len(rtl.outputs)} outputs a side in {len(groups)} units, {composed}"
+      f"{len(paired)} registers paired by name, no output depends on the {len(rtl_only)} rtl and {len(netlist_only)} "
+      f"netlist registers left unpaired ({len(alone_registers)} of them read by the side that holds them), {', '.join(arguments.constant)}, "
+      f"in {elapsed:.0f} s")
