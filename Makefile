@@ -330,12 +330,14 @@ model-test:
 bench:
 	$(SIGNOFF) run signoff/sutlej_mdr.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
-# release 1.0's flow and the grade's run side by side, then the checks one at a time
+# release 1.0's flow and the grade's run side by side, then the checks, with release 1.1's proof beside
+# release 1.3's stage
 ci:
 	$(MAKE) --no-print-directory -j2 eco grade-eco
 	$(MAKE) --no-print-directory names model-test unit-test test-checks bench abstract-check memory-clocks flow-gate \
-		check-floorplan early equiv eco-test eco-bench metal-eco metal-eco-gate eco-proof eco-cases-netlist \
-		grade-gate grade-early grade-equiv
+		check-floorplan early equiv eco-test eco-bench metal-eco metal-eco-gate eco-cases-netlist
+	$(MAKE) --no-print-directory -j2 eco-proof eco2-ci
+	$(MAKE) --no-print-directory grade-gate grade-early grade-equiv
 
 # the FLOOR cases on the ECO netlist, which must pass
 eco-cases-netlist: $(ECO)/final.v

@@ -4,7 +4,7 @@ ECO2 := build/eco2
 ECO2_VIEWS := $(ECO2)/views
 ECO2_SCAN := $(ECO2_VIEWS)/sutlej_mdr_scan.txt
 
-.PHONY: metal-eco2 metal-eco2-gate eco2-early eco2-proof eco2-views eco2-top-timing eco2-memory-clocks signoff-eco2
+.PHONY: eco2-ci metal-eco2 metal-eco2-gate eco2-early eco2-proof eco2-views eco2-top-timing eco2-memory-clocks signoff-eco2
 
 $(ECO2)/metal_eco2.sums: $(ECO)/final.odb flow/metal_eco2.tcl flow/checks.tcl constraints/flow.sdc \
 		constraints/functional.sdc $(LIBRARIES) FORCE
@@ -47,6 +47,10 @@ eco2-early: $(ECO2)/final.odb
 # the netlist against release 1.1's resynthesised patched RTL and the patched RTL, by sign-off
 eco2-proof: $(ECO2)/final.def $(ECO)/synth/synth.v $(ECO_SRC)/patched
 	$(SIGNOFF) run signoff/sutlej_mdr_eco2.toml --only equiv,rtl --out $(ECO2)/signoff-equiv
+
+# CI's part: the stage, its gate, the early checks and sign-off's proofs, one after another
+eco2-ci:
+	$(MAKE) --no-print-directory metal-eco2 metal-eco2-gate eco2-early eco2-proof
 
 # views, as for release 1.1, with the scan chain description
 # The LEF must equal release 1.0's, since pins and outline are frozen.
