@@ -26,6 +26,14 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# resets after 47 histories, every port compared cycle for cycle with the first probe
+# It catches no survivor of the draw: mutant #100 cannot be seen at the ports (doc/design_review.rst, M4).
+[[extra_bench]]
+top = "reset_history_tb"
+files = ["tests/top/reset_history_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
