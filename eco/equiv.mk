@@ -1,6 +1,6 @@
 # release 1.1 netlist against the patched RTL by an open combinational check, registers paired by name
 
-ECO_CEC := $(ECO)/cec
+ECO_CEC := build/compose/cec
 ECO_CEC_LIBRARIES := $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 ECO_CEC_MACROS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
