@@ -39,6 +39,16 @@ def fail(message, code=2):
     sys.exit(code)
 
 
+# a crash is no answer, so it exits 2 and not with Python's own 1
+def crashed(kind, value, trace):
+    sys.__excepthook__(kind, value, trace)
+    print(f"verdict: FAIL (exit 2): {kind.__name__}: {value}", flush=True)
+    os._exit(2)
+
+
+sys.excepthook = crashed
+
+
 def run(command, log, timeout):
     environment = dict(os.environ, TMPDIR="/tmp", TERM="xterm")
     with open(log, "w") as output:
