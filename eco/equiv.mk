@@ -29,7 +29,8 @@ eco-cec-bad: $(ECO)/final.v $(ECO_SRC)/patched
 # taken only while its record matches the present netlist and RTL
 COMPOSE_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(ECO)/final.v)
 COMPOSE_DIR ?= build/compose/$(notdir $(patsubst %/,%,$(dir $(COMPOSE_NETLIST))))
-COMPOSE_RENAME ?= $(dir $(COMPOSE_NETLIST))registers.txt
+# release 1.3 keeps release 1.1's flag instances, so both take release 1.1's list of them
+COMPOSE_RENAME ?= $(ECO)/registers.txt
 COMPOSE_PROOF := $(CHECKS)/equiv/proven.sums
 RECIPROCAL_UNITS := lane[0].back.combiner.recip $(foreach weight,0 1 2 3,lane[0].back.g_weight[$(weight)].weight_unit.recip)
 
