@@ -800,7 +800,7 @@ with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
         results[job[5]][outcome].append((job, differing))
         if outcome != "equivalent":
             against = "the RTL" if job[5] == "units" else "the reference netlist"
-            print(f"  {outcome} from {against}: {job[2]} ({len(job[3])} outputs), see {folder / job[5] / f'{job[1]:03d}.log'}")
+            print(f"  {outcome}: {job[2]} ({len(job[3])} outputs) against {against}, see {folder / job[5] / f'{job[1]:03d}.log'}")
             for output in differing[:10]:
                 print(f"    differs: {output}")
 elapsed = time.time() - started
