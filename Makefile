@@ -392,8 +392,9 @@ signoff-1.0: gds views
 	$(call verdicts_end,$(FLOW)/signoff.verdicts)
 
 # release 1.1: sign-off of the metal-only change at the ECO level, then the project's own checks on
-# its database and netlist: Vt mix, memory clocks, worst paths, the views at a top, equivalence,
-# the FLOOR cases, reset from X and scan shift through the unchanged chains
+# its database and netlist: Vt mix, memory clocks, worst paths, the views at a top, the composed
+# proof on release 1.0's proof, the FLOOR cases, reset from X, scan shift through the unchanged
+# chains and full scan, which fails on the four flags
 signoff-eco: metal-eco eco-sources $(ECO)/synth/synth.v eco-views
 	@rm -f $(ECO)/signoff.verdicts
 	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,signoff,$(SIGNOFF) run signoff/sutlej_mdr_eco.toml $(SIGNOFF_FLAGS))
@@ -401,7 +402,7 @@ signoff-eco: metal-eco eco-sources $(ECO)/synth/synth.v eco-views
 	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,memory-clocks,$(MAKE) --no-print-directory eco-memory-clocks)
 	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,worst-paths,python3 scripts/worst_paths.py build/signoff/sutlej_mdr_eco/timing > $(ECO)/worst_paths.rst)
 	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,top-timing,$(MAKE) --no-print-directory eco-top-timing)
-	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,equiv,$(MAKE) --no-print-directory eco-equiv)
+	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,equiv,$(MAKE) --no-print-directory equiv NETLIST=$(FLOW)/final.v && $(MAKE) --no-print-directory eco-compose)
 	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,floor-cases,$(MAKE) --no-print-directory eco-bench eco-bench-netlist NETLIST=$(ECO)/final.v)
 	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,reset-x,$(MAKE) --no-print-directory reset-x NETLIST=$(ECO)/final.v RTL="$(ECO_RTL)")
 	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,scan-shift,$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO)/final.v SCAN_CHAINS=$(ECO_VIEWS)/sutlej_mdr_scan.txt)

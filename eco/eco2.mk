@@ -104,6 +104,7 @@ signoff-eco2: metal-eco2 eco-sources $(ECO)/synth/synth.v eco2-views
 	$(call verdict,$(ECO2)/signoff.verdicts,sutlej_mdr_eco2,memory-clocks,$(MAKE) --no-print-directory eco2-memory-clocks)
 	$(call verdict,$(ECO2)/signoff.verdicts,sutlej_mdr_eco2,worst-paths,python3 scripts/worst_paths.py build/signoff/sutlej_mdr_eco2/timing > $(ECO2)/worst_paths.rst)
 	$(call verdict,$(ECO2)/signoff.verdicts,sutlej_mdr_eco2,top-timing,$(MAKE) --no-print-directory eco2-top-timing)
+	$(call verdict,$(ECO2)/signoff.verdicts,sutlej_mdr_eco2,equiv,$(MAKE) --no-print-directory equiv NETLIST=$(FLOW)/final.v && $(MAKE) --no-print-directory eco-compose NETLIST=$(ECO2)/final.v)
 	$(call verdict,$(ECO2)/signoff.verdicts,sutlej_mdr_eco2,floor-cases,$(MAKE) --no-print-directory eco-bench eco-bench-netlist NETLIST=$(ECO2)/final.v)
 	$(call verdict,$(ECO2)/signoff.verdicts,sutlej_mdr_eco2,reset-x,$(MAKE) --no-print-directory reset-x NETLIST=$(ECO2)/final.v RTL="$(ECO_RTL)" CHECKS=$(ECO2)/vtools)
 	$(call verdict,$(ECO2)/signoff.verdicts,sutlej_mdr_eco2,scan-shift,$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO2)/final.v SCAN_CHAINS=$(ECO2_SCAN) CHECKS=$(ECO2)/vtools)
