@@ -2,7 +2,7 @@
 Sutlej-MDR design review
 ==========================
 
-The design was reviewed three times, and the 1.5 GHz grade once more. The first review covered the architecture
+The design was reviewed three times, the 1.5 GHz grade once more, and full scan at 1.35 GHz once. The first review covered the architecture
 before design work began. The second covered the column state, configuration
 timing, line counting and flow control as they stood after the first fixes.
 The third covered the changes made since (one lane, the central-variance
@@ -454,6 +454,94 @@ of the release 1.1 review.
      - The README gives the design, the picture, one table of targets with a column per level, how to build and the open items; the change lists moved to the release records.
      - the README
 
+Release 1.3, full scan at 1.35 GHz
+----------------------------------
+
+These items were closed for release 1.3, the second metal-only change (level
+``sutlej_mdr_eco2``). Rows R0 to R8 are the items of its plan, rows S1 to S4
+the findings of its review, and rows V1 and V2 the findings of the release
+1.2 review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R0
+     - The new level needs locked limits of its own.
+     - major
+     - ``signoff/sutlej_mdr_eco2.limits.toml`` is the locked copy, equal to the ECO level's, and the bench, cases and bench patch stay as locked.
+     - sign-off's ``lock`` check in every run of the level
+   * - R1
+     - The specification and the integration notes did not give release 1.3.
+     - major
+     - The specification's section Full scan at 1.35 GHz (release 1.3) gives each flag's chain and neighbours, why each cut was chosen, the polarity of every stage, the timing before and after, the 16 touched nets of the bound and the spare cells used and left. The integration notes give the chains (14 of 949, 2 of 948), the unchanged shift count and the scan chain description, and still say that release 1.1's flags are not scanned.
+     - this table, and ``make full-scan`` on release 1.3
+   * - R2
+     - The flags had to join the chains with metal and vias alone, found by query.
+     - serious
+     - ``flow/metal_eco2.tcl`` starts from release 1.1's final database, finds the flags from ``staged_floor[15]`` through the floor decode and the OR of the flags, their hold-loop inverters through their load muxes, and the chains by tracing from ``scan_in``. Each query checks cell type and pin and stops with the expected cell named. Only the 16 touched nets are rerouted, by the detailed router in incremental mode.
+     - ``make metal-eco2`` and ``make metal-eco2-gate`` (every item passes), and a copy with the first query pointed at ``noise_floor[0]``, which stopped with ``expected AO32x1_ASAP7_75t_R ... found AO32x1_ASAP7_75t_L``
+   * - R3
+     - The new level needs a sign-off of its own against release 1.1's database.
+     - major
+     - ``signoff/sutlej_mdr_eco2.toml`` includes the locked limits and freezes base layers, placement, ports, pins and their order, outline and clock tree against release 1.1's final DEF; its goals hold cells added, removed, moved and resized at 0 and the rerouted nets at 16.
+     - sign-off at the level: 0 cells changed, 16 nets rerouted
+   * - R4
+     - No level handed off its scan chains, and nothing measured full scan.
+     - serious
+     - ``scripts/scan_chains.py`` writes the scan chain description of every level from its final netlist, a view beside the others. The scan shift simulation reads it and checks every listed flop after every shift, and the full-scan check compares it with the scan flops that drive a net, read from the instances. The exclusion of spare flops by name is gone.
+     - ``make scan-shift`` and ``make full-scan`` at every level in ``make signoff`` (release 1.1 fails full scan on its four flags, as it must), ``make scan-shift-bad`` (two flops swapped, one polarity flipped) and ``make full-scan-bad`` (one flop dropped)
+   * - R5
+     - The project's own equivalence check gave no answer on release 1.1's netlist, after the equivalence tool and the open check.
+     - major
+     - A composed proof: the units that the patch reaches against the patched RTL, the five reciprocal units against release 1.0's netlist by structure, their RTL shown unchanged by the patch, the boundary registers paired once both ways, and release 1.0's proof taken only while its recorded hashes match. It proves release 1.1 and is the equivalence part of both ECO levels. Release 1.0's proof matches registers by function, and the composition takes it as standing for each reciprocal unit with its registers paired by name, which is not shown unit by unit.
+     - ``make eco-compose`` at both levels in ``make signoff``, ``make eco-compose-bad-gate`` (a NAND2 made a NOR2) and ``make eco-compose-bad-pair`` (two register names exchanged), both exit 1 (``runs/metal-eco.rst``)
+   * - R6
+     - Findings V1 and V2 of the release 1.2 review.
+     - minor
+     - See rows V1 and V2.
+     - rows V1 and V2
+   * - R7
+     - CI and ``make signoff`` did not cover release 1.3.
+     - major
+     - CI runs release 1.3's stage, its gate, the early look and sign-off's ``equiv`` and ``rtl`` beside release 1.1's proof (``make -j2 eco-proof eco2-ci``). ``make signoff`` runs all four levels, with the composed proof and full scan; ``make signoff-eco2`` runs the new level alone.
+     - CI's run time and the release run's verdict lines (``runs/release-1.3.rst``)
+   * - R8
+     - The release record.
+     - minor
+     - ``runs/release-1.3.rst`` and the README.
+     - the release run
+   * - S1
+     - A scan hop from a flag's output would load the floor decode's net, and a cut chosen by distance alone could load a flop of the weight units' band.
+     - serious
+     - Each flag is cut in at a hop that ends in a release 1.0 hold buffer, whose output, with at least 100 ps of setup slack, moves to the flag's SI. The chain leaves the flag from its hold-loop inverter, whose only other load is the flag's own mux. No functional net and no flop output gains a pin, and the flag's stage keeps its polarity, as the description says.
+     - the stage's timing of every reconnected pin before and after (``build/eco2/touched_timing.rpt``): floor registers 23.76 to 23.86 ps, block 7.34 ps unchanged, inverter outputs at least 449.6 ps; sign-off's slack in both modes
+   * - S2
+     - The hold fix named spare cells that the flag groups no longer have, and a cut could strand a hold buffer.
+     - serious
+     - The release 1.0 hold buffer of each broken hop drives the flag's SI. Every new hop has 20.1 ps or more of shift hold at FF, so no further hold cell and no spare cell is used.
+     - sign-off's shift hold at FF, and the frozen and goal figures
+   * - S3
+     - Nothing measured full scan, and the scan check dropped spare flops by name.
+     - serious
+     - The full-scan check reads every scan flop that drives a net without tracing the chains and requires the description to list exactly those, each once.
+     - ``make full-scan`` at every level: 15,178 at release 1.0, 15,182 at releases 1.2 and 1.3, and release 1.1 failing with its four flags; ``make full-scan-bad``
+   * - S4
+     - CI would pass 30 minutes.
+     - minor
+     - Release 1.1's proof runs beside release 1.3's stage; the composed proof and full scan run in ``make signoff`` only.
+     - CI's run time (``runs/release-1.3.rst``)
+   * - V2
+     - Mutant #100 was caught by a unit test only, and no extra bench of the top had been added.
+     - minor
+     - ``tests/top/reset_history_tb.sv`` takes resets after 47 histories (output stalled, idle, mid-line, two in a row) and compares every port cycle for cycle. It runs as an extra bench at both ECO levels and the grade. It shows that #100 changes no port in any cycle (row M4), so no bench of the top can catch it, and the unit test stays its cover.
+     - ``make top-bench``, ``make top-bench-mutants`` and ``make top-bench-bad``; sign-off's mutants with the extra bench at the ECO level and the grade, 28 of 30 and 18 of 20 caught as without it
+
 Surviving mutants
 -----------------
 
@@ -482,10 +570,10 @@ Surviving mutants
      - A write that met no read is written again in the next cycle, to the same word with the same data. At one lane no read follows a delayed write, which the bound ``column_write_check`` asserts in every bench run. At two lanes the bench fails on the copy.
      - bench runs on the copy ``column_pending_read_stuck`` at one lane (pass, with the check) in ``make unit-test``
    * - M4
-     - ``rst`` stuck at 0 in the reciprocal's clock-gate enable ``advance | rst``.
-     - killed by a new test
-     - A reset taken while ``advance`` is low, with every register behind the gate checked afterwards.
-     - ``tests/unit/recip_reset_tb.sv`` on the copy ``recip_gate_3_reset`` (fails, as it must) in ``make unit-test``. The sign-off draw runs the bench only and still counts it as a survivor.
+     - ``rst`` stuck at 0 in the enable ``advance | rst`` of the stage 3 clock gate of the reciprocal in weight unit 2 of lane 0 (sign-off's #100).
+     - killed by a unit test, not observable at the ports
+     - The three stage 3 registers keep their words through a reset taken with ``advance`` low. The same edges clear the lane's valid line, and afterwards every stage loads on equal copies of ``advance``, so the old words travel in an invalid slot ahead of every new beat. ``m_axis_tdata`` and ``m_axis_tlast`` load only on a pop or on a push into an empty FIFO, and the FIFO stays empty until the first new beat is pushed, after that slot has passed. No bench of the top can therefore catch it. The reset-history bench of the top runs as an extra bench at both ECO levels and the grade, and shows this on mutated copies.
+     - ``tests/unit/recip_reset_tb.sv`` on the copy ``recip_gate_3_reset`` (fails, as it must) in ``make unit-test``. ``tests/top/reset_history_tb.sv`` on ``recip_gate_3_reset`` and ``recip_gate_no_reset`` (passes, with a port trace equal to the RTL's in every cycle) and on the bad input ``lane_gate_no_reset`` (fails) in ``make top-bench-mutants`` and ``make top-bench-bad``. The sign-off draw still counts it as a survivor.
    * - M5
      - The condition ``pix_valid & pix_first`` inverted in the load of ``line_gain``.
      - equivalent under a bench assertion
