@@ -237,10 +237,10 @@ the 3% allowed for each rail, wherever the array falls on the block.
 The 1.5 GHz grade draws 181.8 mW at TT at the same workload, with each
 memory's allowance scaled with the clock (4.45 and 2.78 mW). Its grid has
 M9 straps at a 6 µm pitch, so every bump lies within 3 µm of a strap of its
-rail. Its least favourable alignments were searched again on that grid
-(VDD first column at 38.7 µm, VSS at 22.5 µm, first row at 25 µm), and
-there its own drop is 2.39% on VDD and 1.67% on VSS
-(``runs/release-1.2.rst``). At 1.5 GHz the chip's own drop grows to 0.40%
+rail. Its least favourable alignments were searched again on that grid,
+down to every distinct set of feed points (VDD array offset 38.5 µm, VSS
+array offset 25.0 µm, first row at 25 µm), and there its own drop is 2.43%
+on VDD and 1.71% on VSS (``runs/grade-power-grid.rst``). At 1.5 GHz the chip's own drop grows to 0.40%
 on VDD and 0.83% on VSS, which the grade leaves it.
 
 Clock, reset and scan

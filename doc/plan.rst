@@ -1032,8 +1032,10 @@ rail, whatever the alignment. M9, M5 and M6 alone left VDD at 2.54%, too
 near the limit, which is why M7 is halved as well. The wider straps take
 signal tracks on M5 to M7, and the repairs after the tree and at global
 route aim at 20 ps of setup margin to make up for the longer wires. Each
-rail's least favourable alignment was searched again on this grid (VDD
-first column at 38.7 µm, VSS at 22.5 µm, first row at 25 µm for both). The
+rail's least favourable alignment was searched again on this grid, first
+with the flow's analysis in steps of 0.9 µm and then with sign-off's drop on
+every set of 15 feed points that the released layout gives (VDD array
+offset 38.5 µm, VSS array offset 25.0 µm, first row at 25 µm for both). The
 grids that were tried and their figures are in ``runs/grade-power-grid.rst``.
 
 Levers
