@@ -536,6 +536,11 @@ the findings of its review, and rows V1 and V2 the findings of the release
      - minor
      - Release 1.1's proof runs beside release 1.3's stage; the composed proof and full scan run in ``make signoff`` only.
      - CI's run time (``runs/release-1.3.rst``)
+   * - V1
+     - The grade's VSS least favourable alignment rested on two sign-off points, and the finer search around each rail's worst had not been run.
+     - minor
+     - Sign-off's drop was run on the released grade database at every feed set of 15 points of each rail, every set that the 0.9 µm search skipped but one tie midway between two straps, and the flow's next-highest sets (ten runs). Both rails read highest at a VDD offset of 38.5 µm and a VSS offset of 25.0 µm (2.4263% and 1.7107%, within 2.60% and 2.17%), 0.04 points above the released alignment on each, so the grade's power configuration moved there with no layout change.
+     - ``signoff run --only ir`` at the ten alignments and ``scripts/rail_drop.py`` (``runs/grade-power-grid.rst``, Finer search on the released layout), and the grade's sign-off in the release run
    * - V2
      - Mutant #100 was caught by a unit test only, and no extra bench of the top had been added.
      - minor

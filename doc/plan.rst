@@ -853,9 +853,9 @@ The least favourable alignment was found with the flow's own drop analysis
 sign-off run and the memory allowance above. It tried 48 column offsets 0.9 µm apart
 (one period of 43.2 µm) by 50 row offsets 1 µm apart (one period of 50 µm),
 2,400 alignments with 612 distinct sets of feed points, and then 0.02 µm
-steps around each rail's worst. VDD is worst with its first
-column at 40.5 µm and VSS with its first column at 22.5 µm, both with the
-first row at 25 µm, which leaves the top of the L 50 µm from the nearest
+steps around each rail's worst. VDD is worst at an array offset of
+40.5 µm and VSS at an offset of 22.5 µm (the VSS columns lie 18 µm to the
+right of the offset), both with the first row at 25 µm, which leaves the top of the L 50 µm from the nearest
 row. The sign-off configuration feeds each rail at its own worst alignment
 (``scripts/feed_points.py --offset 40.5 25 --vss-offset 22.5 25``). The
 flow's analysis reads within 0.3 points of sign-off, so it ranks the
