@@ -170,3 +170,94 @@ model's estimate in the specification (Spare cells) was low by a factor of
 about two against these routed levels. The derivation's simulation is a
 random search: the equivalence proof, not the simulation, shows that nothing
 else changed.
+
+Composed proof
+--------------
+
+The third attempt composes two proofs, so that the reciprocal units need no
+solver. The units that the patch can reach are proven against the patched
+RTL as in the open check. The five reciprocal units are compared with release
+1.0's final netlist instead, which the equivalence tool proves equal to the
+RTL in full. Both netlists are read into one and-inverter graph with
+structural hashing, their registers paired by name, so that a cone of the
+same cells and connections gives the same literal on both sides. An output
+whose literals differ goes to ABC's ``&cec``. The composition holds because
+the RTL of these units is the same before and after the patch, and the check
+shows this rather than assuming it: ``mdr_recip.sv``, the clock gate it
+instantiates and the three modules above it that set its parameters
+(``mdr_combiner.sv`` or ``mdr_weight_unit.sv``, ``mdr_lane_back.sv``,
+``sutlej_mdr.sv``) are equal byte for byte in the patched copy and in
+``rtl/``.
+
+Release 1.0's proof is taken only while it stands for the present files. The
+equivalence rule now keeps the hashes of the netlist and RTL of a run that
+ended equivalent (``proven.sums`` beside the run's log), and the check fails
+with exit 2 when the record is missing or a hash differs. At every unit
+boundary each register that the unit writes or reads is paired once by name
+on both sides, and a name that stands for two instances fails the check.
+
+The command is ``make eco-compose`` (``NETLIST`` for release 1.3, folder
+``build/compose/<level>``), run with ``make -o build/eco/final.v -o
+build/flow/final.v -o build/eco/src/patched`` at commit e51ce62, after
+``make equiv NETLIST=build/flow/final.v`` (38 s, proven equivalent). It proves
+release 1.1 in 8 min 26 s with 4 threads and 5.3 GB:
+
+::
+
+    boundary: 26680 registers in 184 units, 26616 paired once by name and 64 read by 4 units on the one side that holds them
+    reference proof: build/flow/final.v and 18 RTL files as recorded in build/vtools/equiv/proven.sums
+    structure: lane[0].back.combiner.recip: 305 boundary registers paired (174 written, 305 read), 174 of 174 outputs equal in structure
+    units: 184 equivalent, 0 different, 0 without an answer in 300 s each
+    structure: 1044 boundary registers paired both ways, 742 of 742 outputs equal in structure, ...
+    verdict: EQUIVALENT (exit 0): 16677 outputs a side in 189 units, 5 of them equal to the reference netlist, ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - part
+     - against
+     - release 1.1
+   * - units reached by the patch
+     - patched RTL, ``&cec``
+     - 184 of 184 equivalent
+   * - reciprocal units
+     - release 1.0 netlist, by structure
+     - 5 units, 742 of 742 outputs equal
+   * - their RTL unchanged
+     - ``rtl/``
+     - 5 files a unit equal
+   * - boundary registers paired once
+     - both sides, by name
+     - 26,616 of 26,680, and 1,044 of 1,044
+   * - release 1.0 proof
+     - hashes of its run
+     - netlist and 18 RTL files match
+
+The 64 registers read on one side only are ``hold_data[63:48]`` of the four
+64-bit line memory wrappers. The gradient takes 48 bits of the line word by a
+variable part-select, and synthesis removed the other 16 registers. They are
+inputs of both sides, so the gradient units' proofs show that no output
+depends on them.
+
+Two bad copies must fail with exit 1 on the combiner's reciprocal unit, and
+both do. ``make eco-compose-bad-gate`` finds the first NAND2 before the unit's
+registers (``_139994_``) and makes it a NOR2: 173 of 174 outputs stay equal
+in structure and ``&cec`` finds the other different. ``make
+eco-compose-bad-pair`` exchanges the names of ``advance`` and ``base_1[0]``
+in the register pairing, and none of the 174 outputs stays equal. Each takes
+about 2 minutes, and ``make eco-cec-bad`` still finds the OR5 copy
+different at ``noise_floor[10]``. A copy of the proof record with the
+netlist's hash altered, run by hand on the same unit, ends with exit 2 (the
+reference netlist has no proof that stands). The verdict lines of these runs
+are in ``eco/cec_verdicts.txt``.
+
+The composition rests on release 1.0's proof, which matches registers by what
+they compute and not by name. It is taken here as standing for each
+reciprocal unit with its registers paired by name, and that correspondence is
+not shown unit by unit. The open check alone still leaves the five
+reciprocal units without an answer (``make eco-cec`` at 915228f, exit 2 in
+21 min). Release 1.3 has not been checked, because its netlist
+was not built. It takes the same command with ``NETLIST=build/eco2/final.v``
+and release 1.1's list of flag registers, since a metal-only change keeps the
+instances.
