@@ -26,11 +26,11 @@ all: gds picture grade-gds grade-picture
 
 # content stamps
 # A stage's .sums file holds the hashes of its inputs and is rewritten only when one of them
-# changes, so a stage reruns on new content and never on a new date alone.
+# changes, so a stage reruns on new content and never on a new date alone. Each make writes its
+# own temporary copy, so that two makes running side by side can check the same stamp.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$ && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 define run
@@ -335,7 +335,8 @@ bench:
 ci:
 	$(MAKE) --no-print-directory -j2 eco grade-eco
 	$(MAKE) --no-print-directory names model-test unit-test test-checks bench abstract-check memory-clocks flow-gate \
-		check-floorplan early equiv eco-test eco-bench metal-eco metal-eco-gate eco-cases-netlist
+		check-floorplan early equiv eco-test eco-bench metal-eco metal-eco-gate eco-cases-netlist \
+		$(ECO)/synth/synth.v
 	$(MAKE) --no-print-directory -j2 eco-proof eco2-ci
 	$(MAKE) --no-print-directory grade-gate grade-early grade-equiv
 
