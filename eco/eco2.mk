@@ -41,7 +41,7 @@ metal-eco2: $(ECO2)/final.def $(ECO2)/final.gds $(ECO2)/touched_timing.rpt
 metal-eco2-gate: $(ECO2)/final.def
 	python3 scripts/flow_gate.py $(ECO2) --metal-eco2
 
-eco2-early: $(ECO2)/final.odb
+eco2-early: $(ECO2)/final.def
 	$(SIGNOFF) run signoff/sutlej_mdr_eco2.toml --early $< --out $(ECO2)/signoff-early
 
 # the netlist against release 1.1's resynthesised patched RTL and the patched RTL, by sign-off
