@@ -44,3 +44,18 @@ sutlej_mdr_eco,setup_slack_ns,0.012357
 sutlej_mdr_eco,synth_cells,74005
 sutlej_mdr_eco,timed_endpoints,78763
 sutlej_mdr_eco,wire_length_um,415760
+sutlej_mdr_eco2,bench_cycles,8372
+sutlej_mdr_eco2,bench_latency_cycles,42
+sutlej_mdr_eco2,bench_positions_per_lane_cycle,1
+sutlej_mdr_eco2,cell_area_um2,12759.9
+sutlej_mdr_eco2,core_area_um2,48009
+sutlej_mdr_eco2,die_area_um2,48987.1
+sutlej_mdr_eco2,excepted_endpoints,0
+sutlej_mdr_eco2,exceptions,2
+sutlej_mdr_eco2,hold_slack_ns,0.008098
+sutlej_mdr_eco2,period_ns,0.7407
+sutlej_mdr_eco2,power_mw,159.133
+sutlej_mdr_eco2,setup_slack_ns,0.012372
+sutlej_mdr_eco2,synth_cells,74005
+sutlej_mdr_eco2,timed_endpoints,78775
+sutlej_mdr_eco2,wire_length_um,415773
