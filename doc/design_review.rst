@@ -510,7 +510,7 @@ the findings of its review, and rows V1 and V2 the findings of the release
      - CI and ``make signoff`` did not cover release 1.3.
      - major
      - CI runs release 1.3's stage, its gate, the early look and sign-off's ``equiv`` and ``rtl`` beside release 1.1's proof (``make -j2 eco-proof eco2-ci``). ``make signoff`` runs all four levels, with the composed proof and full scan; ``make signoff-eco2`` runs the new level alone.
-     - CI's run time and the release run's verdict lines (``runs/release-1.3.rst``)
+     - the release run's verdict lines (``runs/release-1.3.rst``): every part passes but release 1.1's full scan, its listed miss
    * - R8
      - The release record.
      - minor
@@ -535,7 +535,7 @@ the findings of its review, and rows V1 and V2 the findings of the release
      - CI would pass 30 minutes.
      - minor
      - Release 1.1's proof runs beside release 1.3's stage; the composed proof and full scan run in ``make signoff`` only.
-     - CI's run time (``runs/release-1.3.rst``)
+     - CI's run time, 35 min 35 s for commit 4f654f3 beside a sign-off run, above the 30 minutes aimed at (``runs/release-1.3.rst``)
    * - V1
      - The grade's VSS least favourable alignment rested on two sign-off points, and the finer search around each rail's worst had not been run.
      - minor

@@ -253,6 +253,33 @@ macros) of the stage's netlist.
      - 0
      - 13,253
      - release-1.2.rst
+   * - release 1.3, the flags put on the scan chains in metal on release 1.1's database (2fff20b)
+     - incremental detailed routing of 16 nets
+     - +7.3 in the flow
+     - 0
+     - +8.5
+     - not run (incremental)
+     - 0
+     - 12,760 (release 1.1's)
+     - release-1.3.rst
+   * - grade, sign-off's drop at every 15-point feed set of the released layout (971359b)
+     - sign-off ir, ten alignments
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - grade-power-grid.rst
+   * - make signoff of every level with --record from a clean clone, then signoff run --release at release 1.3's level (1df595a)
+     - sign-off of release 1.3, PASS, every script of every level PASS but release 1.1's full scan (its listed miss); releases 1.0, 1.1 and 1.2 rebuilt byte for byte
+     - +12.4
+     - 0
+     - +8.1
+     - not run (incremental)
+     - 0
+     - 12,760
+     - release-1.3.rst
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures of the release run, against which the record check
