@@ -260,7 +260,7 @@ reciprocal units without an answer (``make eco-cec`` at 915228f, exit 2 in
 21 min). Release 1.3 takes the same command with
 ``NETLIST=build/eco2/final.v`` and release 1.1's list of flag registers,
 since a metal-only change keeps the instances. It proved release 1.3 in the
-working checkout at 4f654f3's parent layout (exit 0, the same figures as
+working checkout before the release run (exit 0, the same figures as
 release 1.1, 15,182 registers paired by name), and both levels again in the
 release run of 1df595a (``runs/release-1.3.rst``). The bad copies were run
 on release 1.1 only.
