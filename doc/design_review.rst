@@ -535,7 +535,7 @@ the findings of its review, and rows V1 and V2 the findings of the release
      - CI would pass 30 minutes.
      - minor
      - Release 1.1's proof runs beside release 1.3's stage; the composed proof and full scan run in ``make signoff`` only.
-     - CI's run time, 35 min 35 s for commit 4f654f3 beside a sign-off run, above the 30 minutes aimed at (``runs/release-1.3.rst``)
+     - CI's run time, 27 min 46 s for commit 909abc2 run alone, and 35 min 35 s for 4f654f3 beside a sign-off run (``runs/release-1.3.rst``)
    * - V1
      - The grade's VSS least favourable alignment rested on two sign-off points, and the finer search around each rail's worst had not been run.
      - minor

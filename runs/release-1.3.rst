@@ -269,9 +269,8 @@ runs failed and led to commits c53b52a and 4f654f3: at 1df595a both halves
 of that split checked the same make stamp and synthesized release 1.1's
 patched RTL at once, and at c53b52a sign-off's early look could not read
 the database that the layout tool writes (schema 0.139 against 0.129), so
-it now reads the final DEF. The time is above the 30 minutes aimed at; run
-alone, release 1.2's CI took 23.5 minutes, and this one adds release 1.3's
-sign-off proof of about 7 minutes.
+it now reads the final DEF. Run alone on a clean clone of 909abc2 (documents changed since 4f654f3), CI
+passed in 27 minutes 46 seconds, within the 30 minutes aimed at.
 
 Open
 ----

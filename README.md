@@ -92,8 +92,8 @@ listed miss. `make signoff-1.0`, `make signoff-eco`, `make signoff-grade`
 and `make signoff-eco2` run one level, and `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. Every
 stage keeps a database and a DEF in its level's build folder (`build/flow`,
 `build/eco`, `build/grade`, `build/eco2`) and reruns only when the content of its inputs
-changes. On this machine CI took 36 minutes for commit 4f654f3, beside a sign-off
-run, and `make signoff` 94 minutes for commit 1df595a
+changes. On this machine CI took 28 minutes for commit 909abc2, and `make signoff`
+94 minutes for commit 1df595a
 (`runs/release-1.3.rst`).
 
 The project needs the installed tools for synthesis, place and route,
