@@ -1,0 +1,26 @@
+kind = "block"
+kit = "asap7"
+cells = 60000
+
+# the block's share of the tap's 3% static drop, fed over its M8 pins; the top holds 1.9% on VDD
+# and the chip about 0.49%
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M8"
+
+# functional clock, 1.35 GHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.7407
+uncertainty_ns = [0.008, 0.022]
+
+# scan shift on the same pin, 100 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.022]
