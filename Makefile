@@ -10,6 +10,7 @@ LIBRARIES := flow/libraries.tcl tools/tools.mk
 include eco/sources.mk
 include eco/equiv.mk
 include eco/eco2.mk
+include twolane/sources.mk
 include tools/eco_bench.mk
 include tools/top_bench.mk
 include grade/flow.mk
