@@ -11,6 +11,7 @@ include eco/sources.mk
 include eco/equiv.mk
 include eco/eco2.mk
 include twolane/sources.mk
+-include twolane/lane.mk twolane/tap.mk twolane/checks.mk tools/twolane_checks.mk tools/twolane_hier.mk
 include tools/eco_bench.mk
 include tools/top_bench.mk
 include grade/flow.mk
