@@ -134,12 +134,18 @@ stream and ``m_axis_tready`` held high. A back-to-back stream has a beat every
 s cycles, with s = 2 at ``LANES = 1`` and s = 1 at ``LANES = 2``. The bench
 checks L on the back-to-back beats of every run.
 
-=========  ==========  ====
-LANES      L (cycles)  s
-=========  ==========  ====
-1          42          2
-2          40          1
-=========  ==========  ====
+====================================  ==========  ====
+part                                  L (cycles)  s
+====================================  ==========  ====
+releases 1.0 to 1.3, ``LANES = 1``    42          2
+flat RTL at ``LANES = 2``             40          1
+release 2.0, ``LANES = 2``            41          1
+====================================  ==========  ====
+
+Release 2.0 registers the estimates at the edge of each hardened lane block,
+which adds one cycle to the two-lane pipeline. It accepts a pixel beat and
+delivers an output beat in every advancing cycle, two positions a cycle,
+where releases 1.0 to 1.3 take a beat in every other cycle.
 
 Each output waits for the two right neighbours of its last column, which are in
 the next pixel beat of the line. With ``m_axis_tready`` high, the output of a

@@ -1200,11 +1200,285 @@ keep what release 1.1 left: 48 INVx2, 46 NAND2x1, 48 NOR2x1, 23 AO22x1,
 left; a later hold fix on these hops would take a cell from the nearest
 untouched group, 25 to 48 µm away.
 
+The two-lane tap (release 2.0)
+==============================
+
+Release 2.0 runs the tap at its planned rate of two pixel positions in every
+cycle, with the ports, clock and function of release 1.3 (release 1.1's rule
+for a FLOOR write of 0). Flat, two lanes synthesize to about 118,000 cells,
+which is past what sign-off can take in one level on the project's machine
+(about 110,000). The lane back end (``mdr_lane_back``) is therefore hardened
+as a block of its own, and the top places it twice. Releases 1.0 to 1.3 stay
+as they are.
+
+==========================  =================================================
+item                        release 2.0
+==========================  =================================================
+top level                   ``sutlej_mdr_2lane``, module ``sutlej_mdr`` at ``LANES = 2``
+hardened block              ``mdr_lane_back``, instances ``lane[0].back`` and ``lane[1].back``
+clock, modes                ``clk``, ``func`` (740.7 ps) and ``shift`` (10 ns) at both levels
+latency                     41 cycles
+rate                        one input and one output beat in every advancing cycle
+==========================  =================================================
+
+Partition
+---------
+
+The lane back end is the largest unit, holds no memory, has a fixed depth of
+23 stages and a narrow interface. Its estimates come from the estimators'
+output registers, and its results go to the output stage's FIFO. Keeping the
+weight units in the top instead would leave the top at about 100,000
+synthesized cells, too close to sign-off's capacity.
+
+In the flat levels the weight unit's normalizer sits beside the estimators and
+takes ``est_n25`` after a short wire. Its normalizer is about 18 gate levels
+(270 ps) deep. In the short leg the block's inputs lie up to about 320 µm of
+wire from die 0's estimator, which at 1.15 ps/µm of repaired wire leaves no
+time for it in the same cycle. Every ``est_*`` input is therefore registered
+at the block's edge in an input stage, gated with the block's other stages,
+and the block's first logic starts from that register. The stage adds one
+cycle, so the latency at two lanes is 41 (40 of the two-lane pipeline), within
+the 48 allowed.
+
+Sources
+-------
+
+The derivative's RTL, model and bench are release 1.1's patched copies with
+one more patch each, applied by make to a copy of the sources as the ECO
+levels do:
+
+* ``twolane/rtl.patch`` sets the top's ``LANES`` default to 2 and gives
+  ``mdr_lane_back`` its input stage and its scan ports, which the RTL leaves
+  unused, with ``scan_out`` tied low as the top's is.
+* ``twolane/bench.patch`` sets the testbench's ``LANES`` to 2 and its two-lane
+  latency to 41, and changes nothing else.
+
+The model needs no change, because the cases do not depend on the lane count.
+All twelve runs of the bench then apply unchanged. The workload run measures
+1.0000 positions per lane and cycle at latency 41.
+
+Block ports
+-----------
+
+===================  =========  =====  ==============================================
+port                 direction  width  function
+===================  =========  =====  ==============================================
+``clk``              input      1      clock
+``rst``              input      1      synchronous reset from the reset tree, active high
+``advance_next``     input      1      next state of the stall, from the output stage
+``scan_en``          input      1      scan enable
+``scan_in``          input      8      scan inputs, one a chain segment
+``est_valid``        input      1      estimate valid, from die 0's estimator
+``est_last``         input      1      last beat of a line, from die 0's estimator
+``est_x``            input      48     four dies' pixel values, 12 bits each
+``est_n25``          input      132    four dies' noise estimates, 33 bits each
+``res_valid``        output     1      result valid
+``res_last``         output     1      last beat of a line
+``res_data``         output     40     variance (24 bits) and weighted mean (16 bits)
+``scan_out``         output     8      scan outputs, one a chain segment
+===================  =========  =====  ==============================================
+
+The input stage holds ``input_valid`` and ``input_last``, which the reset
+clears, and ``input_x`` and ``input_n25``, which it leaves alone. Its clock
+gate ``input_gate`` opens when the block's copy of ``advance_next`` is set or
+the reset is asserted, and ``scan_en`` opens it for shift, as the other stages
+of the block do.
+
+Block port budgets
+------------------
+
+The block's budgets follow from the top's floorplan and the stall tree. They
+are the block's own and are not locked. All count from the mean clock arrival
+at the block's registers.
+
+=================  ==============  ==========  ==============================================
+ports              external delay  remaining   path inside the block
+=================  ==============  ==========  ==============================================
+``est_*``          500 ps          219 ps      pin to the input stage
+``advance_next``   440 ps          279 ps      pin to the ``advance`` registers of the block and its units
+``rst``            300 ps          419 ps      pin to the reset of the stage registers and the gates' enable
+``scan_*``         300 ps          419 ps      pin to the first and from the last flop of each segment
+``res_*``          450 ps          269 ps      last stage register to pin
+=================  ==============  ==========  ==============================================
+
+The ``est_*`` figure is the estimator's clock-to-output delay and up to about
+320 µm of repaired wire at 1.15 ps/µm. ``advance_next`` is the tightest input,
+because it is computed in the output stage from the FIFO count and
+``m_axis_tready`` and must reach every stage of both blocks and all four
+estimators in the same cycle. About 200 ps of it lies in the output stage and
+its tree to the blocks, and the block's 279 ps take it to the registers of
+every unit. The results leave the block's last stage register and cross up to
+about 120 µm of the short leg to the FIFO's write side.
+
+Outline
+-------
+
+The outline is the L of the flat levels, set again from the derivative's first
+synthesis at 64% starting utilization, counting every standard cell of the
+tap after scan replacement (the top and both block instances), the tap cells
+and the 12 memories, with the rule of the section Floorplan:
+
+   A_L = (A_top + 2 A_block + A_taps + A_macros) / 0.64.
+
+The first synthesis gives the figures below. The floorplan script of the tap
+computes the outline from the netlists with this rule, snaps H to the row and
+W to the site, and writes the derivation into its report. The tap's floorplan
+check holds the outline against the same figures.
+
+=====================================  ============
+figure                                 value
+=====================================  ============
+top, cells after scan                  11,616.5 µm²
+one block, cells after scan            4,245.5 µm²
+taps (estimate from the row count)     about 300 µm²
+memories                               14,044.8 µm²
+A_L                                    about 53,830 µm²
+H by W                                 199.8 by 319.68 µm
+notch corner                           191.808, 129.87 µm
+=====================================  ============
+
+The memories keep release 1.0's places. The column-state pairs stand on the
+bottom edge from the left corner, the line-memory pairs on the top edge of the
+long leg beside the input region, and the estimators in the band between the
+rows. The input stream's pins stay on the notch's inner edge and the output
+stream's on the bottom edge right of the memory row.
+
+Short leg and block size
+------------------------
+
+Both blocks stand in the short leg, between the band and the output pins,
+with their inputs toward the band and their outputs toward the output stage.
+The short leg's core is 126.8 by 127.7 µm (16,193 µm²). The column row, which
+the floorplan builds 199.6 µm wide from the core edge, reaches 8.9 µm into it
+over its 86.2 µm of height with halo (768 µm²).
+
+The budget of the short leg is taken from the bottom up:
+
+=====================================  =========  ==============================
+item                                   height     note
+=====================================  =========  ==============================
+core margin                            1.08 µm
+output stage and ``m_axis`` buffers    5.00 µm    590 µm² right of the column row
+halo                                   1.08 µm
+``lane[1].back``                       58.32 µm
+halos between the blocks               2.16 µm
+``lane[0].back``                       58.32 µm
+halo                                   1.08 µm
+spare to the notch's lower edge        1.75 µm
+=====================================  =========  ==============================
+
+Across, the blocks stand against the right core edge with a 1.08 µm halo.
+Between the column row's halo (x = 200.72 µm) and the blocks' west halo is a
+channel of 3.4 µm of rows, which takes the buffers of lane 1's inputs and of
+lane 0's outputs. The memories obstruct M1 to M4 only, so M5 to M7 also route
+over the column row. Lane 1's 182 data inputs and the 50 outputs of lane 0
+need about 232 vertical tracks there, against about 218 on M3, M5 and M7 in
+the channel and more than 300 on M5 and M7 over the memories.
+
+Each block is then a rectangle of 112.32 by 58.32 µm (aspect ratio 1.93), with
+a core margin of 0.54 µm. Its core of 6,367 µm² holds 4,245.5 µm² of cells
+after scan and about 80 µm² of taps, a starting utilization of 68%, above the
+tap's 64% because the short leg has no more room. A placed trial of the top
+confirms the fit before the outline freezes (``runs/twolane-first-pass.rst``).
+
+=============  ============  ============  ==============
+level          area          utilization   aspect ratio
+=============  ============  ============  ==============
+tap (L)        53,830 µm²    64%           1.6 (bounding)
+block          6,550 µm²     68%           1.93
+=============  ============  ============  ==============
+
+Block pins
+----------
+
+All inputs are on the block's west edge on M4, spread over its height with
+``clk`` near the middle. All outputs are on the south edge, in its west third,
+on M5, so that lane 0's results leave toward the channel and lane 1's drop
+straight into the output strip. Both instances are placed unmirrored, so both
+face the band.
+
+Power grids
+-----------
+
+===========  ======================================================  =============================
+level        layers                                                  power pins or feeds
+===========  ======================================================  =============================
+block        M1 and M2 rails, M5 and M6 straps, M7 joins, M8 straps  its M8 straps
+top          as the flat levels, with M8 outside the blocks only     M9 straps, fed by the bumps
+===========  ======================================================  =============================
+
+The top's M9 straps cross both blocks and drop onto their M8 pins. The block's
+signals stay on M2 to M7.
+
+The 3% static drop on each rail is shared three ways, because the drops add:
+the chip's grid up to the feed points, the top's grid, and each block's own
+grid. The chip's share grows with the current that each feed point carries,
+which is the tap's power over its area. At about 1.7 times release 1.0's power
+on about 1.3 times its area the chip keeps about 0.49% on VDD and 1.01% on
+VSS. That leaves the tap 2.51% on VDD and 1.99% on VSS.
+
+=========  ==========  ==========  ==============================
+share      VDD         VSS         bound by
+=========  ==========  ==========  ==============================
+chip       0.49%       1.01%       integration notes
+top        1.90%       1.39%       sign-off's ir (VDD), the rail check (VSS)
+block      0.60%       0.60%       sign-off's ir at the block
+tap        2.51%       1.99%       the added-drop check
+=========  ==========  ==========  ==============================
+
+The top's analysis counts each block with its own run's power at its pins. The
+added-drop check adds each block's own drop to the top's drop at that block's
+M8 pins, rail by rail at the least favourable alignment, and compares the sum
+with the tap's share. These shares rest on estimates of power and area, so
+they are set again from the first full pass, never adding to more than 3% less
+the chip's share.
+
+Clock
+-----
+
+Each level has one clock pin. The block's tree is built at its own level and
+its insertion delay reaches the top through the block's Liberty. The top's
+tree gives the block's clock pin an arrival that much earlier than the top's
+registers, so that the block's registers meet the top's at the mean arrival.
+The memory clock lead of release 1.0 applies to the top's memories.
+
+Scan
+----
+
+The tap keeps 16 chains balanced within one flop. Each block holds 8 chain
+segments between its own ``scan_in[k]`` and ``scan_out[k]``, balanced within
+one flop inside the block. Chains 0 to 7 pass through lane 0's segments 0 to
+7, and chains 8 to 15 through lane 1's segments 0 to 7. Top flops fill each
+chain before and after its segment. The tap's scan chain description is
+written across the hierarchy from both levels' final netlists, full scan
+counts every scan flop of both levels, and the scan shift simulation runs on
+the flat netlist.
+
+Timing across the levels
+------------------------
+
+Sign-off times the top from the block's Liberty and leaves out the paths
+inside the block. The project's flat timing of the tap, with the top's netlist
+and both blocks' netlists and each level's parasitics in both modes at SS and
+FF, is the timing target. The top's timing through the Liberty must agree with
+it within 6 ps at the block ports. Flat hold inside a block reads 4 to 6 ps
+worse than the block alone, so the block keeps that margin at its ports.
+
+Hand-off views
+--------------
+
+The tap is handed off as its GDS with both blocks merged, a LEF abstract of
+the L, Liberty at SS and FF in both modes with the blocks inside, the
+netlists and SPEF of both levels, the SDC of each mode at each level, the
+scan chain description, and the table of cells and TT leakage by Vt class
+over the whole tap. The Vt mix applies to the whole tap.
+
 Hierarchy
 =========
 
-The design is one flat level. The flat timing of a hierarchy therefore has
-nothing to judge. The block sits inside the chip's grid, whose drop adds to
+Releases 1.0 to 1.3 are one flat level, so the flat timing of a hierarchy
+has nothing to judge there. Release 2.0 is a hierarchy of its own (section
+The two-lane tap (release 2.0)). The block sits inside the chip's grid, whose drop adds to
 its own, so the 3% per rail is shared between the two levels. The block's
 own drop at the least favourable alignment is 2.64% on VDD and 2.25% on
 VSS, and 0.94% and 1.23% with the rows centred on the block (release run
