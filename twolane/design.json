@@ -63,7 +63,8 @@
   "model": "build/twolane/src/model/mdr_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "mdr_lane_back"
   ],
   "platform": "asap7",
   "flow": {

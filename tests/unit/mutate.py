@@ -16,7 +16,12 @@ def entry(name):
 
 
 def write_copy(mutant, out):
+    # a mutant of a later release names the folder of its patched sources
     source = ROOT / mutant["file"]
+    if "sources" in mutant:
+        source = ROOT / mutant["sources"] / mutant["file"]
+        if not source.is_file():
+            sys.exit(f"{mutant['name']}: no {mutant['file']} in {mutant['sources']}; write the patched sources first")
     text = source.read_text()
     # the edit must land exactly once, or the copy would test something else
     if text.count(mutant["find"]) != 1:
@@ -32,9 +37,15 @@ def write_copy(mutant, out):
 def main():
     parser = argparse.ArgumentParser(description="Write a copy of one RTL file with a listed mutant applied.")
     parser.add_argument("name", help="mutant name in tests/unit/mutants.toml")
-    parser.add_argument("out", help="folder for the mutated copy")
+    parser.add_argument("out", nargs="?", help="folder for the mutated copy")
+    parser.add_argument("--expected", action="store_true", help="print the outcome that the test must give, and write no copy")
     args = parser.parse_args()
 
+    if args.expected:
+        print(entry(args.name)["expect"])
+        return 0
+    if args.out is None:
+        parser.error("a folder for the mutated copy is needed")
     print(write_copy(entry(args.name), args.out))
     return 0
 
