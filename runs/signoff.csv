@@ -1,4 +1,19 @@
 name,figure,value
+mdr_lane_back,bench_cycles,4274
+mdr_lane_back,bench_latency_cycles,41
+mdr_lane_back,bench_positions_per_lane_cycle,1
+mdr_lane_back,cell_area_um2,4468.2
+mdr_lane_back,core_area_um2,6367.38
+mdr_lane_back,die_area_um2,6550.5
+mdr_lane_back,excepted_endpoints,0
+mdr_lane_back,exceptions,2
+mdr_lane_back,hold_slack_ns,0.006029
+mdr_lane_back,period_ns,0.7407
+mdr_lane_back,power_mw,26.1189
+mdr_lane_back,setup_slack_ns,0.016773
+mdr_lane_back,synth_cells,27180
+mdr_lane_back,timed_endpoints,22727
+mdr_lane_back,wire_length_um,96018.7
 sutlej_mdr,bench_cycles,8372
 sutlej_mdr,bench_latency_cycles,42
 sutlej_mdr,bench_positions_per_lane_cycle,1
