@@ -70,7 +70,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/twolane/func.sdc"
     ]
   },
   "goal": {

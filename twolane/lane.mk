@@ -107,8 +107,9 @@ $(LANE)/final.gds: $(LANE)/gds.sums
 
 lane-gds: $(LANE)/final.gds
 
-# hand-off views: abstract, Liberty of each mode at SS and FF, one corner a session, netlist, SPEF
-LANE_VIEW_LIBS := $(addprefix $(LANE_VIEWS)/mdr_lane_back,_ss.lib _ff.lib _shift_ss.lib _shift_ff.lib)
+# hand-off views: abstract, Liberty of each mode at SS and FF and of the functional mode at TT for
+# the top's power, one corner a session, netlist, SPEF
+LANE_VIEW_LIBS := $(addprefix $(LANE_VIEWS)/mdr_lane_back,_ss.lib _ff.lib _tt.lib _shift_ss.lib _shift_ff.lib)
 
 $(LANE)/views.sums: $(LANE)/final.odb flow/lane/views.tcl flow/lane/abstract.tcl $(LANE_MODE_SDC) $(LANE_INPUTS) FORCE
 	$(stamp)
@@ -119,6 +120,7 @@ $(LANE_VIEW_LIBS) $(LANE_VIEWS)/mdr_lane_back.v $(LANE_VIEWS)/mdr_lane_back.spef
 		$(LANE_ENV) VIEW_DB=$(LANE)/final.odb VIEW_DIR=$(LANE_VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(LAYOUT) flow/lane/views.tcl \
 			> $(LANE)/views_$${mode}_$$corner.log 2>&1 || { tail -20 $(LANE)/views_$${mode}_$$corner.log; exit 1; }; \
 	done; done
+	$(call lane_run,VIEW_DB=$(LANE)/final.odb VIEW_DIR=$(LANE_VIEWS) VIEW_MODE=func VIEW_CORNER=typical $(LAYOUT) flow/lane/views.tcl,views_func_typical)
 	cp $(LANE_VIEWS)/work/mdr_lane_back_slow.v $(LANE_VIEWS)/mdr_lane_back.v
 	cp $(LANE_VIEWS)/work/mdr_lane_back_slow.spef $(LANE_VIEWS)/mdr_lane_back.spef
 	cp $(LANE_VIEWS)/work/mdr_lane_back_fast.spef $(LANE_VIEWS)/mdr_lane_back_fast.spef

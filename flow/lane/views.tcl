@@ -8,7 +8,7 @@ set routed [expr {[file tail $::env(VIEW_DB)] eq "final.odb"}]
 # one corner a session
 # With both corners loaded the fast model takes the slow corner's clock-to-output, which hides
 # hold misses at the top.
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef

@@ -1,0 +1,34 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, M5 and M6 mesh, M7 to join M6 to the power layers, M8 and M9 on top
+# The straps are those of release 1.0. M1 to M8 stop at the blocks' halos, and M9 runs on over
+# the blocks, whose own M8 straps are their supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 1.0 -pitch 3.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# wider cut pitches keep the V6 and V8 arrays inside the deck's spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# lane blocks, supply pins on M8 under the top's M9
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells mdr_lane_back -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch 0.114
+
+# memories, supply pins on M4
+define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+# rails that run past the last strap at the edges of the L get short straps of their own
+pdngen -feed_rail_ends
