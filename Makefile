@@ -18,7 +18,7 @@ include grade/flow.mk
 include grade/views.mk
 
 .PHONY: metal-eco metal-eco-derive metal-eco-gate eco-equiv eco-proof eco-views eco-top-timing eco-memory-clocks eco-cases-netlist signoff-eco names \
-	signoff-1.0 signoff-grade
+	signoff-1.0 signoff-grade signoff-2lane signoff-lane signoff-tap
 .PHONY: all synth floorplan place clock-tree route eco gds lef abstract-check views picture check-floorplan utilization vt-mix \
 	flow-gate early model-test bench test-checks memory-clocks worst-paths top-timing feed-alignment ci signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -358,6 +358,7 @@ metal-eco-gate: $(ECO)/final.def
 # Each level's target also runs alone. A level whose build stops before its verdicts are written
 # counts as failed.
 VERDICT_FILES := $(FLOW)/signoff.verdicts $(ECO)/signoff.verdicts $(GRADE)/signoff.verdicts $(ECO2)/signoff.verdicts
+TWOLANE_VERDICT_FILES := $(LANE)/signoff.verdicts $(TAP)/signoff.verdicts
 
 signoff:
 	@rm -f $(VERDICT_FILES)
@@ -365,8 +366,20 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco || true
 	$(MAKE) --no-print-directory signoff-grade || true
 	$(MAKE) --no-print-directory signoff-eco2 || true
-	@for file in $(VERDICT_FILES); do test -s $$file && cat $$file || echo "FAIL $$file missing"; done | tee build/signoff.verdicts
+	$(MAKE) --no-print-directory signoff-lane || true
+	$(MAKE) --no-print-directory signoff-tap || true
+	@for file in $(VERDICT_FILES) $(TWOLANE_VERDICT_FILES); do test -s $$file && cat $$file || echo "FAIL $$file missing"; done \
+		| tee build/signoff.verdicts
 	@! grep -q '^FAIL' build/signoff.verdicts
+
+# release 2.0 alone, the block first
+signoff-2lane:
+	@rm -f $(TWOLANE_VERDICT_FILES)
+	$(MAKE) --no-print-directory signoff-lane || true
+	$(MAKE) --no-print-directory signoff-tap || true
+	@for file in $(TWOLANE_VERDICT_FILES); do test -s $$file && cat $$file || echo "FAIL $$file missing"; done \
+		| tee build/signoff-2lane.verdicts
+	@! grep -q '^FAIL' build/signoff-2lane.verdicts
 
 # one part of a level's sign-off: $(1) verdict file, $(2) level, $(3) part, $(4) command
 define verdict
@@ -432,6 +445,30 @@ signoff-grade: grade-gds grade-views
 	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,scan-shift,$(MAKE) --no-print-directory grade-scan-shift)
 	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,full-scan,$(MAKE) --no-print-directory grade-full-scan)
 	$(call verdicts_end,$(GRADE)/signoff.verdicts)
+
+# release 2.0, the lane block: sign-off, then the equivalence of its final netlist, its input stage's
+# unit test and its own bench
+signoff-lane: lane-gds lane-views
+	@rm -f $(LANE)/signoff.verdicts
+	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,signoff,$(SIGNOFF) run signoff/mdr_lane_back.toml $(SIGNOFF_FLAGS))
+	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,equiv,$(MAKE) --no-print-directory twolane-equiv-lane NETLIST=$(LANE)/final.v)
+	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,equiv-bad,$(MAKE) --no-print-directory twolane-equiv-lane-bad)
+	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,unit-test,$(MAKE) --no-print-directory twolane-unit-test twolane-lane-bench)
+	$(call verdicts_end,$(LANE)/signoff.verdicts)
+
+# release 2.0, the tap: sign-off with the blocks by their views, then the project's checks of the
+# hierarchy (flat timing, added drop, Vt mix, scan, reset from X, memory clocks, each with its bad
+# input), the floorplan check and the equivalence of the top's final netlist
+signoff-tap: tap-gds tap-views lane-views
+	@rm -f $(TAP)/signoff.verdicts
+	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,signoff,$(SIGNOFF) run signoff/sutlej_mdr_2lane.toml $(SIGNOFF_FLAGS))
+	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,floorplan,$(MAKE) --no-print-directory tap-check-floorplan)
+	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,equiv,$(MAKE) --no-print-directory twolane-equiv-tap NETLIST=$(TAP)/final.v)
+	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,equiv-bad,$(MAKE) --no-print-directory twolane-equiv-tap-bad)
+	-$(MAKE) --no-print-directory tap-checks
+	@test -s $(HIER)/checks.verdicts && sed 's/^\([A-Z]*\) /\1 sutlej_mdr_2lane /' $(HIER)/checks.verdicts >> $(TAP)/signoff.verdicts \
+		|| echo "FAIL sutlej_mdr_2lane hierarchy checks (no verdicts)" >> $(TAP)/signoff.verdicts
+	$(call verdicts_end,$(TAP)/signoff.verdicts)
 
 clean:
 	rm -rf $(FLOW)

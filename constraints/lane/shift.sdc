@@ -3,10 +3,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# reset held inactive through shift and capture
-# The block's reset is active high. scan_en is left free, so the shift paths, its own transition
-# before a capture edge and the capture paths are all timed at the tester's period.
-set_case_analysis 0 [get_ports rst]
+# reset and scan_en left free
+# At the tap the block's reset comes from the reset tree's flops, which are on the chains and change
+# with every shift, so its paths are timed like the shift paths. scan_en is free too, so its own
+# transition before a capture edge and the capture paths are timed at the tester's period.
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -77,17 +77,28 @@ proc chain_net {term name} {
   return $net
 }
 
-# a constant left on an input that the chain takes over, with its tie cell once nothing else reads it
+# a constant left on an input that the chain takes over, with the buffers and tie cell behind it
+# once nothing else reads them
+# Synthesis drives each scan output through a buffer of its own from one shared tie cell, and a
+# buffer left on the port's old net would write a second driver of that name into the netlist.
 proc release_tie {term} {
   set tied [$term getNet]
   if {$tied eq "NULL"} return
   $term disconnect
-  if {[llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
-    set tie [[lindex [$tied getITerms] 0] getInst]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
+  while {[llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+    set driver [[lindex [$tied getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $driver
       odb::dbNet_destroy $tied
+      return
     }
+    if {![string match BUF* $master]} return
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tied
+    if {$input eq "NULL"} return
+    set tied $input
   }
 }
 
