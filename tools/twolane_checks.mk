@@ -2,7 +2,8 @@
 
 twolane_checks_outer_goal := $(.DEFAULT_GOAL)
 
-.PHONY: twolane-unit-test twolane-lane-bench twolane-equiv-lane twolane-equiv-tap twolane-equiv-lane-bad twolane-equiv-tap-bad
+.PHONY: twolane-unit-test twolane-lane-bench twolane-equiv-lane twolane-equiv-tap twolane-equiv-lane-bad twolane-equiv-tap-bad \
+	twolane-equiv-lane-final twolane-equiv-tap-final twolane-equiv-final-bad
 
 # input stage under stalls, resets and scan_en, on the patched block and its listed mutants
 LANE_UNIT := $(TWOLANE)/verify/unit
@@ -139,5 +140,44 @@ twolane-equiv-tap-bad: $(TWOLANE_SRC)/patched
 	$(call level_reference,$(TAP_EQUIV)-bad,sutlej_mdr,$(TAP_EQUIV_RTL),--blackbox mdr_lane_back)
 	python3 scripts/cec_mutants.py swap-gate $(TAP_EQUIV_NETLIST) '$(TAP_BAD_UNIT)' $(TAP_EQUIV)-bad/netlist/$(notdir $(TAP_EQUIV_NETLIST))
 	$(call level_equiv,$(TAP_EQUIV)-bad/netlist/$(notdir $(TAP_EQUIV_NETLIST)),$(TAP_EQUIV)-bad,sutlej_mdr,--box-scan-in mdr_lane_back:8,1)
+
+# the final netlist of each level, in two steps: the synthesized netlist against the RTL, then the
+# final netlist against the synthesized one, both with scan_en held at 0
+# Against the RTL the final netlist ends without an answer (exit 2, no relation found between the
+# registers), while the layout's netlist keeps the synthesized registers and their polarity, which
+# the second step proves in about a minute at either level.
+LANE_FINAL := build/lane/equiv/final-on-synth
+TAP_FINAL := $(TWOLANE)/equiv/final-on-synth
+
+# check: golden netlist, final netlist, folder, top, more job options, exit status that passes
+define final_equiv
+	@test -f $(1) && test -f $(2) || (echo "no netlist $(1) or $(2)"; exit 1)
+	rm -rf $(3) && mkdir -p $(3)/golden/in $(3)/in
+	cp $(4)/in/ref.v $(4)/in/ref.v.boxes $(4)/in/ref.v.found $(3)/golden/in/
+	cp $(4)/in/ref.v $(4)/in/ref.v.boxes $(4)/in/ref.v.found $(3)/in/
+	python3 tools/equiv_job.py --top $(5) --no-hints $(6) $(1) $(3)/golden $(EQUIV_LIBRARIES)
+	python3 tools/equiv_job.py --top $(5) --no-hints $(6) $(2) $(3) $(EQUIV_LIBRARIES)
+	cp $(3)/golden/in/net.v $(3)/in/golden.v
+	sed -i "s|'in/ref.v',|'in/golden.v',|" $(3)/job.yaml
+	grep -q "in/golden.v" $(3)/job.yaml
+	cd "$$(realpath $(3))" && { /usr/bin/time -f 'eqcheck: %e s, %M kB' eqcheck --config job.yaml > run.log 2>&1; \
+		status=$$?; grep -h 'eqcheck:' run.log; echo "exit $$status, $(7) expected"; test $$status -eq $(7); } \
+		|| (tail -20 $(3)/run.log; exit 1)
+	@grep -h Verdict $(3)/run.log
+endef
+
+twolane-equiv-lane-final: $(TWOLANE_SRC)/patched
+	$(MAKE) --no-print-directory twolane-equiv-lane NETLIST=build/lane/synth.v
+	$(call final_equiv,build/lane/synth.v,build/lane/final.v,$(LANE_FINAL),build/lane/equiv/lane-synth,mdr_lane_back,,0)
+
+twolane-equiv-tap-final: $(TWOLANE_SRC)/patched
+	$(MAKE) --no-print-directory twolane-equiv-tap NETLIST=$(TWOLANE)/flow/synth.v
+	$(call final_equiv,$(TWOLANE)/flow/synth.v,$(TWOLANE)/flow/final.v,$(TAP_FINAL),$(TWOLANE)/equiv/flow-synth,sutlej_mdr,--box-scan-in mdr_lane_back:8,0)
+
+# a final netlist with one gate changed must differ from the synthesized one (exit 1)
+twolane-equiv-final-bad: $(TWOLANE_SRC)/patched
+	@mkdir -p $(LANE_FINAL)-bad-netlist
+	python3 scripts/cec_mutants.py swap-gate build/lane/final.v '$(LANE_BAD_UNIT)' $(LANE_FINAL)-bad-netlist/final.v
+	$(call final_equiv,build/lane/synth.v,$(LANE_FINAL)-bad-netlist/final.v,$(LANE_FINAL)-bad,build/lane/equiv/lane-synth,mdr_lane_back,,1)
 
 .DEFAULT_GOAL := $(twolane_checks_outer_goal)
