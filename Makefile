@@ -11,20 +11,20 @@ include eco/sources.mk
 include eco/equiv.mk
 include eco/eco2.mk
 include twolane/sources.mk
--include twolane/lane.mk twolane/tap.mk twolane/checks.mk tools/twolane_checks.mk tools/twolane_hier.mk
+include twolane/lane.mk twolane/tap.mk twolane/checks.mk tools/twolane_checks.mk tools/twolane_hier.mk
 include tools/eco_bench.mk
 include tools/top_bench.mk
 include grade/flow.mk
 include grade/views.mk
 
 .PHONY: metal-eco metal-eco-derive metal-eco-gate eco-equiv eco-proof eco-views eco-top-timing eco-memory-clocks eco-cases-netlist signoff-eco names \
-	signoff-1.0 signoff-grade signoff-2lane signoff-lane signoff-tap
+	signoff-1.0 signoff-grade signoff-2lane signoff-lane signoff-tap ci-released lane-ci tap-ci
 .PHONY: all synth floorplan place clock-tree route eco gds lef abstract-check views picture check-floorplan utilization vt-mix \
 	flow-gate early model-test bench test-checks memory-clocks worst-paths top-timing feed-alignment ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
-all: gds picture grade-gds grade-picture
+all: gds picture grade-gds grade-picture lane-gds lane-views tap-gds tap-views tap-picture
 
 # content stamps
 # A stage's .sums file holds the hashes of its inputs and is rewritten only when one of them
@@ -335,12 +335,29 @@ bench:
 # release 1.0's flow and the grade's run side by side, then the checks, with release 1.1's proof beside
 # release 1.3's stage
 ci:
-	$(MAKE) --no-print-directory -j2 eco grade-eco
+	$(MAKE) --no-print-directory -j3 eco grade-eco lane-ci
+	$(MAKE) --no-print-directory -j2 ci-released tap-ci
+	$(MAKE) --no-print-directory -j2 eco-proof eco2-ci
+	$(MAKE) --no-print-directory grade-gate grade-early grade-equiv tap-check-tests
+
+ci-released:
 	$(MAKE) --no-print-directory names model-test unit-test test-checks bench abstract-check memory-clocks flow-gate \
 		check-floorplan early equiv eco-test eco-bench metal-eco metal-eco-gate eco-cases-netlist \
 		$(ECO)/synth/synth.v
-	$(MAKE) --no-print-directory -j2 eco-proof eco2-ci
-	$(MAKE) --no-print-directory grade-gate grade-early grade-equiv
+
+# release 2.0 in CI: the block's flow and views, its early look and gate, the unit test and bench of
+# the block, and the equivalence of its final netlist; then the tap's flow with its early look,
+# gate, floorplan check, scan chains across both levels, full scan and the equivalence of its final
+# netlist
+lane-ci:
+	$(MAKE) --no-print-directory lane-eco lane-views
+	$(MAKE) --no-print-directory lane-gate lane-early twolane-unit-test twolane-lane-bench
+	$(MAKE) --no-print-directory twolane-equiv-lane-final twolane-equiv-final-bad
+
+tap-ci:
+	$(MAKE) --no-print-directory tap-eco
+	$(MAKE) --no-print-directory tap-gate tap-check-floorplan tap-early tap-scan-chains tap-full-scan
+	$(MAKE) --no-print-directory twolane-equiv-tap-final
 
 # the FLOOR cases on the ECO netlist, which must pass
 eco-cases-netlist: $(ECO)/final.v
@@ -451,8 +468,8 @@ signoff-grade: grade-gds grade-views
 signoff-lane: lane-gds lane-views
 	@rm -f $(LANE)/signoff.verdicts
 	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,signoff,$(SIGNOFF) run signoff/mdr_lane_back.toml $(SIGNOFF_FLAGS))
-	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,equiv,$(MAKE) --no-print-directory twolane-equiv-lane NETLIST=$(LANE)/final.v)
-	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,equiv-bad,$(MAKE) --no-print-directory twolane-equiv-lane-bad)
+	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,equiv,$(MAKE) --no-print-directory twolane-equiv-lane-final)
+	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,equiv-bad,$(MAKE) --no-print-directory twolane-equiv-lane-bad twolane-equiv-final-bad)
 	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,unit-test,$(MAKE) --no-print-directory twolane-unit-test twolane-lane-bench)
 	$(call verdicts_end,$(LANE)/signoff.verdicts)
 
@@ -463,7 +480,7 @@ signoff-tap: tap-gds tap-views lane-views
 	@rm -f $(TAP)/signoff.verdicts
 	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,signoff,$(SIGNOFF) run signoff/sutlej_mdr_2lane.toml $(SIGNOFF_FLAGS))
 	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,floorplan,$(MAKE) --no-print-directory tap-check-floorplan)
-	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,equiv,$(MAKE) --no-print-directory twolane-equiv-tap NETLIST=$(TAP)/final.v)
+	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,equiv,$(MAKE) --no-print-directory twolane-equiv-tap-final)
 	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,equiv-bad,$(MAKE) --no-print-directory twolane-equiv-tap-bad)
 	-$(MAKE) --no-print-directory tap-checks
 	@test -s $(HIER)/checks.verdicts && sed 's/^\([A-Z]*\) /\1 sutlej_mdr_2lane /' $(HIER)/checks.verdicts >> $(TAP)/signoff.verdicts \
