@@ -1320,22 +1320,24 @@ and the 12 memories, with the rule of the section Floorplan:
 
    A_L = (A_top + 2 A_block + A_taps + A_macros) / 0.64.
 
-The first synthesis gives the figures below. The floorplan script of the tap
-computes the outline from the netlists with this rule, snaps H to the row and
-W to the site, and writes the derivation into its report. The tap's floorplan
-check holds the outline against the same figures.
+The first synthesis gives the figures below, with the top synthesized
+against the block's SS Liberty. The floorplan script of the tap computes the
+outline from the netlists with this rule, snaps H to the row and W to the
+site, and writes the derivation into its report. The tap's floorplan check
+holds the DEF to the same figures.
 
-=====================================  ============
+=====================================  =====================================
 figure                                 value
-=====================================  ============
-top, cells after scan                  11,616.5 µm²
-one block, cells after scan            4,245.5 µm²
-taps (estimate from the row count)     about 300 µm²
+=====================================  =====================================
+top, cells after scan                  12,348.0 µm² (72,778 cells, 17,002 registers)
+one block, cells after scan            4,245.5 µm² (27,180 cells, 4,511 registers)
+taps (estimate from the row count)     154.9 µm²
 memories                               14,044.8 µm²
-A_L                                    about 53,830 µm²
-H by W                                 199.8 by 319.68 µm
-notch corner                           191.808, 129.87 µm
-=====================================  ============
+H by W, solved                         201.511 by 322.418 µm
+H by W, on the row and site grids      201.420 by 322.434 µm
+notch corner                           193.482, 130.950 µm
+utilization over the L                 64.0%
+=====================================  =====================================
 
 The memories keep release 1.0's places. The column-state pairs stand on the
 bottom edge from the left corner, the line-memory pairs on the top edge of the
@@ -1348,44 +1350,49 @@ Short leg and block size
 
 Both blocks stand in the short leg, between the band and the output pins,
 with their inputs toward the band and their outputs toward the output stage.
-The short leg's core is 126.8 by 127.7 µm (16,193 µm²). The column row, which
-the floorplan builds 199.6 µm wide from the core edge, reaches 8.9 µm into it
-over its 86.2 µm of height with halo (768 µm²).
+The short leg's core is 127.9 by 128.8 µm (16,468 µm²). The column row, which
+the floorplan builds 199.6 µm wide from the core edge, reaches 6.2 µm into it
+over its 86.2 µm of height with halo (534 µm²).
 
-The budget of the short leg is taken from the bottom up:
+The budget of the short leg is taken from the bottom up. The blocks' origins
+are set on a 0.432 µm grid across and a 2.16 µm grid up, so that the block's
+pins, which lie on its own M4 and M5 tracks, fall on the top's tracks. Off
+that grid the router found no access to any of the 486 block pins.
 
 =====================================  =========  ==============================
 item                                   height     note
 =====================================  =========  ==============================
 core margin                            1.08 µm
-output stage and ``m_axis`` buffers    5.00 µm    590 µm² right of the column row
-halo                                   1.08 µm
+output stage and ``m_axis`` buffers    6.48 µm    in a strip right of the column row
+halo                                   1.08 µm    ``lane[1].back`` at y = 8.640 µm
 ``lane[1].back``                       58.32 µm
-halos between the blocks               2.16 µm
+halos between the blocks               2.16 µm    ``lane[0].back`` at y = 69.120 µm
 ``lane[0].back``                       58.32 µm
 halo                                   1.08 µm
-spare to the notch's lower edge        1.75 µm
+spare to the notch's lower edge        1.35 µm
 =====================================  =========  ==============================
 
-Across, the blocks stand against the right core edge with a 1.08 µm halo.
-Between the column row's halo (x = 200.72 µm) and the blocks' west halo is a
-channel of 3.4 µm of rows, which takes the buffers of lane 1's inputs and of
-lane 0's outputs. The memories obstruct M1 to M4 only, so M5 to M7 also route
-over the column row. Lane 1's 182 data inputs and the 50 outputs of lane 0
-need about 232 vertical tracks there, against about 218 on M3, M5 and M7 in
-the channel and more than 300 on M5 and M7 over the memories.
+Across, the blocks stand at x = 207.792 µm, 0.16 µm short of the right core
+edge with their halo. Between the column row's halo (x = 200.72 µm) and the
+blocks' west halo is a channel of 5.99 µm of rows, which takes the buffers of
+lane 1's inputs and of lane 0's outputs. The memories obstruct M1 to M4 only,
+so M5 to M7 also route over the column row. Lane 1's 182 data inputs and the
+50 outputs of lane 0 need about 232 vertical tracks there, against about 380
+on M3, M5 and M7 in the channel and more than 200 on M5 and M7 over the
+memories.
 
 Each block is then a rectangle of 112.32 by 58.32 µm (aspect ratio 1.93), with
 a core margin of 0.54 µm. Its core of 6,367 µm² holds 4,245.5 µm² of cells
-after scan and about 80 µm² of taps, a starting utilization of 68%, above the
-tap's 64% because the short leg has no more room. A placed trial of the top
-confirms the fit before the outline freezes (``runs/twolane-first-pass.rst``).
+after scan and 24.8 µm² of taps, a starting utilization of 67.1%, above the
+tap's 64% because the short leg has no more room. The placed trial of the
+top confirmed the fit before the outline froze, with placed setup at +13.4 ps
+and one overflowed global-route edge (``runs/twolane-first-pass.rst``).
 
 =============  ============  ============  ==============
 level          area          utilization   aspect ratio
 =============  ============  ============  ==============
-tap (L)        53,830 µm²    64%           1.6 (bounding)
-block          6,550 µm²     68%           1.93
+tap (L)        55,851 µm²    64.0%         1.6 (bounding)
+block          6,550 µm²     67.1%         1.93
 =============  ============  ============  ==============
 
 Block pins
