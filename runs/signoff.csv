@@ -44,6 +44,21 @@ sutlej_mdr_1p5g,setup_slack_ns,0.017676
 sutlej_mdr_1p5g,synth_cells,74098
 sutlej_mdr_1p5g,timed_endpoints,78775
 sutlej_mdr_1p5g,wire_length_um,421393
+sutlej_mdr_2lane,bench_cycles,4274
+sutlej_mdr_2lane,bench_latency_cycles,41
+sutlej_mdr_2lane,bench_positions_per_lane_cycle,1
+sutlej_mdr_2lane,cell_area_um2,13514.3
+sutlej_mdr_2lane,core_area_um2,63817.8
+sutlej_mdr_2lane,die_area_um2,64944.7
+sutlej_mdr_2lane,excepted_endpoints,0
+sutlej_mdr_2lane,exceptions,2
+sutlej_mdr_2lane,hold_slack_ns,0.005063
+sutlej_mdr_2lane,period_ns,0.7407
+sutlej_mdr_2lane,power_mw,215.622
+sutlej_mdr_2lane,setup_slack_ns,0.007654
+sutlej_mdr_2lane,synth_cells,72764
+sutlej_mdr_2lane,timed_endpoints,88356
+sutlej_mdr_2lane,wire_length_um,541499
 sutlej_mdr_eco,bench_cycles,8372
 sutlej_mdr_eco,bench_latency_cycles,42
 sutlej_mdr_eco,bench_positions_per_lane_cycle,1
