@@ -2,7 +2,7 @@
 Sutlej-MDR design review
 ==========================
 
-The design was reviewed three times, the 1.5 GHz grade once more, and full scan at 1.35 GHz once. The first review covered the architecture
+The design was reviewed three times, the 1.5 GHz grade once more, full scan at 1.35 GHz once, and the two-lane tap as a hierarchy once. The first review covered the architecture
 before design work began. The second covered the column state, configuration
 timing, line counting and flow control as they stood after the first fixes.
 The third covered the changes made since (one lane, the central-variance
@@ -546,6 +546,83 @@ the findings of its review, and rows V1 and V2 the findings of the release
      - minor
      - ``tests/top/reset_history_tb.sv`` takes resets after 47 histories (output stalled, idle, mid-line, two in a row) and compares every port cycle for cycle. It runs as an extra bench at both ECO levels and the grade. It shows that #100 changes no port in any cycle (row M4), so no bench of the top can catch it, and the unit test stays its cover.
      - ``make top-bench``, ``make top-bench-mutants`` and ``make top-bench-bad``; sign-off's mutants with the extra bench at the ECO level and the grade, 28 of 30 and 18 of 20 caught as without it
+
+Release 2.0, the two-lane tap as a hierarchy
+--------------------------------------------
+
+These items belong to the first full pass of release 2.0 (levels ``mdr_lane_back`` and
+``sutlej_mdr_2lane``). Rows T0 to T8 are the items of its plan, and rows D1 to D3 the
+findings of the review of the two-lane tap as a hierarchy. Closure and the release follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T0
+     - The two-lane levels need locked limits of their own.
+     - major
+     - ``signoff/sutlej_mdr_2lane.limits.toml`` and ``signoff/mdr_lane_back.limits.toml`` are the locked copies, and the bench, cases and release 1.1's bench patch stay as locked. The two-lane bench patch sets the lane count to 2 and the two-lane latency to 41 and changes nothing else.
+     - sign-off's ``lock`` in every run of both levels
+   * - T1
+     - The specification and the integration notes did not give release 2.0.
+     - major
+     - The specification's section The two-lane tap (release 2.0) gives the partition, the block's ports and budgets, the outline and the short leg's budget from the first synthesis and the placed tap, the grids and the three-way drop split, clock, scan and views. The interface gives latency 41 and a beat in every cycle, the integration notes the chip's share at the two-lane current.
+     - this table and ``runs/twolane-first-pass.rst``
+   * - T2
+     - The sources had to run at two lanes with the block's input stage and scan ports, and the block's input stage had no test of its own.
+     - serious
+     - ``twolane/rtl.patch`` and ``twolane/bench.patch`` on release 1.1's copy, applied by make. All twelve bench runs pass at latency 41 and 1.0 positions per lane and cycle. A unit test checks the input stage against a cycle-exact model under stalls and reset, on ten mutants.
+     - sign-off's bench, mutants and coverage at both levels, ``make twolane-unit-test`` and ``make twolane-lane-bench``
+   * - T3
+     - The outline and the block's size had to follow from the first synthesis.
+     - major
+     - The tap's floorplan script solves the L at 64% over every cell of the tap (322.434 by 201.420 µm), and the block is 112.32 by 58.32 µm at 67.1%. The placed trial fitted both blocks with placed setup at +13.4 ps.
+     - ``make tap-check-floorplan`` (fails on a moved block and a taller die), sign-off's ``size`` and ``placement``
+   * - T4
+     - The block had to be built to GDS with its views.
+     - serious
+     - ``twolane/lane.mk`` builds it with 8 scan segments, its M1 to M8 grid with M8 power pins, and Liberty of each mode at SS and FF (one corner a session, no driving cell), the functional mode at TT, LEF, netlist and SPEF.
+     - SIGNOFF PASS ``mdr_lane_back``, 26 passed (``runs/twolane-first-pass.rst``)
+   * - T5
+     - The tap had to be built with both blocks, scan through them and a tree that balances their insertion.
+     - serious
+     - ``twolane/tap.mk`` places both blocks on the top's tracks, runs M9 onto their M8 pins, stitches 16 chains through the blocks' segments and gives the blocks' clock pins an early arrival by their views' insertion. Placed setup was within 5% of the period. The stitch left a buffer on each scan output's old net, which gave sign-off's netlist a second driver, and it now removes them.
+     - SIGNOFF FAIL ``sutlej_mdr_2lane``, 28 passed, ir open (listed in ``tb/pending``)
+   * - T6
+     - Sign-off does not time the tap flat, add the levels' drops, count scan across the levels or prove the final netlists at the project's tool.
+     - serious
+     - ``make tap-checks`` runs flat timing against the Liberty (within 2.77 ps), the added drop, the Vt mix, scan chains, full scan, scan shift, reset from X and memory clocks, each with a bad input that fails. The final netlists are proved against the synthesized ones, which are proved against the RTL. The flat run found the block's shift view holding its reset, which the scanned reset tree drives at the tap, and the block's shift constraints now leave it free.
+     - ``make signoff-tap`` and ``make signoff-lane``; the added drop fails (listed in ``tb/pending``)
+   * - T7
+     - Both levels had to join ``make signoff`` and CI, and release 1.1's full-scan miss had no pending row.
+     - major
+     - ``make signoff`` adds the block and the tap after the four released levels, and ``make signoff-2lane`` runs them alone. CI builds the block beside the released flows and the tap beside the released checks. Release 1.1's miss stands in ``tb/pending`` under a project key, because sign-off refuses a second list beside the locked one.
+     - CI, ``make signoff``
+   * - T8
+     - The first pass had to be recorded.
+     - minor
+     - ``runs/twolane-first-pass.rst``, ``runs/signoff.csv`` and the picture of the routed tap (``make tap-picture``).
+     - this table
+   * - D1
+     - The drop split left the chip no share.
+     - serious
+     - The rail is shared three ways: the chip about 0.49% and 1.01%, the block 0.6%, the top 1.9% on VDD (locked) and 1.39% on VSS. The first pass reads 2.66% and 2.07% at the top and 0.19% and 0.18% in the block, so the tap is over its share on both rails. The grid's closure and the shares set again from the measured 215.6 mW on 64,945 µm² are open.
+     - sign-off's ir at both levels, ``make tap-added-drop`` (fails, listed)
+   * - D2
+     - ``est_n25`` crossed the short leg into an unregistered normalizer.
+     - serious
+     - Every ``est_*`` input is registered at the block's edge, gated with the other stages, and the latency is 41. The worst placed path into a block has +110.2 ps, and flat timing of the tap meets setup at +4.89 ps.
+     - the bench's latency check at 41, placed timing of the top, ``make tap-flat-timing``
+   * - D3
+     - The short leg could not hold two blocks at 64%.
+     - major
+     - Each block is 112.32 by 58.32 µm at 67.1%, stacked in the short leg with a 5.99 µm channel beside the column row and routes over the memories on M5 to M7. The placed trial fitted with one overflowed global-route edge.
+     - the placed trial (``runs/twolane-first-pass.rst``) and ``make tap-check-floorplan``
 
 Surviving mutants
 -----------------

@@ -280,6 +280,42 @@ macros) of the stage's netlist.
      - 0
      - 12,760
      - release-1.3.rst
+   * - release 2.0, placed trial of the tap with the block's routed views (1c01696)
+     - placement of ``sutlej_mdr_2lane``
+     - +13.4 (+5.6 at global route)
+     - 0
+     - -18.1 (ideal clocks)
+     - 1 edge on M5
+     - not run
+     - 12,348 (top, after scan)
+     - twolane-first-pass.rst
+   * - release 2.0, lane block, whole sign-off with --record (4d99566, views of d41cc94)
+     - sign-off of ``mdr_lane_back``, PASS
+     - +16.8
+     - 0
+     - +6.0
+     - none reported
+     - 0
+     - 4,468
+     - twolane-first-pass.rst
+   * - release 2.0, tap, first whole sign-off (1c01696)
+     - sign-off of ``sutlej_mdr_2lane``, FAIL on structure, equiv, rtl and ir
+     - +14.5
+     - 0
+     - +10.9
+     - none reported
+     - 0
+     - 13,659
+     - twolane-first-pass.rst
+   * - release 2.0, tap, whole sign-off with --record after the stitch and comparison fixes (d41cc94)
+     - sign-off of ``sutlej_mdr_2lane``, FAIL on ir alone (2.66% and 2.07% against 1.9%), flat timing +4.89 and +2.22
+     - +7.7
+     - 0
+     - +5.1
+     - none reported
+     - 0
+     - 13,514
+     - twolane-first-pass.rst
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures of the release run, against which the record check

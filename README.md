@@ -32,6 +32,34 @@ is left to the aligner's frame-store macros.
   latency, placed and routed anew and closed at 666.7 ps at SS
   ([runs/release-1.2.rst](runs/release-1.2.rst)).
 
+Release 2.0, the two-lane tap at the planned rate of two positions in every
+cycle, is in progress. It hardens the lane back end as a block of its own
+(level `mdr_lane_back`) that the tap (level `sutlej_mdr_2lane`) places twice,
+and has reached its first full pass: both levels are built from sources to
+GDS and views and signed off whole, with the layouts of commit d41cc94
+([runs/twolane-first-pass.rst](runs/twolane-first-pass.rst)). The block reads
+SIGNOFF PASS. The tap reads SIGNOFF FAIL on one check, its static drop at the
+blocks (2.66% on VDD and 2.07% on VSS against 1.9%), and the project's
+added-drop check fails with it; both are listed in `tb/pending`. Closure and
+the release follow.
+
+![Routed two-lane tap](doc/images/sutlej_mdr_2lane_routed.png)
+
+The picture is the routed two-lane tap (`make tap-picture`): the two lane
+blocks stand in the short leg under the notch, `lane[0].back` above
+`lane[1].back`, between the band of estimators and the output pins.
+
+| figure | `mdr_lane_back` | `sutlej_mdr_2lane` |
+|---|---|---|
+| sign-off | SIGNOFF PASS, 26 passed | SIGNOFF FAIL, 28 passed, ir open |
+| cells: synthesized, final | 27,180, 29,582 | 72,778, 86,594 (126,897 synthesized over both levels) |
+| outline, utilization | 112.32 by 58.32 µm, 67.1% | 322.434 by 201.420 µm, 64.0% |
+| setup at SS, hold at FF (sign-off) | +16.8 ps, +6.0 ps | +7.7 ps, +5.1 ps |
+| flat timing of the tap, setup and hold | | +4.89 ps, +2.22 ps; Liberty within 2.77 ps |
+| static drop, VDD / VSS | 0.19%, 0.18% (limit 0.6%) | 2.66%, 2.07% (limit 1.9%); added 2.85%, 2.24% |
+| latency, positions per lane and cycle | | 41 cycles, 1.0 |
+| power at TT | 26.1 mW | 215.6 mW |
+
 Release 1.1 (level `sutlej_mdr_eco`, commit 76bab3a) and release 1.0 (level
 `sutlej_mdr`, commit a723272) keep building byte for byte as the bases of
 release 1.3. Release 1.1 keeps one listed miss, its four unscanned flags.
@@ -82,16 +110,20 @@ trial, the flow gate of each level, the floorplan and scan check,
 netlists, release 1.1's patched sources, FLOOR cases, metal-only stage,
 its gate and sign-off's equivalence checks of its netlist, and beside those
 checks release 1.3's metal-only stage, its gate, `signoff run --early` and
-sign-off's equivalence checks of its netlist.
+sign-off's equivalence checks of its netlist. For release 2.0 it builds the
+lane block beside the released flows and the tap beside the released checks,
+with the early look, gate and floorplan check of each level, the scan chains
+and full scan across both, and the proofs of both final netlists.
 
 `make signoff` rebuilds every level from synthesis to the hand-off views,
 runs the whole sign-off of each and then the project's own scripts on its
 database, and prints one verdict line per level and part; it fails if any
 fails, so it fails on release 1.1's full-scan line, which is that level's
 listed miss. `make signoff-1.0`, `make signoff-eco`, `make signoff-grade`
-and `make signoff-eco2` run one level, and `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. Every
+and `make signoff-eco2` run one level, `make signoff-2lane` runs the lane block and the
+two-lane tap, and `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. Every
 stage keeps a database and a DEF in its level's build folder (`build/flow`,
-`build/eco`, `build/grade`, `build/eco2`) and reruns only when the content of its inputs
+`build/eco`, `build/grade`, `build/eco2`, `build/lane`, `build/twolane/flow`) and reruns only when the content of its inputs
 changes. On this machine CI took 28 minutes for commit 909abc2, and `make signoff`
 94 minutes for commit 1df595a
 (`runs/release-1.3.rst`).
@@ -109,12 +141,20 @@ counts as signed off.
 | constraints/ | SDC of each mode and of the flow; `grade/` holds the grade's |
 | flow/ | the layout stages (OpenROAD Tcl), the grids and the GDS merge |
 | scripts/ | the project's checks and reports |
+| twolane/ | release 2.0's patches, design descriptions and make rules of the block, the tap and the checks of the hierarchy |
 | eco/, grade/ | release 1.1's patches, the make rules of releases 1.1 and 1.3 and the composed proof, and the grade's design description and make rules |
 | signoff/ | the sign-off configuration of each level and the locked limits |
 | runs/ | the table of runs and their records |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 
 ## Open items and known limits
+
+- Release 2.0: the tap's static drop at the lane blocks is over the top's
+  1.9% on both rails, and the added drop over the tap's share; the bump
+  array's least favourable alignment over the tap was not searched; two
+  survivors of the tap's mutant draw (#22 and #110) are not yet analysed;
+  the reset-from-X bench cannot see a missing reset on lane 1
+  ([runs/twolane-first-pass.rst](runs/twolane-first-pass.rst)).
 
 - Release 1.1's four zero-test flags are spare flops outside the scan
   chains, so its full-scan check fails as a listed miss; release 1.3 scans
