@@ -18,13 +18,13 @@ include grade/flow.mk
 include grade/views.mk
 
 .PHONY: metal-eco metal-eco-derive metal-eco-gate eco-equiv eco-proof eco-views eco-top-timing eco-memory-clocks eco-cases-netlist signoff-eco names \
-	signoff-1.0 signoff-grade signoff-2lane signoff-lane signoff-tap ci-released lane-ci tap-ci
+	signoff-1.0 signoff-grade signoff-2lane signoff-lane signoff-tap ci-released lane-ci tap-ci tap-handoff
 .PHONY: all synth floorplan place clock-tree route eco gds lef abstract-check views picture check-floorplan utilization vt-mix \
 	flow-gate early model-test bench test-checks memory-clocks worst-paths top-timing feed-alignment ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
-all: gds picture grade-gds grade-picture lane-gds lane-views tap-gds tap-views tap-picture
+all: gds picture grade-gds grade-picture lane-gds tap-gds tap-handoff tap-picture
 
 # content stamps
 # A stage's .sums file holds the hashes of its inputs and is rewritten only when one of them
@@ -462,6 +462,12 @@ signoff-grade: grade-gds grade-views
 	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,scan-shift,$(MAKE) --no-print-directory grade-scan-shift)
 	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,full-scan,$(MAKE) --no-print-directory grade-full-scan)
 	$(call verdicts_end,$(GRADE)/signoff.verdicts)
+
+# release 2.0 hand-off: the tap's views, the block's views and the scan chain description across
+# both levels
+tap-handoff: tap-views lane-views tap-scan-chains
+	cp $(HIER_SCAN) $(TAP_VIEWS)/sutlej_mdr_scan.txt
+	ls $(TAP_VIEWS) $(LANE_VIEWS)
 
 # release 2.0, the lane block: sign-off, then the equivalence of its final netlist, its input stage's
 # unit test and its own bench

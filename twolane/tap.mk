@@ -11,13 +11,15 @@ TAP_SDC := constraints/twolane/flow.sdc constraints/twolane/functional.sdc
 TAP_MODE_SDC := constraints/twolane/func.sdc constraints/twolane/shift.sdc
 TAP_CONFIG := signoff/sutlej_mdr_2lane.toml
 
-# the block's views: the routed block's once they exist, else the early ones
-TAP_BLOCK_LEF := $(firstword $(wildcard $(LANE_VIEWS)/mdr_lane_back.lef) $(LANE_EARLY)/mdr_lane_back.lef)
-TAP_BLOCK_SLOW := $(firstword $(wildcard $(LANE_VIEWS)/mdr_lane_back_ss.lib) $(LANE_EARLY)/mdr_lane_back_ss.lib)
-TAP_BLOCK_FAST := $(firstword $(wildcard $(LANE_VIEWS)/mdr_lane_back_ff.lib) $(LANE_EARLY)/mdr_lane_back_ff.lib)
-TAP_BLOCK_NETLIST := $(firstword $(wildcard $(LANE)/synth.v) $(LANE)/synth_trial/synth.v)
+# the block's views, netlist, placement log and GDS
+# They are order-only prerequisites, hashed into the stamps, so that a clean build makes the block
+# first and a rebuilt block reruns the tap only where their content changed.
+TAP_BLOCK_LEF := $(LANE_VIEWS)/mdr_lane_back.lef
+TAP_BLOCK_SLOW := $(LANE_VIEWS)/mdr_lane_back_ss.lib
+TAP_BLOCK_FAST := $(LANE_VIEWS)/mdr_lane_back_ff.lib
+TAP_BLOCK_NETLIST := $(LANE)/synth.v
 TAP_BLOCK_GDS := $(LANE)/final.gds
-TAP_BLOCK_SEGMENTS := $(firstword $(wildcard $(LANE)/place.log) $(TAP_BLOCK_NETLIST))
+TAP_BLOCK_SEGMENTS := $(LANE)/place.log
 
 TAP_ENV := BUILD_DIR=$(TAP) FLOW_SDC=constraints/twolane/flow.sdc BLOCK_LEF=$(TAP_BLOCK_LEF) \
 	BLOCK_LIB_SLOW=$(TAP_BLOCK_SLOW) BLOCK_LIB_FAST=$(TAP_BLOCK_FAST) MEMORY_CLOCK_TARGETS=flow/twolane/memory_clock_targets.txt MEMORY_CLOCK_TRIM=1
@@ -27,8 +29,7 @@ TAP_BLOCK_VIEWS := $(TAP_BLOCK_LEF) $(TAP_BLOCK_SLOW) $(TAP_BLOCK_FAST)
 .PHONY: tap-synth tap-floorplan tap-place tap-clock-tree tap-route tap-eco tap-gds tap-views tap-early tap-slack \
 	tap-gate tap-picture tap-check-floorplan tap-flow tap-memory-clocks
 
-# a stamp that also holds the block's files, which are hashed but never made from here, since
-# the block's own rules belong to its build
+# a stamp that also holds the block's files
 define tap_stamp
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) $(1) > $@.new.$$$$ && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
@@ -38,10 +39,10 @@ define tap_run
 	$(TAP_ENV) $(1) > $(TAP)/$(2).log 2>&1 || (tail -20 $(TAP)/$(2).log; exit 1)
 endef
 
-# synthesis of the top, the block a black box timed by its slow view once it exists
-TAP_SYNTH_LIB := $(firstword $(wildcard $(LANE_VIEWS)/mdr_lane_back_ss.lib $(LANE_EARLY)/mdr_lane_back_ss.lib))
+# synthesis of the top, the block a black box timed by its slow view
+TAP_SYNTH_LIB := $(LANE_VIEWS)/mdr_lane_back_ss.lib
 
-$(TAP)/synth.sums: $(TWOLANE_RTL) twolane/design.json tools/synth_level.tcl $(TAP_SDC) tools/tools.mk FORCE
+$(TAP)/synth.sums: $(TWOLANE_RTL) twolane/design.json tools/synth_level.tcl $(TAP_SDC) tools/tools.mk FORCE | $(TAP_SYNTH_LIB)
 	$(call tap_stamp,$(TAP_SYNTH_LIB))
 
 $(TAP)/synth.v: $(TAP)/synth.sums
@@ -52,7 +53,7 @@ tap-synth: $(TAP)/synth.v
 
 # L outline from the cells of the top and both blocks, memories, blocks, pins, taps, grid, scan flops
 $(TAP)/floorplan.sums: $(TAP)/synth.v flow/twolane/floorplan.tcl flow/twolane/power_grid.tcl flow/scan_replace.tcl \
-		$(TAP_INPUTS) FORCE
+		$(TAP_INPUTS) FORCE | $(TAP_BLOCK_NETLIST) $(TAP_BLOCK_LEF)
 	$(call tap_stamp,$(TAP_BLOCK_NETLIST) $(TAP_BLOCK_LEF))
 
 $(TAP)/floorplan.odb $(TAP)/floorplan.def &: $(TAP)/floorplan.sums
@@ -61,7 +62,7 @@ $(TAP)/floorplan.odb $(TAP)/floorplan.def &: $(TAP)/floorplan.sums
 tap-floorplan: $(TAP)/floorplan.def
 
 # placement, scan chains through both blocks, timing repair, and a first global route for congestion
-$(TAP)/place.sums: $(TAP)/floorplan.odb flow/twolane/place.tcl flow/twolane/scan_stitch.tcl $(TAP_INPUTS) FORCE
+$(TAP)/place.sums: $(TAP)/floorplan.odb flow/twolane/place.tcl flow/twolane/scan_stitch.tcl $(TAP_INPUTS) FORCE | $(LANE)/placed.def $(TAP_BLOCK_VIEWS)
 	$(call tap_stamp,$(TAP_BLOCK_SEGMENTS) $(TAP_BLOCK_VIEWS))
 
 $(TAP)/placed.odb $(TAP)/placed.def &: $(TAP)/place.sums
@@ -71,7 +72,7 @@ tap-place: $(TAP)/placed.def
 
 # clock tree with the blocks on it, memories hung on the register tree, hold repair
 $(TAP)/clock_tree.sums: $(TAP)/placed.odb flow/twolane/clock_tree.tcl flow/memory_clocks.tcl flow/twolane/memory_clock_targets.txt \
-		$(TAP_INPUTS) FORCE
+		$(TAP_INPUTS) FORCE | $(TAP_BLOCK_VIEWS)
 	$(call tap_stamp,$(TAP_BLOCK_VIEWS))
 
 $(TAP)/clock_tree.odb $(TAP)/clock_tree.def &: $(TAP)/clock_tree.sums
@@ -80,7 +81,7 @@ $(TAP)/clock_tree.odb $(TAP)/clock_tree.def &: $(TAP)/clock_tree.sums
 tap-clock-tree: $(TAP)/clock_tree.def
 
 # global and detailed routing, by release 1.0's stage with the block's views loaded
-$(TAP)/route.sums: $(TAP)/clock_tree.odb flow/twolane/stage.tcl flow/route.tcl flow/checks.tcl $(TAP_INPUTS) FORCE
+$(TAP)/route.sums: $(TAP)/clock_tree.odb flow/twolane/stage.tcl flow/route.tcl flow/checks.tcl $(TAP_INPUTS) FORCE | $(TAP_BLOCK_VIEWS)
 	$(call tap_stamp,$(TAP_BLOCK_VIEWS))
 
 $(TAP)/routed.odb $(TAP)/routed.def &: $(TAP)/route.sums
@@ -91,7 +92,7 @@ tap-route: $(TAP)/routed.def
 # memory clock leads moved back into their bands on the extracted wires, last repairs and
 # threshold recovery
 $(TAP)/eco.sums: $(TAP)/routed.odb flow/twolane/stage.tcl flow/eco.tcl flow/checks.tcl flow/memory_clocks.tcl \
-		flow/twolane/memory_clock_targets.txt $(TAP_INPUTS) FORCE
+		flow/twolane/memory_clock_targets.txt $(TAP_INPUTS) FORCE | $(TAP_BLOCK_VIEWS)
 	$(call tap_stamp,$(TAP_BLOCK_VIEWS))
 
 $(TAP)/final.odb $(TAP)/final.def $(TAP)/final.v &: $(TAP)/eco.sums
@@ -100,7 +101,7 @@ $(TAP)/final.odb $(TAP)/final.def $(TAP)/final.v &: $(TAP)/eco.sums
 tap-eco: $(TAP)/final.def
 
 # GDS with the kit's cells and both blocks merged in
-$(TAP)/gds.sums: $(TAP)/final.def flow/twolane/stream.py tools/tools.mk FORCE
+$(TAP)/gds.sums: $(TAP)/final.def flow/twolane/stream.py tools/tools.mk FORCE | $(TAP_BLOCK_GDS) $(TAP_BLOCK_LEF)
 	$(call tap_stamp,$(TAP_BLOCK_GDS) $(TAP_BLOCK_LEF))
 
 $(TAP)/final.gds: $(TAP)/gds.sums
@@ -113,7 +114,7 @@ tap-flow: tap-gds
 # views of the tap: Liberty of each mode at SS and FF, one corner a session, netlist, SPEF, SDC, GDS, LEF
 TAP_VIEW_FILES := $(addprefix $(TAP_VIEWS)/sutlej_mdr,_ss.lib _ff.lib _shift_ss.lib _shift_ff.lib _func.sdc _shift.sdc .v .spef)
 
-$(TAP)/views.sums: $(TAP)/final.odb flow/twolane/stage.tcl flow/mode_sdc.tcl flow/views.tcl $(TAP_MODE_SDC) $(TAP_INPUTS) FORCE
+$(TAP)/views.sums: $(TAP)/final.odb flow/twolane/stage.tcl flow/mode_sdc.tcl flow/views.tcl $(TAP_MODE_SDC) $(TAP_INPUTS) FORCE | $(TAP_BLOCK_VIEWS)
 	$(call tap_stamp,$(TAP_BLOCK_VIEWS))
 
 # Release 1.0's view scripts write into the stage folder, and the views are copied out from there.
