@@ -124,8 +124,9 @@ and `make signoff-eco2` run one level, `make signoff-2lane` runs the lane block 
 two-lane tap, and `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. Every
 stage keeps a database and a DEF in its level's build folder (`build/flow`,
 `build/eco`, `build/grade`, `build/eco2`, `build/lane`, `build/twolane/flow`) and reruns only when the content of its inputs
-changes. On this machine CI took 28 minutes for commit 909abc2, and `make signoff`
-94 minutes for commit 1df595a
+changes. On this machine CI took 28 minutes for commit 909abc2, 72.5 minutes
+for commit d41cc94 with both release 2.0 flows (beside whole sign-off runs of
+the tap), and `make signoff` 94 minutes for commit 1df595a
 (`runs/release-1.3.rst`).
 
 The project needs the installed tools for synthesis, place and route,
