@@ -81,6 +81,70 @@ twolane-lane-bench: $(TWOLANE_SRC)/patched
 		$(call lane_bench_runs,$$sources,$$mutant,$$expected); \
 	done
 
+# the estimator at two lanes on vectors with large variances, and the tap's bench with the column
+# spoil check bound in, each on the patched sources and on their listed mutants
+TWOLANE_MUTANT := $(TWOLANE)/verify/mutants
+TWOLANE_ESTIMATOR_RTL = $(addprefix $(TWOLANE_SRC)/rtl/,$(notdir $(ESTIMATOR_RTL)))
+TWOLANE_ESTIMATOR_MUTANTS := box_variance_majority_bit_25
+TAP_BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("twolane/design.json"))["files"]))')
+TAP_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("twolane/design.json"))["bench"]["plusargs"]))')
+TAP_SPOIL_MUTANTS := column_memory_write_on_read input_reset_no_restart
+
+# file list with one file taken from a mutated copy: list, copy
+with_copy = for file in $(1); do if [ "$${file\#\#*/}" = "$${copy\#\#*/}" ]; then echo $$copy; else echo $$file; fi; done
+
+# one estimator run: sources, log name, expected word
+define estimator_two_lane_run
+	poppy sim $(UNIT_MODELS) $(1) tests/unit/estimator_tb.sv --top estimator_tb -G LANES=2 \
+		+in=$(TWOLANE_MUTANT)/vectors/estimator_in.hex +out=$(TWOLANE_MUTANT)/vectors/estimator_out.hex \
+		+stall=3 +seed=5 > $(TWOLANE_MUTANT)/$(2).log 2>&1 || { tail -20 $(TWOLANE_MUTANT)/$(2).log; exit 1; }; \
+	verdict="$$(grep -E -m1 '^(PASS|FAIL)' $(TWOLANE_MUTANT)/$(2).log)"; echo "$(2): $$verdict"; \
+	case "$$verdict" in \
+		$(3)*) ;; \
+		*) tail -20 $(TWOLANE_MUTANT)/$(2).log; echo "$(2): expected $(3)"; exit 1;; \
+	esac
+endef
+
+# every bench run on one set of sources: sources, log folder, expected word
+# A copy passes when every run ends on BENCH PASS with a clean exit and no check error, and fails
+# only on the spoil check's own message.
+define tap_spoil_runs
+	mkdir -p $(2); passed=0; caught=0; \
+	for run in $(TAP_BENCH_RUNS); do \
+		args="$$(echo $$run | tr , ' ')"; log=$(2)/$$(echo $$run | tr -d + | tr , '\n' | grep -v '^cases=' | cut -d= -f2 | paste -sd_).log; \
+		poppy sim tb/models/icg_cell.sv $(MACRO_MODELS) $(1) $(TWOLANE_TB) tests/twolane/column_spoil_check.sv \
+			--top sutlej_mdr_tb --timescale 1ns/1ps $$args +period_ns=0.7407 > $$log 2>&1; status=$$?; \
+		grep -q '^CHECK .*spoil_check reads' $$log || { tail -20 $$log; echo "$$log: no CHECK line"; exit 1; }; \
+		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then passed=$$((passed + 1)); \
+		elif grep -q '^ERROR: tests/twolane/column_spoil_check.sv' $$log; then caught=$$((caught + 1)); fi; \
+		echo "$$args: exit $$status, $$(grep -m1 '^BENCH' $$log), $$(grep -c '^ERROR: tests/twolane/column_spoil_check.sv' $$log) spoil errors"; \
+	done; \
+	echo "$(2): $$passed of $(words $(TAP_BENCH_RUNS)) runs pass, the spoil check fails in $$caught"; \
+	case "$(3):$$passed:$$caught" in \
+		PASS:$(words $(TAP_BENCH_RUNS)):0|FAIL:*:[1-9]*) ;; \
+		*) echo "$(2): expected $(3)"; exit 1;; \
+	esac
+endef
+
+.PHONY: twolane-mutant-tests
+twolane-mutant-tests: $(TWOLANE_SRC)/patched
+	@mkdir -p $(TWOLANE_MUTANT)/copies
+	python3 tests/twolane/gen_variance_vectors.py --seed 5 --lines 48 --out $(TWOLANE_MUTANT)/vectors
+	$(call estimator_two_lane_run,$(TWOLANE_ESTIMATOR_RTL),estimator_rtl,PASS)
+	for mutant in $(TWOLANE_ESTIMATOR_MUTANTS); do \
+		copy="$$(python3 tests/unit/mutate.py $$mutant $(TWOLANE_MUTANT)/copies/$$mutant)" || exit 1; \
+		expected="$$(python3 tests/unit/mutate.py --expected $$mutant)" || exit 1; \
+		sources="$$($(call with_copy,$(TWOLANE_ESTIMATOR_RTL)))"; \
+		$(call estimator_two_lane_run,$$sources,estimator_$$mutant,$$expected); \
+	done
+	$(call tap_spoil_runs,$(TAP_BENCH_RTL),$(TWOLANE_MUTANT)/bench_rtl,PASS)
+	for mutant in $(TAP_SPOIL_MUTANTS); do \
+		copy="$$(python3 tests/unit/mutate.py $$mutant $(TWOLANE_MUTANT)/copies/$$mutant)" || exit 1; \
+		expected="$$(python3 tests/unit/mutate.py --expected $$mutant)" || exit 1; \
+		sources="$$($(call with_copy,$(TAP_BENCH_RTL)))"; \
+		$(call tap_spoil_runs,$$sources,$(TWOLANE_MUTANT)/bench_$$mutant,$$expected); \
+	done
+
 # equivalence of a level's netlist with its RTL, scan_en held at 0 and the scan outputs taken off both
 # Each netlist gets its own folder under the level's, named after the netlist's folder and file.
 LANE_EQUIV_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(firstword $(wildcard build/lane/synth.v) build/lane/synth_trial/synth.v))
