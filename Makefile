@@ -488,6 +488,7 @@ signoff-tap: tap-gds tap-views lane-views
 	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,floorplan,$(MAKE) --no-print-directory tap-check-floorplan)
 	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,equiv,$(MAKE) --no-print-directory twolane-equiv-tap-final)
 	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,equiv-bad,$(MAKE) --no-print-directory twolane-equiv-tap-bad)
+	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,mutant-tests,$(MAKE) --no-print-directory twolane-mutant-tests)
 	-$(MAKE) --no-print-directory tap-checks
 	@test -s $(HIER)/checks.verdicts && sed 's/^\([A-Z]*\) /\1 sutlej_mdr_2lane /' $(HIER)/checks.verdicts >> $(TAP)/signoff.verdicts \
 		|| echo "FAIL sutlej_mdr_2lane hierarchy checks (no verdicts)" >> $(TAP)/signoff.verdicts

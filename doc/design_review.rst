@@ -661,3 +661,13 @@ Surviving mutants
      - equivalent under a bench assertion
      - The copy loads ``line_gain`` one advancing cycle after a line's first beat instead of at it. The box sums read the gain through one more register and never sooner than the third advancing cycle after that beat, so every box load takes the line's own gain and floor. The bound ``box_check`` asserts exactly that at every pair, and ``load_check`` asserts the spacing. The argument rests on the bench's cases: 10 of the 24 runs change gain or floor between lines.
      - bench runs on the copy ``estimator_line_gain_inverted`` (24 of 24 pass with every check), and the bad inputs ``box_gain_every_pair`` (``box_check`` fails in 8 of 24 runs) and ``box_window_from_stage_1`` (``load_check`` fails in 12 of 12 runs at two lanes), in ``make unit-test``
+   * - M6
+     - Release 2.0: bit 25 of ``(a & b) | (a & c)`` stuck at 0 in the first majority of ``times_five`` for ``bv_scaled`` of box 1 in die 2's box window (sign-off's #22 at the tap).
+     - killed by a unit test
+     - The second lane's box sum of variances loses 2^26 whenever bit 25 of its sum row is set and exactly one of bit 25 of its carry row and bit 23 of its sum row is set, and ``est_n25`` falls by the same amount. The bench's cases rarely reach that size, and the copy on die 2 alone passes every run. A copy on lane 1 of every die fails the tap's ``extremes`` run.
+     - ``tests/unit/estimator_tb.sv`` at two lanes on the vectors of ``tests/twolane/gen_variance_vectors.py``, on the copy ``box_variance_majority_bit_25`` (fails with 232 errors), in ``make twolane-mutant-tests``
+   * - M7
+     - Release 2.0: ``write`` stuck at 1 in the macro write enable ``write & ~scan_en`` of die 0's column memory (sign-off's #110 at the tap).
+     - equivalent under a bench assertion
+     - Every read also writes the write word to the read address, while the macro still returns the old word. A line that keeps its columns never reads a word between its read and its next write, a restart line ignores the stored word, and a reset forces a restart. The bound ``spoil_check`` asserts the first at every read. The argument rests on the bench's 12 cases, in 8 of which restart lines meet spoiled words, and that a restart line ignores the word rests on reading its restart muxes.
+     - the tap's bench with ``tests/twolane/column_spoil_check.sv`` on the copy ``column_memory_write_on_read`` (12 of 12 pass) and on the bad input ``input_reset_no_restart`` (the check fails in 3 of 12 runs), in ``make twolane-mutant-tests``

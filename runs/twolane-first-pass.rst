@@ -189,7 +189,9 @@ Open
   ``lane[1].back``'s reset low passes).
 - Surviving mutants of the tap's draw (27 of 30 and 17 of 20 caught, both
   above their bars): #2 and #24 in lane 0's residual and combiner, which the
-  block's own bench kills as text mutants; #22 in die 2's box window, not
-  yet analysed; #101, the reciprocal gate's reset term, unseen at the ports
-  as row M4 of the design review; #105, the line gain's load condition, as
-  row M5; and #110, a column-sum memory's write held high, not yet analysed.
+  block's own bench kills as text mutants; #22 in die 2's box window, which
+  a two-lane unit test now kills (review row M6); #101, the reciprocal
+  gate's reset term, unseen at the ports as row M4; #105, the line gain's
+  load condition, as row M5; and #110, a column memory's write on every
+  read, which a bound bench check holds as changing no output (row M7).
+  Sign-off's draw still counts them.

@@ -152,8 +152,7 @@ counts as signed off.
 
 - Release 2.0: the tap's static drop at the lane blocks is over the top's
   1.9% on both rails, and the added drop over the tap's share; the bump
-  array's least favourable alignment over the tap was not searched; two
-  survivors of the tap's mutant draw (#22 and #110) are not yet analysed;
+  array's least favourable alignment over the tap was not searched;
   the reset-from-X bench cannot see a missing reset on lane 1
   ([runs/twolane-first-pass.rst](runs/twolane-first-pass.rst)).
 
