@@ -6,7 +6,7 @@ mdr_lane_back,cell_area_um2,4468.2
 mdr_lane_back,core_area_um2,6367.38
 mdr_lane_back,die_area_um2,6550.5
 mdr_lane_back,excepted_endpoints,0
-mdr_lane_back,exceptions,2
+mdr_lane_back,exceptions,1
 mdr_lane_back,hold_slack_ns,0.006029
 mdr_lane_back,period_ns,0.7407
 mdr_lane_back,power_mw,26.1189
