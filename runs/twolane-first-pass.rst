@@ -95,6 +95,11 @@ The block's whole run with ``--record`` took 14 minutes::
     PASS  ir           2 of 2 items passed, 826 s
     SIGNOFF PASS mdr_lane_back: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
+Its shift constraints then stopped holding the block's reset by case
+analysis (below), so a later run failed the record check on its count of
+exceptions (1, recorded as 2). The block was signed off and recorded again
+on the views of d41cc94: SIGNOFF PASS, 26 passed, in 13 minutes.
+
 The tap
 -------
 
