@@ -179,6 +179,39 @@ The blocks' clock pins arrive 171.7 and 176.6 ps after the root at SS, and
 with the views' insertion the blocks' registers sit 8.2 and 13.9 ps after
 the top's register mean (13.1 and 17.8 ps at FF).
 
+make signoff-2lane
+------------------
+
+``make signoff-2lane`` at df23e13 ran both levels' whole sign-off and the
+project's checks in 53 minutes, beside a CI run. Its verdict lines, with the
+tap's drop row now in ``tb/pending``::
+
+    PASS mdr_lane_back signoff
+    PASS mdr_lane_back equiv
+    PASS mdr_lane_back equiv-bad
+    PASS mdr_lane_back unit-test
+    PASS sutlej_mdr_2lane signoff
+    PASS sutlej_mdr_2lane floorplan
+    PASS sutlej_mdr_2lane equiv
+    PASS sutlej_mdr_2lane equiv-bad
+    PASS sutlej_mdr_2lane mutant-tests
+    PASS sutlej_mdr_2lane tap-flat-timing
+    FAIL sutlej_mdr_2lane tap-added-drop
+    PASS sutlej_mdr_2lane tap-vt-mix
+    PASS sutlej_mdr_2lane tap-scan-chains
+    PASS sutlej_mdr_2lane tap-full-scan
+    PASS sutlej_mdr_2lane tap-scan-shift
+    PASS sutlej_mdr_2lane tap-reset-x
+    PASS sutlej_mdr_2lane tap-memory-arrivals
+    PASS sutlej_mdr_2lane tap-check-tests
+
+Every bad input of the checks failed as it must (their lines are left out
+above). Sign-off read ``SIGNOFF PASS mdr_lane_back: 27 passed`` and
+``SIGNOFF OPEN sutlej_mdr_2lane: 29 passed; open: ir``, with the record and
+levels checks passing. The target exits non-zero on the added drop, which is
+listed. CI passed for 60f6c31 from a clean clone in 76.6 minutes, beside
+this run.
+
 Open
 ----
 
