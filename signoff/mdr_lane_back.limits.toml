@@ -2,10 +2,10 @@ kind = "block"
 kit = "asap7"
 cells = 60000
 
-# the block's share of the tap's 3% static drop, fed over its M8 pins; the top holds 1.9% on VDD
-# and the chip about 0.49%
+# the block's share of the tap's 3% static drop, fed over its M8 pins; the top holds 2.3% on VDD
+# and the chip 0.37%
 [limits]
-ir_drop_pct = 0.6
+ir_drop_pct = 0.3
 
 [routing]
 top_layer = "M7"

@@ -2,10 +2,10 @@ kind = "block"
 kit = "asap7"
 cells = 150000
 
-# the top's share of the 3% static drop on VDD: the chip keeps about 0.49% at the two-lane current
-# and each lane block 0.6% inside itself
+# the top's share of the 3% static drop on VDD: the chip keeps 0.37% at the two-lane tap's measured
+# power density (1.02 times release 1.0's) and each lane block 0.3% inside itself
 [limits]
-ir_drop_pct = 1.9
+ir_drop_pct = 2.3
 
 [routing]
 top_layer = "M7"
@@ -73,3 +73,8 @@ min = 0.999
 [[goal]]
 figure = "bench_latency_cycles"
 max = 48
+
+# outline frozen with the two-lane patch: bounding rectangle of the L, 322.434 x 201.420 um
+[[goal]]
+figure = "die_area_um2"
+max = 64944.7
