@@ -663,11 +663,21 @@ Surviving mutants
      - bench runs on the copy ``estimator_line_gain_inverted`` (24 of 24 pass with every check), and the bad inputs ``box_gain_every_pair`` (``box_check`` fails in 8 of 24 runs) and ``box_window_from_stage_1`` (``load_check`` fails in 12 of 12 runs at two lanes), in ``make unit-test``
    * - M6
      - Release 2.0: bit 25 of ``(a & b) | (a & c)`` stuck at 0 in the first majority of ``times_five`` for ``bv_scaled`` of box 1 in die 2's box window (sign-off's #22 at the tap).
-     - killed by a unit test
-     - The second lane's box sum of variances loses 2^26 whenever bit 25 of its sum row is set and exactly one of bit 25 of its carry row and bit 23 of its sum row is set, and ``est_n25`` falls by the same amount. The bench's cases rarely reach that size, and the copy on die 2 alone passes every run. A copy on lane 1 of every die fails the tap's ``extremes`` run.
-     - ``tests/unit/estimator_tb.sv`` at two lanes on the vectors of ``tests/twolane/gen_variance_vectors.py``, on the copy ``box_variance_majority_bit_25`` (fails with 232 errors), in ``make twolane-mutant-tests``
+     - killed by the tap's bench
+     - The second lane's box sum of variances loses 2^26 whenever bit 25 of its sum row is set and exactly one of bit 25 of its carry row and bit 23 of its sum row is set, and ``est_n25`` falls by the same amount. The release's cases rarely reach that size on die 2. The tap's ``extremes`` case ends with 24 lines in which die 2 alternates full-scale pairs of columns under leaks of 1 to 3 while the other dies stay noisy enough to keep its weight in the sums. A model of the copy changes 120 of that case's output beats.
+     - the tap's bench run ``extremes`` in sign-off's draw (see M8 for its case), and ``tests/unit/estimator_tb.sv`` at two lanes on the vectors of ``tests/twolane/gen_variance_vectors.py``, on the copy ``box_variance_majority_bit_25`` (fails with 232 errors), in ``make twolane-mutant-tests``
    * - M7
      - Release 2.0: ``write`` stuck at 1 in the macro write enable ``write & ~scan_en`` of die 0's column memory (sign-off's #110 at the tap).
      - equivalent under a bench assertion
      - Every read also writes the write word to the read address, while the macro still returns the old word. A line that keeps its columns never reads a word between its read and its next write, a restart line ignores the stored word, and a reset forces a restart. The bound ``spoil_check`` asserts the first at every read. The argument rests on the bench's 12 cases, in 8 of which restart lines meet spoiled words, and that a restart line ignores the word rests on reading its restart muxes.
      - the tap's bench with ``tests/twolane/column_spoil_check.sv`` on the copy ``column_memory_write_on_read`` (12 of 12 pass) and on the bad input ``input_reset_no_restart`` (the check fails in 3 of 12 runs), in ``make twolane-mutant-tests``
+   * - M8
+     - Release 2.0: the case match for a shift of 0 inverted in ``variance_tie`` of lane 0's residual (sign-off's #2 at the tap).
+     - killed by the tap's bench
+     - The copy judges the tie over 22 dropped bits at a shift of 0 and over 20 at a shift of 1 or 2, so it differs only where the scaled residual's bits below bit 20 are all zero and one above them is not. The release's tie gadgets are centred on odd columns, which lane 1 computes, so lane 0 met no such sum. The bench allows twelve runs and all are in use, so the tap's ``extremes`` run reads its own case, ``tests/twolane/cases``. It is the release's ``extremes`` case, which the generator compares with the release's file, followed by restart lines with the gadgets centred on even columns. Eleven gadgets at each normalizing shift are searched so that the copy's variance differs.
+     - the tap's bench run ``extremes`` in sign-off's draw, on the case of ``tests/twolane/gen_extremes.py`` (a model of the copy changes 33 output beats), and the block's bench on the copy ``lane_residual_shift_0_inverted`` in ``make twolane-lane-bench``
+   * - M9
+     - Release 2.0: bit 15 of ``first & second`` stuck at 0 in the third group of the first level (rows 6 to 8) of the mean's product tree in lane 0's combiner (sign-off's #24 at the tap).
+     - killed by the tap's bench
+     - The lost carry takes 2^16 from the mean's product, which reaches the kept mean only when the product lies less than 2^16 above a tie. The tap's ``extremes`` case adds six restart lines of gadgets on even columns whose products lie there, each searched on a model of the tree so that the copy's mean differs.
+     - the tap's bench run ``extremes`` in sign-off's draw (a model of the copy changes 33 output beats), and the block's bench on the copy ``lane_combiner_majority_bit_15`` in ``make twolane-lane-bench``

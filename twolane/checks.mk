@@ -201,7 +201,7 @@ tap-check-tests:
 # every check of the tap and each bad input, one verdict line each
 HIER_CHECKS := tap-flat-timing tap-flat-timing-bad tap-added-drop tap-added-drop-bad tap-vt-mix tap-vt-mix-bad \
 	tap-scan-chains tap-full-scan tap-full-scan-bad tap-scan-shift tap-scan-shift-bad tap-reset-x tap-reset-x-bad \
-	tap-memory-arrivals tap-memory-arrivals-bad tap-check-tests
+	tap-reset-x-bad-lane1 tap-memory-arrivals tap-memory-arrivals-bad tap-check-tests
 
 tap-checks:
 	@mkdir -p $(HIER)

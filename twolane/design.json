@@ -40,7 +40,8 @@
     ],
     "inc": [],
     "data": [
-      "build/twolane/src/tests/cases"
+      "build/twolane/src/tests/cases",
+      "tests/twolane/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -54,7 +55,7 @@
       "+test=flat +cases=build/twolane/src/tests/cases",
       "+test=reset_stall +cases=build/twolane/src/tests/cases",
       "+test=reset_mid +cases=build/twolane/src/tests/cases",
-      "+test=extremes +cases=build/twolane/src/tests/cases",
+      "+test=extremes +cases=tests/twolane/cases",
       "+test=random +seed=7 +stall=15 +cases=build/twolane/src/tests/cases",
       "+test=random +seed=2 +stall=35 +cases=build/twolane/src/tests/cases"
     ]
