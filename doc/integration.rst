@@ -243,13 +243,14 @@ array offset 25.0 µm, first row at 25 µm), and there its own drop is 2.43%
 on VDD and 1.71% on VSS (``runs/grade-power-grid.rst``). At 1.5 GHz the chip's own drop grows to 0.40%
 on VDD and 0.83% on VSS, which the grade leaves it.
 
-The two-lane tap of release 2.0 is planned at about 1.7 times release 1.0's
-power on about 1.3 times its area, so each feed point carries about 1.3
-times the current. The chip's share then grows to about 0.49% on VDD and
-1.01% on VSS. The tap keeps 2.51% and 1.99% for its own grids, which the
-top and its two lane blocks share (the specification's section The two-lane
-tap (release 2.0)). These figures are estimates until the first full pass
-of release 2.0 measures its power and drop.
+The two-lane tap of release 2.0 draws 215.6 mW at TT on its bounding
+rectangle of 64,945 µm² (first full pass, layouts of commit d41cc94),
+1.36 times release 1.0's power on 1.33 times its area. Each feed point
+carries 1.02 times release 1.0's current, and the chip's share grows to
+0.37% on VDD and 0.77% on VSS. The tap keeps 2.63% and 2.23% for its own
+grids. Each lane block takes 0.3% on both rails and the top 2.3% on VDD
+and 1.9% on VSS (the specification's section The two-lane tap
+(release 2.0)).
 
 Clock, reset and scan
 =====================

@@ -1420,25 +1420,30 @@ signals stay on M2 to M7.
 The 3% static drop on each rail is shared three ways, because the drops add:
 the chip's grid up to the feed points, the top's grid, and each block's own
 grid. The chip's share grows with the current that each feed point carries,
-which is the tap's power over its area. At about 1.7 times release 1.0's power
-on about 1.3 times its area the chip keeps about 0.49% on VDD and 1.01% on
-VSS. That leaves the tap 2.51% on VDD and 1.99% on VSS.
+which is the tap's power over its area. The first full pass (layouts of
+commit d41cc94) measured 215.6 mW at TT on the tap's bounding rectangle of
+322.434 by 201.420 µm (64,945 µm²). That is 1.36 times release 1.0's power
+on 1.33 times its area, so each feed point carries 1.02 times release 1.0's
+current. The chip's 0.36% on VDD and 0.75% on VSS at release 1.0's current
+(integration notes, section Power) grow to 0.37% and 0.77%, which leaves the
+tap 2.63% on VDD and 2.23% on VSS. Each block keeps 0.3% on both rails and
+the top 2.3% on VDD and 1.9% on VSS, which stay within the tap's share when
+added.
 
 =========  ==========  ==========  ==============================
 share      VDD         VSS         bound by
 =========  ==========  ==========  ==============================
-chip       0.49%       1.01%       integration notes
-top        1.90%       1.39%       sign-off's ir (VDD), the rail check (VSS)
-block      0.60%       0.60%       sign-off's ir at the block
-tap        2.51%       1.99%       the added-drop check
+chip       0.37%       0.77%       integration notes
+top        2.30%       1.90%       sign-off's ir (VDD), the rail check (VSS)
+block      0.30%       0.30%       sign-off's ir at the block
+tap        2.63%       2.23%       the added-drop check
 =========  ==========  ==========  ==============================
 
 The top's analysis counts each block with its own run's power at its pins. The
 added-drop check adds each block's own drop to the top's drop at that block's
 M8 pins, rail by rail at the least favourable alignment, and compares the sum
-with the tap's share. These shares rest on estimates of power and area, so
-they are set again from the first full pass, never adding to more than 3% less
-the chip's share.
+with the tap's share. The shares are set again whenever the tap's power or
+area changes, never adding to more than 3% less the chip's share.
 
 Clock
 -----

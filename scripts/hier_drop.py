@@ -14,8 +14,8 @@ import sys
 from rail_drop import Unreadable, read_drop
 
 RAILS = ("VDD", "VSS")
-SHARES = {"VDD": 2.51, "VSS": 1.99}
-TOP_BOUNDS = {"VSS": 1.39}
+SHARES = {"VDD": 2.63, "VSS": 2.23}
+TOP_BOUNDS = {"VSS": 1.9}
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 
 

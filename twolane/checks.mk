@@ -100,14 +100,17 @@ tap-added-drop:
 	python3 scripts/hier_drop.py $(HIER_BLOCK_SIGNOFF) $(HIER_TOP_SIGNOFF) $(HIER_TOP_DEF) > $(HIER)/added_drop.rpt; \
 		status=$$?; cat $(HIER)/added_drop.rpt; exit $$status
 
-# a copy of the block's run whose own drop is 2.6% on each rail must fail
+# A copy of the block's run whose own drop is 2.7% on each rail must fail on both rails.
+# The drop alone is over the tap's whole share, so the top's own drop cannot decide the verdict.
 tap-added-drop-bad:
 	@mkdir -p $(HIER)/drop_bad
-	python3 tests/hier/bad_drop.py $(HIER_BLOCK_SIGNOFF) $(HIER)/drop_bad/block 2.6
+	python3 tests/hier/bad_drop.py $(HIER_BLOCK_SIGNOFF) $(HIER)/drop_bad/block 2.7
 	python3 scripts/hier_drop.py $(HIER)/drop_bad/block $(HIER_TOP_SIGNOFF) $(HIER_TOP_DEF) > $(HIER)/drop_bad/added_drop.rpt; \
 		status=$$?; cat $(HIER)/drop_bad/added_drop.rpt; \
-		if [ $$status != 1 ] || ! grep -q "^FAIL  VDD: .*above the tap's share" $(HIER)/drop_bad/added_drop.rpt; then \
-			echo "FAIL  tap-added-drop-bad: a block dropping 2.6% passed (exit $$status)"; exit 1; fi
+		if [ $$status != 1 ] || [ $$(grep -c -E '^(VDD|VSS) +2\.7000 .* FAIL$$' $(HIER)/drop_bad/added_drop.rpt) != 2 ] \
+			|| ! grep -q "^FAIL  VDD: .*above the tap's share" $(HIER)/drop_bad/added_drop.rpt \
+			|| ! grep -q "^FAIL  VSS: .*above the tap's share" $(HIER)/drop_bad/added_drop.rpt; then \
+			echo "FAIL  tap-added-drop-bad: a block dropping 2.7% passed (exit $$status)"; exit 1; fi
 
 # threshold classes and typical leakage over the top and both blocks
 tap-vt-mix:

@@ -89,15 +89,24 @@ class DropTest(unittest.TestCase):
         status, text = self.check(0.2, 1.8, 1.2)
         self.assertEqual(status, 0, text)
 
+    def test_locked_limits(self):
+        status, text = self.check(0.3, 2.3, 1.9)
+        self.assertEqual(status, 0, text)
+
     def test_vdd_above_share(self):
-        status, text = self.check(0.7, 1.9, 1.2)
+        status, text = self.check(0.3, 2.34, 1.2)
         self.assertEqual(status, 1)
-        self.assertIn("VDD: 2.6000% added at the blocks, above the tap's share of 2.51%", text)
+        self.assertIn("VDD: 2.6400% added at the blocks, above the tap's share of 2.63%", text)
+
+    def test_vss_above_share(self):
+        status, text = self.check(0.4, 1.8, 1.85)
+        self.assertEqual(status, 1)
+        self.assertIn("VSS: 2.2500% added at the blocks, above the tap's share of 2.23%", text)
 
     def test_top_vss_bound(self):
-        status, text = self.check(0.2, 1.8, 1.4)
+        status, text = self.check(0.2, 1.8, 1.95)
         self.assertEqual(status, 1)
-        self.assertIn("VSS of the top alone: 1.4000%, above 1.39%", text)
+        self.assertIn("VSS of the top alone: 1.9500%, above 1.90%", text)
 
     def test_missing_block_rows(self):
         status, text = self.check(0.2, 1.8, 1.2, blocks=1)
