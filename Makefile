@@ -12,6 +12,7 @@ include eco/equiv.mk
 include eco/eco2.mk
 include twolane/sources.mk
 include twolane/lane.mk twolane/tap.mk twolane/checks.mk tools/twolane_checks.mk tools/twolane_hier.mk
+-include twolane/handoff.mk
 include tools/eco_bench.mk
 include tools/top_bench.mk
 include grade/flow.mk
@@ -323,6 +324,7 @@ early: $(FLOW)/placed.def
 
 test-checks:
 	python3 -m unittest discover -s tests/checks -v
+	python3 -m unittest discover -s tests/signoff_verdict -v
 
 # the reference model's own tests
 model-test:
@@ -387,7 +389,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-tap || true
 	@for file in $(VERDICT_FILES) $(TWOLANE_VERDICT_FILES); do test -s $$file && cat $$file || echo "FAIL $$file missing"; done \
 		| tee build/signoff.verdicts
-	@! grep -q '^FAIL' build/signoff.verdicts
+	@! grep -q -v '^PASS ' build/signoff.verdicts
 
 # release 2.0 alone, the block first
 signoff-2lane:
@@ -396,7 +398,7 @@ signoff-2lane:
 	$(MAKE) --no-print-directory signoff-tap || true
 	@for file in $(TWOLANE_VERDICT_FILES); do test -s $$file && cat $$file || echo "FAIL $$file missing"; done \
 		| tee build/signoff-2lane.verdicts
-	@! grep -q '^FAIL' build/signoff-2lane.verdicts
+	@! grep -q -v '^PASS ' build/signoff-2lane.verdicts
 
 # one part of a level's sign-off: $(1) verdict file, $(2) level, $(3) part, $(4) command
 define verdict
@@ -463,28 +465,33 @@ signoff-grade: grade-gds grade-views
 	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,full-scan,$(MAKE) --no-print-directory grade-full-scan)
 	$(call verdicts_end,$(GRADE)/signoff.verdicts)
 
-# release 2.0 hand-off: the tap's views, the block's views and the scan chain description across
-# both levels
-tap-handoff: tap-views lane-views tap-scan-chains
-	cp $(HIER_SCAN) $(TAP_VIEWS)/sutlej_mdr_scan.txt
-	ls $(TAP_VIEWS) $(LANE_VIEWS)
+# release 2.0 hand-off: one folder of the tap's checked views, both levels' netlists, parasitics and
+# constraints, the scan chain description and the threshold mix, with its manifest
+tap-handoff: tap-handoff-folder
 
 # release 2.0, the lane block: sign-off, then the equivalence of its final netlist, its input stage's
 # unit test and its own bench
+# Sign-off exits 0 on OPEN and PARTIAL, so its line takes the verdict from sign-off's last line and
+# report rather than from its exit code. Any line but PASS fails the target.
 signoff-lane: lane-gds lane-views
 	@rm -f $(LANE)/signoff.verdicts
-	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,signoff,$(SIGNOFF) run signoff/mdr_lane_back.toml $(SIGNOFF_FLAGS))
+	$(SIGNOFF) run signoff/mdr_lane_back.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LANE)/signoff.log; \
+		line=$$(python3 scripts/signoff_verdict.py mdr_lane_back --log $(LANE)/signoff.log --report build/signoff/mdr_lane_back/report.json); \
+		echo "$${line:-FAIL mdr_lane_back signoff (no verdict read)}" >> $(LANE)/signoff.verdicts
 	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,equiv,$(MAKE) --no-print-directory twolane-equiv-lane-final)
 	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,equiv-bad,$(MAKE) --no-print-directory twolane-equiv-lane-bad twolane-equiv-final-bad)
 	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,unit-test,$(MAKE) --no-print-directory twolane-unit-test twolane-lane-bench)
-	$(call verdicts_end,$(LANE)/signoff.verdicts)
+	@cat $(LANE)/signoff.verdicts
+	@! grep -q -v '^PASS ' $(LANE)/signoff.verdicts
 
 # release 2.0, the tap: sign-off with the blocks by their views, then the project's checks of the
 # hierarchy (flat timing, added drop, Vt mix, scan, reset from X, memory clocks, each with its bad
 # input), the floorplan check and the equivalence of the top's final netlist
 signoff-tap: tap-gds tap-views lane-views
 	@rm -f $(TAP)/signoff.verdicts
-	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,signoff,$(SIGNOFF) run signoff/sutlej_mdr_2lane.toml $(SIGNOFF_FLAGS))
+	$(SIGNOFF) run signoff/sutlej_mdr_2lane.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(TAP)/signoff.log; \
+		line=$$(python3 scripts/signoff_verdict.py sutlej_mdr_2lane --log $(TAP)/signoff.log --report build/signoff/sutlej_mdr_2lane/report.json); \
+		echo "$${line:-FAIL sutlej_mdr_2lane signoff (no verdict read)}" >> $(TAP)/signoff.verdicts
 	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,floorplan,$(MAKE) --no-print-directory tap-check-floorplan)
 	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,equiv,$(MAKE) --no-print-directory twolane-equiv-tap-final)
 	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,equiv-bad,$(MAKE) --no-print-directory twolane-equiv-tap-bad)
@@ -492,7 +499,8 @@ signoff-tap: tap-gds tap-views lane-views
 	-$(MAKE) --no-print-directory tap-checks
 	@test -s $(HIER)/checks.verdicts && sed 's/^\([A-Z]*\) /\1 sutlej_mdr_2lane /' $(HIER)/checks.verdicts >> $(TAP)/signoff.verdicts \
 		|| echo "FAIL sutlej_mdr_2lane hierarchy checks (no verdicts)" >> $(TAP)/signoff.verdicts
-	$(call verdicts_end,$(TAP)/signoff.verdicts)
+	@cat $(TAP)/signoff.verdicts
+	@! grep -q -v '^PASS ' $(TAP)/signoff.verdicts
 
 clean:
 	rm -rf $(FLOW)

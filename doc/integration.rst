@@ -407,3 +407,219 @@ some cells of the flat netlist differently where their load is below the
 first index of their table (AO32x1 at 0.53 fF, 5.5 ps slower), which put
 6.75 ps between the flat and Liberty hold slack at ``m_axis_tready`` at SS.
 A chip that times the block flat in another timer should allow for that.
+
+The two-lane tap (release 2.0)
+==============================
+
+Release 2.0 (level ``sutlej_mdr_2lane``) is the tap at two lanes, module
+``sutlej_mdr`` at ``LANES = 2``. It is built as a hierarchy, in which the
+top places the hardened lane block ``mdr_lane_back`` twice, as
+``lane[0].back`` and ``lane[1].back``. A chip places the tap as one hard block, with release
+1.3's ports, clock and modes and a latency of 41 cycles (interface
+specification). The figures in this section come from the layouts of
+commit d41cc94.
+
+Hand-off views of the two-lane tap
+----------------------------------
+
+``make tap-handoff`` writes the hand-off into ``build/twolane/handoff/``.
+Its ``manifest.txt`` gives each file's content, corner or mode, the target
+that made it, its size and its SHA-256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - file
+     - content
+     - corner or mode
+   * - ``sutlej_mdr.gds``
+     - layout of the tap with the kit's cells and both blocks merged in. The
+       memories are empty cells, as in release 1.0.
+     - all
+   * - ``sutlej_mdr.lef``
+     - abstract of the L: outline, obstructions and every pin (see Outline
+       and pins of the tap)
+     - all
+   * - ``sutlej_mdr_ss.lib``
+     - timing model of the tap with both blocks inside, with the clock
+       insertion delay in its arcs
+     - functional, SS
+   * - ``sutlej_mdr_ff.lib``
+     - as above
+     - functional, FF
+   * - ``sutlej_mdr_shift_ss.lib``
+     - timing model of the tester's mode, with ``scan_en`` arcs
+     - shift, SS
+   * - ``sutlej_mdr_shift_ff.lib``
+     - as above
+     - shift, FF
+   * - ``sutlej_mdr.v``
+     - final netlist of the top without fill and tap cells, the blocks as
+       instances of ``mdr_lane_back``
+     - all
+   * - ``sutlej_mdr.spef``
+     - parasitics of the top's final database
+     - all (one extraction)
+   * - ``sutlej_mdr_func.sdc``
+     - the top's constraints as timed behind the built tree, with the port
+       budgets
+     - functional
+   * - ``sutlej_mdr_shift.sdc``
+     - as above
+     - shift
+   * - ``mdr_lane_back.v``
+     - final netlist of the lane block without fill and tap cells
+     - all
+   * - ``mdr_lane_back.spef``
+     - parasitics of the block's final database, read once for each
+       instance
+     - all (one extraction)
+   * - ``mdr_lane_back_func.sdc``
+     - the block's constraints as timed behind its own tree, written from
+       its final database as the top's are
+     - functional
+   * - ``mdr_lane_back_shift.sdc``
+     - as above
+     - shift
+   * - ``sutlej_mdr_scan.txt``
+     - the scan chains across both levels (see Clock and scan of the tap)
+     - shift
+   * - ``sutlej_mdr_vt_leakage.rpt``
+     - cells and leakage by threshold class over the top and both blocks
+     - TT
+   * - ``manifest.txt``
+     - the list of these files
+     - all
+
+A chip can time the tap flat from both netlists, with ``sutlej_mdr.spef``
+at the top and ``mdr_lane_back.spef`` under each block instance. The SDC files
+name the register that their port budgets count from.
+
+Every Liberty view of both levels is written in a session with only its
+corner loaded, so the fast views carry fast delays only. They are written
+from the mode's constraints without ``set_driving_cell``, so a chip's own
+drivers are not counted twice.
+
+Each file is checked before it is copied into the folder, and each check
+fails on a bad input (``make tap-handoff-bad``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - target
+     - check
+     - result
+   * - ``make tap-gds-check``
+     - The block's cell in the GDS holds the same shapes and cell instances
+       as the block's own GDS, at both places of the top's DEF. No placed
+       cell is empty except the memories.
+     - 245,094 shapes and 374,470 cell instances, at (207.792, 8.640) and
+       (207.792, 69.120) µm. Fails on a copy with the block's cell emptied.
+   * - ``make tap-abstract-notch``
+     - Release 1.0's trial top with the abstract and a ``fakeram_256x64``
+       0.5 µm inside the notch, and a routed net to every signal pin.
+     - The memory is clear of every obstruction, and 218 of 218 pins are
+       routed with 0 router violations. Fails with M4 obstructed over the
+       notch.
+   * - ``make tap-views-check``
+     - The trial top timed with the tap as its Liberty view and as its
+       netlist and SPEF, both blocks as their Liberty views of the same mode
+       and corner. Worst setup and hold slack at every timed port (216 in
+       each mode), in both modes at SS and FF, within 6 ps.
+     - The largest difference is 1.44 ps (SS setup at ``s_axis_tdata[94]``).
+       The Liberty hold slack is at most 1.13 ps more optimistic than flat.
+       Fails with the FF view read at SS.
+
+The leakage in ``sutlej_mdr_vt_leakage.rpt`` is the kit's Liberty leakage
+at TT: for each cell, the mean over the logic states that its TT view
+lists, summed over the instances of the top and of both blocks. Fill and
+tap cells have no Liberty view and are not counted, nor are the memories,
+which have no threshold class. The threshold mix is judged over the whole tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - share of cells
+     - leakage at TT
+     - share of leakage
+   * - SLVT
+     - 11,467
+     - 7.9%
+     - 152.6 µW
+     - 68.1%
+   * - LVT
+     - 28,051
+     - 19.2%
+     - 55.0 µW
+     - 24.5%
+   * - RVT
+     - 106,240
+     - 72.9%
+     - 16.6 µW
+     - 7.4%
+   * - all
+     - 145,758
+     -
+     - 224.1 µW
+     -
+
+Outline and pins of the tap
+---------------------------
+
+The tap is an L: a bounding rectangle of 322.434 by 201.420 µm with its
+top-right corner, from (193.482, 130.950) to (322.434, 201.420) µm, left
+out for the aligner's frame stores. The abstract obstructs (0, 0) to
+(322.434, 130.950) and (0, 130.950) to (193.482, 201.420) µm on every
+layer up to M9 and on the OVERLAP layer, with one opening on M4 from
+x = 193.386 to 193.482 µm and y = 145.032 to 199.488 µm, where the
+``s_axis_*`` pins end 0.096 µm short of the notch's edge. The notch is free
+on every layer. As for release 1.0, the top must read a copy of the
+technology LEF with the OVERLAP layer enabled (see Footprint).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+   * - ``s_axis_*`` (100 pins)
+     - the notch's inner vertical edge (x = 193.482 µm), from y = 145.1 to
+       199.4 µm
+     - M4
+   * - ``m_axis_*`` (83 pins)
+     - the bottom edge, from x = 203.6 to 318.5 µm
+     - M5
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - the left edge, from y = 87.2 to 156.2 µm
+     - M4
+   * - ``VDD``, ``VSS``
+     - straps over the whole L, 2 µm wide at a 10.8 µm pitch (29 of VDD,
+       30 of VSS)
+     - M9
+
+Clock and scan of the tap
+-------------------------
+
+``clk`` reaches the tap's registers after a mean of about 347 ps at SS (322
+to 372 ps, early to late with OCV) and 207 ps at FF (193 to 221 ps),
+measured at the reference register of the views' constraints in the trial
+top of ``make tap-views-check``. The top's tree reaches each block's
+``clk`` pin earlier than the top's registers by the block's own insertion
+delay, so that the blocks' registers are clocked with the top's. The
+Liberty views carry the insertion delay in their arcs, so a chip needs no
+latency of its own for the tap. The port budgets are release 1.0's (see
+Clock, reset and scan).
+
+The shift mode is release 1.0's: ``clk`` at 100 MHz, ``rst_n`` held at 1
+and ``scan_en`` a tester input. There are 16 chains, 8 of 1,626 flops and
+8 of 1,627 (26,024 flops), from ``scan_in[i]`` to ``scan_out[i]``, so a load
+or an unload takes 1,627 shifts. Chain i passes through segment i mod 8 of
+``lane[0].back`` for i below 8 and of ``lane[1].back`` for the others, with
+flops of the top before and after the segment. ``sutlej_mdr_scan.txt``
+keeps the format of the Scan chain description, names a block's flop as
+``INSTANCE/FLOP`` and gives the SHA-256 of the top's netlist followed by
+the block's.
