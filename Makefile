@@ -334,18 +334,59 @@ model-test:
 bench:
 	$(SIGNOFF) run signoff/sutlej_mdr.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
-# release 1.0's flow and the grade's run side by side, then the checks, with release 1.1's proof beside
-# release 1.3's stage
-ci:
-	$(MAKE) --no-print-directory -j3 eco grade-eco lane-ci
-	$(MAKE) --no-print-directory -j2 ci-released tap-ci
-	$(MAKE) --no-print-directory -j2 eco-proof eco2-ci
-	$(MAKE) --no-print-directory grade-gate grade-early grade-equiv tap-check-tests
+# ci: the sources once, then the streams below side by side, the block and the tap first
+# Each stream runs its goals in order in a make of its own with -j1, because several goal lists
+# read files that an earlier goal in the list writes. A file that two streams need is built by a
+# stream that both depend on. At most three layout flows run at once, as the tap waits for the block.
+CI_JOBS ?= 5
 
-ci-released:
-	$(MAKE) --no-print-directory names model-test unit-test test-checks bench abstract-check memory-clocks flow-gate \
-		check-floorplan early equiv eco-test eco-bench metal-eco metal-eco-gate eco-cases-netlist \
-		$(ECO)/synth/synth.v
+.PHONY: ci-lane-flow ci-tap ci-lane ci-flow ci-eco-synth ci-eco-proof ci-eco2 ci-eco2-proof ci-eco2-early ci-grade ci-tests
+
+ci:
+	$(MAKE) --no-print-directory eco-sources twolane-sources grade-sources
+	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-tap ci-lane ci-eco2-proof ci-eco-proof ci-released ci-eco2-early \
+		ci-grade ci-tests
+
+# release 2.0
+ci-lane-flow:
+	$(MAKE) --no-print-directory -j1 lane-eco lane-views
+
+ci-tap: ci-lane-flow
+	$(MAKE) --no-print-directory -j1 tap-ci
+
+ci-lane: ci-lane-flow
+	$(MAKE) --no-print-directory -j1 lane-ci
+
+# release 1.0's flow, release 1.1's metal-only stage and synthesis, release 1.3's stage
+ci-flow:
+	$(MAKE) --no-print-directory -j1 eco metal-eco
+
+ci-eco-synth:
+	$(MAKE) --no-print-directory -j1 $(ECO)/synth/synth.v
+
+ci-eco-proof: ci-flow ci-eco-synth
+	$(MAKE) --no-print-directory -j1 eco-proof
+
+ci-eco2: ci-flow
+	$(MAKE) --no-print-directory -j1 metal-eco2 metal-eco2-gate
+
+ci-eco2-proof: ci-eco2 ci-eco-synth
+	$(MAKE) --no-print-directory -j1 eco2-proof
+
+ci-eco2-early: ci-eco2
+	$(MAKE) --no-print-directory -j1 eco2-early
+
+ci-released: ci-flow ci-eco-synth
+	$(MAKE) --no-print-directory -j1 bench abstract-check memory-clocks flow-gate check-floorplan early equiv eco-bench \
+		metal-eco-gate eco-cases-netlist
+
+# release 1.2
+ci-grade:
+	$(MAKE) --no-print-directory -j1 grade-eco grade-gate grade-early grade-equiv
+
+# checks that need no layout
+ci-tests:
+	$(MAKE) --no-print-directory -j1 names model-test unit-test test-checks eco-test tap-check-tests
 
 # release 2.0 in CI: the block's flow and views, its early look and gate, the unit test and bench of
 # the block, and the equivalence of its final netlist; then the tap's flow with its early look,
