@@ -52,7 +52,7 @@ blocks stand in the short leg under the notch, `lane[0].back` above
 | figure | `mdr_lane_back` | `sutlej_mdr_2lane` |
 |---|---|---|
 | sign-off | SIGNOFF PASS, 26 passed | SIGNOFF FAIL, 28 passed, ir open |
-| cells: synthesized, final | 27,180, 29,582 | 72,778, 86,594 (126,897 synthesized over both levels) |
+| cells: synthesized, final | 27,180 (synthesis report and sign-off's record alike), 29,582 | 72,778 after synthesis (the synthesis report of the d41cc94 build, which counts the 12 memories and the two block instances), 72,764 standard cells in sign-off's record of that netlist, 86,594 final, and 126,897 over both levels in sign-off's count without buffers and ties |
 | outline, utilization | 112.32 by 58.32 µm, 67.1% | 322.434 by 201.420 µm, 64.0% |
 | setup at SS, hold at FF (sign-off) | +16.8 ps, +6.0 ps | +7.7 ps, +5.1 ps |
 | flat timing of the tap, setup and hold | | +4.89 ps, +2.22 ps; Liberty within 2.77 ps |
