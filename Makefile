@@ -448,7 +448,16 @@ endef
 
 define verdicts_end
 	@cat $(1)
-	@! grep -q '^FAIL' $(1)
+	@! grep -q -v '^PASS ' $(1)
+endef
+
+# sign-off's line of a level: $(1) verdict file, $(2) level, $(3) configuration and its options
+# Sign-off exits 0 on OPEN and PARTIAL, so the line takes the verdict from sign-off's last line and
+# report rather than from its exit code.
+define signoff_verdict
+	$(SIGNOFF) run $(3) $(SIGNOFF_FLAGS) 2>&1 | tee $(dir $(1))signoff.log; \
+		line=$$(python3 scripts/signoff_verdict.py $(2) --log $(dir $(1))signoff.log --report build/signoff/$(2)/report.json); \
+		echo "$${line:-FAIL $(2) signoff (no verdict read)}" >> $(1)
 endef
 
 # release 1.0: sign-off of the final design, then the project's own checks of its netlist
@@ -456,7 +465,7 @@ endef
 # sign-off line stays apart from the lines that call make, which run even under make -n.
 signoff-1.0: gds views
 	@rm -f $(FLOW)/signoff.verdicts
-	$(call verdict,$(FLOW)/signoff.verdicts,sutlej_mdr,signoff,$(SIGNOFF) run signoff/sutlej_mdr.toml $(SIGNOFF_FLAGS))
+	$(call signoff_verdict,$(FLOW)/signoff.verdicts,sutlej_mdr,signoff/sutlej_mdr.toml)
 	$(call verdict,$(FLOW)/signoff.verdicts,sutlej_mdr,vt-mix,$(MAKE) --no-print-directory vt-mix)
 	$(call verdict,$(FLOW)/signoff.verdicts,sutlej_mdr,memory-clocks,$(MAKE) --no-print-directory memory-clocks)
 	$(call verdict,$(FLOW)/signoff.verdicts,sutlej_mdr,worst-paths,$(MAKE) --no-print-directory worst-paths)
@@ -473,7 +482,7 @@ signoff-1.0: gds views
 # chains and full scan, which fails on the four flags
 signoff-eco: metal-eco eco-sources $(ECO)/synth/synth.v eco-views
 	@rm -f $(ECO)/signoff.verdicts
-	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,signoff,$(SIGNOFF) run signoff/sutlej_mdr_eco.toml $(SIGNOFF_FLAGS))
+	$(call signoff_verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,signoff/sutlej_mdr_eco.toml)
 	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,vt-mix,python3 scripts/vt_mix.py $(ECO)/final.def > $(ECO)/vt_mix.rpt && cat $(ECO)/vt_mix.rpt)
 	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,memory-clocks,$(MAKE) --no-print-directory eco-memory-clocks)
 	$(call verdict,$(ECO)/signoff.verdicts,sutlej_mdr_eco,worst-paths,python3 scripts/worst_paths.py build/signoff/sutlej_mdr_eco/timing > $(ECO)/worst_paths.rst)
@@ -492,7 +501,7 @@ signoff-eco: metal-eco eco-sources $(ECO)/synth/synth.v eco-views
 # the rail drop of VSS on sign-off's own figures among them
 signoff-grade: grade-gds grade-views
 	@rm -f $(GRADE)/signoff.verdicts
-	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,signoff,$(SIGNOFF) run signoff/sutlej_mdr_1p5g.toml -D build=$(GRADE) $(SIGNOFF_FLAGS))
+	$(call signoff_verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,signoff/sutlej_mdr_1p5g.toml -D build=$(GRADE))
 	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,vss-drop,python3 scripts/rail_drop.py build/signoff/sutlej_mdr_1p5g)
 	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,vt-mix,$(MAKE) --no-print-directory grade-vt-mix)
 	$(call verdict,$(GRADE)/signoff.verdicts,sutlej_mdr_1p5g,memory-clocks,$(MAKE) --no-print-directory grade-memory-clocks)
@@ -512,13 +521,9 @@ tap-handoff: tap-handoff-folder
 
 # release 2.0, the lane block: sign-off, then the equivalence of its final netlist, its input stage's
 # unit test and its own bench
-# Sign-off exits 0 on OPEN and PARTIAL, so its line takes the verdict from sign-off's last line and
-# report rather than from its exit code. Any line but PASS fails the target.
 signoff-lane: lane-gds lane-views
 	@rm -f $(LANE)/signoff.verdicts
-	$(SIGNOFF) run signoff/mdr_lane_back.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LANE)/signoff.log; \
-		line=$$(python3 scripts/signoff_verdict.py mdr_lane_back --log $(LANE)/signoff.log --report build/signoff/mdr_lane_back/report.json); \
-		echo "$${line:-FAIL mdr_lane_back signoff (no verdict read)}" >> $(LANE)/signoff.verdicts
+	$(call signoff_verdict,$(LANE)/signoff.verdicts,mdr_lane_back,signoff/mdr_lane_back.toml)
 	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,equiv,$(MAKE) --no-print-directory twolane-equiv-lane-final)
 	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,equiv-bad,$(MAKE) --no-print-directory twolane-equiv-lane-bad twolane-equiv-final-bad)
 	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,unit-test,$(MAKE) --no-print-directory twolane-unit-test twolane-lane-bench)
@@ -530,9 +535,7 @@ signoff-lane: lane-gds lane-views
 # input), the floorplan check and the equivalence of the top's final netlist
 signoff-tap: tap-gds tap-views lane-views
 	@rm -f $(TAP)/signoff.verdicts
-	$(SIGNOFF) run signoff/sutlej_mdr_2lane.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(TAP)/signoff.log; \
-		line=$$(python3 scripts/signoff_verdict.py sutlej_mdr_2lane --log $(TAP)/signoff.log --report build/signoff/sutlej_mdr_2lane/report.json); \
-		echo "$${line:-FAIL sutlej_mdr_2lane signoff (no verdict read)}" >> $(TAP)/signoff.verdicts
+	$(call signoff_verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,signoff/sutlej_mdr_2lane.toml)
 	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,floorplan,$(MAKE) --no-print-directory tap-check-floorplan)
 	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,equiv,$(MAKE) --no-print-directory twolane-equiv-tap-final)
 	$(call verdict,$(TAP)/signoff.verdicts,sutlej_mdr_2lane,equiv-bad,$(MAKE) --no-print-directory twolane-equiv-tap-bad)

@@ -99,7 +99,7 @@ eco2-memory-clocks: $(ECO2)/final.odb $(FLOW)/memory_clocks_tree.rpt
 # sign-off of release 1.3, then the project's own checks on its database and netlist
 signoff-eco2: metal-eco2 eco-sources $(ECO)/synth/synth.v eco2-views
 	@rm -f $(ECO2)/signoff.verdicts
-	$(call verdict,$(ECO2)/signoff.verdicts,sutlej_mdr_eco2,signoff,$(SIGNOFF) run signoff/sutlej_mdr_eco2.toml $(SIGNOFF_FLAGS))
+	$(call signoff_verdict,$(ECO2)/signoff.verdicts,sutlej_mdr_eco2,signoff/sutlej_mdr_eco2.toml)
 	$(call verdict,$(ECO2)/signoff.verdicts,sutlej_mdr_eco2,vt-mix,python3 scripts/vt_mix.py $(ECO2)/final.def > $(ECO2)/vt_mix.rpt && cat $(ECO2)/vt_mix.rpt)
 	$(call verdict,$(ECO2)/signoff.verdicts,sutlej_mdr_eco2,memory-clocks,$(MAKE) --no-print-directory eco2-memory-clocks)
 	$(call verdict,$(ECO2)/signoff.verdicts,sutlej_mdr_eco2,worst-paths,python3 scripts/worst_paths.py build/signoff/sutlej_mdr_eco2/timing > $(ECO2)/worst_paths.rst)

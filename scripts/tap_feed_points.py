@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
+
+import numpy
 
 import feed_points
 
@@ -28,11 +31,41 @@ def read_outline(path):
     return width, height, inner[0]
 
 
+def write_window(folder, steps, window):
+    """Source files for the offsets inside a window, as feed_points.write_sources does for a whole
+    period; index.tsv maps each offset to its files."""
+    offsets = [[round(float(value), 3) for value in numpy.arange(first, last + 1e-9, step)]
+               for (first, last), step in zip((window[0:2], window[2:4]), steps)]
+    os.makedirs(folder, exist_ok=True)
+    written = {}
+    with open(os.path.join(folder, "index.tsv"), "w") as index:
+        for offset_x in offsets[0]:
+            for offset_y in offsets[1]:
+                names = []
+                for rail in feed_points.RAIL_SHIFT:
+                    points = tuple(feed_points.feeds(rail, offset_x, offset_y))
+                    if (rail, points) not in written:
+                        name = "%03d_%s" % (len(written), rail)
+                        with open(os.path.join(folder, name + ".src"), "w") as source:
+                            for x, y in points:
+                                source.write("%.3f, %.3f, %g, %g\n" % (x, y, feed_points.SOURCE_SIZE, feed_points.VOLTS[rail]))
+                        written[(rail, points)] = name
+                    names.append(written[(rail, points)])
+                index.write("%.2f\t%.2f\t%s\n" % (offset_x, offset_y, "\t".join(names)))
+    return len(written)
+
+
 def main():
     parser = argparse.ArgumentParser(description="feed points of the chip's bump array on the tap's M9 straps")
     parser.add_argument("def_file")
-    parser.add_argument("--offset", nargs=2, type=float, required=True, metavar=("X", "Y"))
+    parser.add_argument("--offset", nargs=2, type=float, metavar=("X", "Y"))
     parser.add_argument("--vss-offset", nargs=2, type=float, metavar=("X", "Y"))
+    parser.add_argument("--sources", metavar="DIR", help="write the drop analysis's source files for every alignment")
+    parser.add_argument("--step", nargs=2, type=float, default=(0.9, 1.0), metavar=("X", "Y"))
+    parser.add_argument("--rank", metavar="LOG", help="rank the alignments written to --sources by the analysis log")
+    parser.add_argument("--keep", type=int, default=12)
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "X1", "Y0", "Y1"),
+                        help="search only these offsets, for a finer step around a worst alignment")
     args = parser.parse_args()
 
     width, height, (notch_x, notch_y) = read_outline(args.def_file)
@@ -41,6 +74,26 @@ def main():
     feed_points.NOTCH_X = notch_x
     feed_points.NOTCH_Y = notch_y
     feed_points.LAID.update(feed_points.read_straps(args.def_file))
+    if args.sources and args.rank:
+        table = feed_points.rank(args.sources, args.rank)
+        print("%d alignments" % len(table))
+        print("%8s %8s %8s %8s" % ("x um", "y um", "VDD %", "VSS %"))
+        for rail, column in (("VDD", 0), ("VSS", 1)):
+            worst = max(table, key=lambda entry: entry[3][column])
+            print("worst %s at %.2f %.2f: %.3f%%" % (rail, worst[1], worst[2], worst[3][column]))
+        for worst, offset_x, offset_y, drops in table[:args.keep]:
+            print("%8.2f %8.2f %8.3f %8.3f" % (offset_x, offset_y, *drops))
+        return 0
+    if args.sources and args.window:
+        count = write_window(args.sources, args.step, args.window)
+        print("%d source files in the window, x step %g um, y step %g um" % (count, *args.step))
+        return 0
+    if args.sources:
+        count = feed_points.write_sources(args.sources, *args.step)
+        print("%d source files, x step %g um, y step %g um" % (count, *args.step))
+        return 0
+    if args.offset is None:
+        parser.error("give --offset, --sources or --rank")
     print(feed_points.sources_toml({"VDD": args.offset, "VSS": args.vss_offset or args.offset}))
     return 0
 

@@ -178,3 +178,31 @@ $(TAP)/memory_clocks_final.rpt: $(TAP)/final.odb scripts/memory_clocks.tcl flow/
 
 tap-memory-clocks: $(TAP)/memory_clocks_final.rpt
 	@cat $<
+
+# least favourable alignment of the chip's bump array over the tap, by the flow's own drop analysis
+# at the workload's power of the last whole sign-off runs, each block at its own run's power
+# The rows are searched in steps of TAP_FEED_STEP_Y, then around each rail's worst in steps of
+# 0.1 um, in four sessions side by side.
+TAP_FEED := $(TAP)/feed_alignment
+TAP_FEED_STEP_X ?= 0.9
+TAP_FEED_STEP_Y ?= 1.0
+TAP_FEED_POWER ?= build/signoff/sutlej_mdr_2lane/power/instances.tsv
+TAP_FEED_BLOCK ?= build/signoff/mdr_lane_back/report.json
+TAP_FEED_ENV = DROP_DB=$(TAP)/final.odb INSTANCE_POWER=$(TAP_FEED_POWER) \
+	BLOCK_POWER=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"] / 1e3)' $(TAP_FEED_BLOCK))
+
+define tap_feed_search
+	rm -rf $(1) && mkdir -p $(1)
+	python3 scripts/tap_feed_points.py $(TAP)/final.def --sources $(1) $(2)
+	for shard in 0 1 2 3; do \
+		$(TAP_ENV) $(TAP_FEED_ENV) FEED_SOURCES=$(1) DROP_SHARDS=4 DROP_SHARD=$$shard \
+			$(LAYOUT_NARROW) flow/twolane/drop_analysis.tcl > $(1)/shard$$shard.log 2>&1 & \
+	done; status=0; for job in 1 2 3 4; do wait -n || status=1; done; \
+		if [ $$status != 0 ]; then tail -5 $(1)/shard*.log; exit 1; fi
+	cat $(1)/shard*.log > $(1).log
+	python3 scripts/tap_feed_points.py $(TAP)/final.def --sources $(1) --rank $(1).log > $(1).rpt
+endef
+
+tap-feed-alignment: $(TAP)/final.odb $(TAP)/final.def
+	$(call tap_feed_search,$(TAP_FEED),--step $(TAP_FEED_STEP_X) $(TAP_FEED_STEP_Y))
+	@cat $(TAP_FEED).rpt

@@ -1,4 +1,5 @@
 import os
+import sys
 
 import pya
 
@@ -32,7 +33,9 @@ layout.read(os.environ["LAYOUT_DEF"], options)
 # the block must come in drawn, not as its abstract
 lane = layout.cell("mdr_lane_back")
 if lane is None or lane.is_empty() or lane.child_cells() == 0:
-    raise SystemExit("mdr_lane_back is missing or empty in the merged layout")
+    # the batch run exits 0 on a SystemExit with a message, so the code is given alone
+    print("mdr_lane_back is missing or empty in the merged layout", file=sys.stderr)
+    sys.exit(1)
 
 layout.write(os.path.join(build, "final.gds"))
 print("wrote %s with %d cells, mdr_lane_back with %d child cells" % (
