@@ -31,9 +31,34 @@ def read_outline(path):
     return width, height, inner[0]
 
 
-def write_window(folder, steps, window):
-    """Source files for the offsets inside a window, as feed_points.write_sources does for a whole
-    period; index.tsv maps each offset to its files."""
+def rank(folder, log):
+    """Each alignment's drop on each rail from the analysis log, highest first; None for a rail
+    that was not searched."""
+    drops = {}
+    current = None
+    with open(log) as text:
+        for line in text:
+            if line.startswith("alignment "):
+                current = line.split()[1]
+            elif line.startswith("Percentage drop") and current:
+                drops[current] = float(line.split(":")[1].split()[0])
+                current = None
+    table = []
+    with open(os.path.join(folder, "index.tsv")) as index:
+        for line in index:
+            offset_x, offset_y, *names = line.split()
+            missing = [name for name in names if name != "-" and name not in drops]
+            if missing:
+                raise SystemExit("no drop for %s in %s" % (", ".join(missing), log))
+            values = [None if name == "-" else drops[name] for name in names]
+            table.append((max(value for value in values if value is not None), float(offset_x), float(offset_y), values))
+    table.sort(key=lambda entry: -entry[0])
+    return table
+
+
+def write_window(folder, steps, window, rails):
+    """Source files of the given rails for the offsets inside a window, as feed_points.write_sources
+    does for a whole period; index.tsv maps each offset to its files, '-' for a rail left out."""
     offsets = [[round(float(value), 3) for value in numpy.arange(first, last + 1e-9, step)]
                for (first, last), step in zip((window[0:2], window[2:4]), steps)]
     os.makedirs(folder, exist_ok=True)
@@ -43,6 +68,9 @@ def write_window(folder, steps, window):
             for offset_y in offsets[1]:
                 names = []
                 for rail in feed_points.RAIL_SHIFT:
+                    if rail not in rails:
+                        names.append("-")
+                        continue
                     points = tuple(feed_points.feeds(rail, offset_x, offset_y))
                     if (rail, points) not in written:
                         name = "%03d_%s" % (len(written), rail)
@@ -64,6 +92,8 @@ def main():
     parser.add_argument("--step", nargs=2, type=float, default=(0.9, 1.0), metavar=("X", "Y"))
     parser.add_argument("--rank", metavar="LOG", help="rank the alignments written to --sources by the analysis log")
     parser.add_argument("--keep", type=int, default=12)
+    parser.add_argument("--rail", action="append", choices=sorted(feed_points.RAIL_SHIFT),
+                        help="with --window, write this rail's files only")
     parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "X1", "Y0", "Y1"),
                         help="search only these offsets, for a finer step around a worst alignment")
     args = parser.parse_args()
@@ -75,17 +105,19 @@ def main():
     feed_points.NOTCH_Y = notch_y
     feed_points.LAID.update(feed_points.read_straps(args.def_file))
     if args.sources and args.rank:
-        table = feed_points.rank(args.sources, args.rank)
+        table = rank(args.sources, args.rank)
         print("%d alignments" % len(table))
         print("%8s %8s %8s %8s" % ("x um", "y um", "VDD %", "VSS %"))
         for rail, column in (("VDD", 0), ("VSS", 1)):
-            worst = max(table, key=lambda entry: entry[3][column])
-            print("worst %s at %.2f %.2f: %.3f%%" % (rail, worst[1], worst[2], worst[3][column]))
+            searched = [entry for entry in table if entry[3][column] is not None]
+            if searched:
+                worst = max(searched, key=lambda entry: entry[3][column])
+                print("worst %s at %.2f %.2f: %.3f%%" % (rail, worst[1], worst[2], worst[3][column]))
         for worst, offset_x, offset_y, drops in table[:args.keep]:
-            print("%8.2f %8.2f %8.3f %8.3f" % (offset_x, offset_y, *drops))
+            print("%8.2f %8.2f %8s %8s" % (offset_x, offset_y, *["-" if drop is None else "%.3f" % drop for drop in drops]))
         return 0
     if args.sources and args.window:
-        count = write_window(args.sources, args.step, args.window)
+        count = write_window(args.sources, args.step, args.window, args.rail or list(feed_points.RAIL_SHIFT))
         print("%d source files in the window, x step %g um, y step %g um" % (count, *args.step))
         return 0
     if args.sources:

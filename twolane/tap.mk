@@ -181,11 +181,12 @@ tap-memory-clocks: $(TAP)/memory_clocks_final.rpt
 
 # least favourable alignment of the chip's bump array over the tap, by the flow's own drop analysis
 # at the workload's power of the last whole sign-off runs, each block at its own run's power
-# The rows are searched in steps of TAP_FEED_STEP_Y, then around each rail's worst in steps of
-# 0.1 um, in four sessions side by side.
+# The whole period is searched in coarse steps, then a window of one step around each rail's worst
+# in fine steps, in four sessions side by side.
 TAP_FEED := $(TAP)/feed_alignment
-TAP_FEED_STEP_X ?= 0.9
-TAP_FEED_STEP_Y ?= 1.0
+TAP_FEED_STEP_X ?= 2.7
+TAP_FEED_STEP_Y ?= 2.5
+TAP_FEED_FINE ?= 0.3 0.25
 TAP_FEED_POWER ?= build/signoff/sutlej_mdr_2lane/power/instances.tsv
 TAP_FEED_BLOCK ?= build/signoff/mdr_lane_back/report.json
 TAP_FEED_ENV = DROP_DB=$(TAP)/final.odb INSTANCE_POWER=$(TAP_FEED_POWER) \
@@ -203,6 +204,18 @@ define tap_feed_search
 	python3 scripts/tap_feed_points.py $(TAP)/final.def --sources $(1) --rank $(1).log > $(1).rpt
 endef
 
-tap-feed-alignment: $(TAP)/final.odb $(TAP)/final.def
+$(TAP_FEED).rpt: $(TAP)/final.odb $(TAP)/final.def flow/twolane/drop_analysis.tcl scripts/tap_feed_points.py \
+		scripts/feed_points.py $(TAP_FEED_POWER) $(TAP_FEED_BLOCK)
 	$(call tap_feed_search,$(TAP_FEED),--step $(TAP_FEED_STEP_X) $(TAP_FEED_STEP_Y))
-	@cat $(TAP_FEED).rpt
+
+# a window of one step either side of a rail's worst alignment, from the first search
+tap_feed_window = $(shell sed -n 's/^worst $(1) at \([0-9.]*\) \([0-9.]*\):.*/\1 \2/p' $(TAP_FEED).rpt | \
+	awk '{ printf "%.2f %.2f %.2f %.2f", $$1 - $(TAP_FEED_STEP_X), $$1 + $(TAP_FEED_STEP_X), $$2 - $(TAP_FEED_STEP_Y), $$2 + $(TAP_FEED_STEP_Y) }')
+
+$(TAP_FEED)_%.rpt: $(TAP_FEED).rpt
+	$(if $(call tap_feed_window,$*),,$(error no worst $* alignment in $(TAP_FEED).rpt))
+	$(call tap_feed_search,$(TAP_FEED)_$*,--step $(TAP_FEED_FINE) --rail $* --window $(call tap_feed_window,$*))
+
+tap-feed-alignment: $(TAP_FEED).rpt $(TAP_FEED)_VDD.rpt $(TAP_FEED)_VSS.rpt
+	@head -4 $(TAP_FEED).rpt
+	@grep -h '^worst' $(TAP_FEED)_VDD.rpt $(TAP_FEED)_VSS.rpt

@@ -4,16 +4,22 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails, M5 and M6 mesh, M7 to join M6 to the power layers, M8 and M9 on top
-# The straps are those of release 1.0. M1 to M8 stop at the blocks' halos, and M9 runs on over
-# the blocks, whose own M8 straps are their supply pins.
+# M1 to M7 are release 1.0's. M1 to M8 stop at the blocks' halos, and M9 runs on over the blocks,
+# whose own M8 straps are their supply pins. M8 and M9 carry only power, so both are as dense as
+# the deck allows: 2 um wide and 1 um apart, a pair every 6 um. Every bump then lies within 3 um
+# of an M9 strap of its rail. The M9 pattern is set so that a VSS and a VDD strap stand 1.5 um
+# either side of the blocks' centre line, where the top's analysis draws each block's current from
+# its M8 pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 1.0 -pitch 3.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+set lane_centre [expr {$lane_x + $lane_width / 2.0}]
+set m9_offset [expr {fmod($lane_centre - 1.5 - $margin, 6.0)}]
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
