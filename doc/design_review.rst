@@ -624,6 +624,62 @@ findings of the review of the two-lane tap as a hierarchy. Closure and the relea
      - Each block is 112.32 by 58.32 µm at 67.1%, stacked in the short leg with a 5.99 µm channel beside the column row and routes over the memories on M5 to M7. The placed trial fitted with one overflowed global-route edge.
      - the placed trial (``runs/twolane-first-pass.rst``) and ``make tap-check-floorplan``
 
+Release 2.0 closure
+-------------------
+
+Rows C1 and C2 are the items of the closure, and rows F1 to F6 the findings
+of the first pass's review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The drop shares rested on the plan's estimate of power and area.
+     - major
+     - The shares are set again from the first pass's 215.6 mW on 64,945 µm²: chip 0.37% and 0.77%, tap 2.63% and 2.23%, block 0.3%, top 2.3% on VDD and 1.9% on VSS. The added-drop check takes the new figures, and its bad input (2.7% in the block) fails on both rails.
+     - ``make tap-added-drop tap-added-drop-bad``, sign-off's ir at both levels
+   * - C2
+     - The top read 2.66% on VDD at ``lane[0].back`` at one alignment, and the flow's analysis 3.40% and 2.81% at the least favourable one. Most of the drop lay along the block's thin M8 pins, between the nearest M9 strap of the rail and the middle of the pin, where the top's analysis draws the block's current.
+     - serious
+     - M9 at the top and M8 at both levels are drawn as dense as the deck allows (2 µm straps 1 µm apart, a pair every 6 µm), and M9 is set so that a strap of each rail stands 1.5 µm from the blocks' centre line. The block was hardened again with its wider M8 pins. The alignment is searched over the whole period of the bump array and then in fine steps around each rail's worst (``make tap-feed-alignment``).
+     - sign-off's ir at both levels (``runs/release-2.0.rst``)
+   * - F1
+     - ``make signoff`` printed PASS for a level that read SIGNOFF OPEN, because the line followed the exit code.
+     - major
+     - Every level's sign-off line carries sign-off's own verdict, read from its last line and its report, and any line but PASS fails the target.
+     - ``scripts/signoff_verdict.py`` and its tests in ``make test-checks`` (hand-made PASS, OPEN, FAIL logs and reports; a log without a verdict and a truncated report fail)
+   * - F2
+     - The tap's draw kept #2, #22 and #24, which only the block's bench and the two-lane unit test kill, outside the tap's configuration.
+     - major
+     - The tap's extremes run reads an extended case: the release's extremes case unchanged, then ties on even columns (lane 0) and full-scale column pairs on die 2, generated with their expected outputs by the release's model. The generator checks that each of the three mutants changes an output.
+     - sign-off's mutants at the tap (30 of 30, 17 of 20 in control); rows M6, M8 and M9
+   * - F3
+     - The reset-from-X run of the flat tap passed with ``lane[1].back``'s reset tied low.
+     - major
+     - Checks bound into both blocks require known ``res_valid`` and ``res_last`` from the cycle the bench judges the tap's outputs, and known ``res_data`` when valid, and the tap's output beats must be known in both lanes' halves.
+     - ``make tap-reset-x``, ``tap-reset-x-bad`` and ``tap-reset-x-bad-lane1``, which fails on lane 1's check
+   * - F4
+     - CI took 72.5 and 76.6 minutes beside other runs, and its time alone was not known.
+     - minor
+     - CI builds the sources once, then runs the block's flow first and the tap after it, with the released flows, the proofs and the tests in parallel streams of their own.
+     - CI's time alone (``runs/release-2.0.rst``)
+   * - F5
+     - The README gave 72,778 synthesized cells at the top and sign-off's record 72,764.
+     - minor
+     - The README names each: the synthesis report counts the 12 memories and both block instances, sign-off's record only standard cells.
+     - the README's table
+   * - F6
+     - The README carried two layout pictures and did not open with release 2.0.
+     - minor
+     - The README opens with the two-lane tap, one picture of it and its table of targets against measured results; the released 1.x levels follow.
+     - the README
+
 Surviving mutants
 -----------------
 

@@ -1411,11 +1411,38 @@ Power grids
 level        layers                                                  power pins or feeds
 ===========  ======================================================  =============================
 block        M1 and M2 rails, M5 and M6 straps, M7 joins, M8 straps  its M8 straps
-top          as the flat levels, with M8 outside the blocks only     M9 straps, fed by the bumps
+top          as the flat levels to M7, M8 outside the blocks only,   M9 straps, fed by the bumps
+             M9 over the whole L
 ===========  ======================================================  =============================
 
 The top's M9 straps cross both blocks and drop onto their M8 pins. The block's
-signals stay on M2 to M7.
+signals stay on M2 to M7, and the top's on M1 to M7, so M8 and M9 carry only
+power at both levels.
+
+Over a block the top has no metal of its own below M9. The current that
+reaches a block from the bumps runs along the top's M9 straps, which are
+vertical, and across the block's M8 pins, which are horizontal, and the top's
+analysis draws each block's current from the middle of each of its M8 pins.
+The first full pass, with release 1.0's M9 (2 µm at 10.8 µm) and the block's
+M8 at 0.8 µm on a 3.6 µm pitch, read 2.66% on VDD at the centre of
+``lane[0].back``. Most of that lay along the block's M8 pins between the
+nearest M9 strap of the rail, up to 6.9 µm away, and the middle of the pin.
+At the least favourable alignment the short leg gets only two columns and two
+rows of bumps of each rail, and the flow's own analysis read 3.40% and 2.81%.
+Both layers are therefore drawn as dense as the deck allows, and M9 is set
+against the blocks:
+
+=======  ========  ========  ========  ==============================================
+layer    width     spacing   pitch     placement
+=======  ========  ========  ========  ==============================================
+M9       2.0 µm    1.0 µm    6.0 µm    a VSS and a VDD strap 1.5 µm either side of the
+                                       blocks' centre line
+M8       2.0 µm    1.0 µm    6.0 µm    top outside the blocks, and the block's pins
+=======  ========  ========  ========  ==============================================
+
+The deck limits M8 and M9 to 2 µm of width and wants 1 µm between long edges,
+so a pair every 6 µm is the densest pattern. Every bump then lies within 3 µm
+of an M9 strap of its rail.
 
 The 3% static drop on each rail is shared three ways, because the drops add:
 the chip's grid up to the feed points, the top's grid, and each block's own

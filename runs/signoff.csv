@@ -2,18 +2,18 @@ name,figure,value
 mdr_lane_back,bench_cycles,4274
 mdr_lane_back,bench_latency_cycles,41
 mdr_lane_back,bench_positions_per_lane_cycle,1
-mdr_lane_back,cell_area_um2,4468.2
+mdr_lane_back,cell_area_um2,4473.8
 mdr_lane_back,core_area_um2,6367.38
 mdr_lane_back,die_area_um2,6550.5
 mdr_lane_back,excepted_endpoints,0
 mdr_lane_back,exceptions,1
-mdr_lane_back,hold_slack_ns,0.006029
+mdr_lane_back,hold_slack_ns,0.006783
 mdr_lane_back,period_ns,0.7407
-mdr_lane_back,power_mw,26.1189
-mdr_lane_back,setup_slack_ns,0.016773
+mdr_lane_back,power_mw,26.2706
+mdr_lane_back,setup_slack_ns,0.018931
 mdr_lane_back,synth_cells,27180
 mdr_lane_back,timed_endpoints,22727
-mdr_lane_back,wire_length_um,96018.7
+mdr_lane_back,wire_length_um,95030
 sutlej_mdr,bench_cycles,8372
 sutlej_mdr,bench_latency_cycles,42
 sutlej_mdr,bench_positions_per_lane_cycle,1
@@ -47,18 +47,18 @@ sutlej_mdr_1p5g,wire_length_um,421393
 sutlej_mdr_2lane,bench_cycles,4274
 sutlej_mdr_2lane,bench_latency_cycles,41
 sutlej_mdr_2lane,bench_positions_per_lane_cycle,1
-sutlej_mdr_2lane,cell_area_um2,13514.3
+sutlej_mdr_2lane,cell_area_um2,13563.7
 sutlej_mdr_2lane,core_area_um2,63817.8
 sutlej_mdr_2lane,die_area_um2,64944.7
 sutlej_mdr_2lane,excepted_endpoints,0
 sutlej_mdr_2lane,exceptions,2
-sutlej_mdr_2lane,hold_slack_ns,0.005063
+sutlej_mdr_2lane,hold_slack_ns,0.007916
 sutlej_mdr_2lane,period_ns,0.7407
-sutlej_mdr_2lane,power_mw,215.622
-sutlej_mdr_2lane,setup_slack_ns,0.007654
-sutlej_mdr_2lane,synth_cells,72764
+sutlej_mdr_2lane,power_mw,216.49
+sutlej_mdr_2lane,setup_slack_ns,0.005907
+sutlej_mdr_2lane,synth_cells,72837
 sutlej_mdr_2lane,timed_endpoints,88356
-sutlej_mdr_2lane,wire_length_um,541499
+sutlej_mdr_2lane,wire_length_um,545315
 sutlej_mdr_eco,bench_cycles,8372
 sutlej_mdr_eco,bench_latency_cycles,42
 sutlej_mdr_eco,bench_positions_per_lane_cycle,1

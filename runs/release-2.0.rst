@@ -1,0 +1,133 @@
+Release 2.0, closure of the two-lane tap
+========================================
+
+The first full pass (``runs/twolane-first-pass.rst``) signed off the lane
+block and left the tap's static drop open: 2.66% on VDD at the centre of
+``lane[0].back`` and 2.07% on VSS at ``lane[1].back``, at release 1.3's
+alignment of the bump array. This record covers the drop shares set again
+from the measured power, the grids that were tried, the search of the bump
+array's alignment, and the sign-off runs of both levels on the closing grid.
+All runs are on this machine (15 cores, 48 GB) with four threads in the
+layout tool.
+
+Where the drop builds up
+------------------------
+
+Sign-off's drop map of the first pass put every tile of the top's logic at
+or under 14.3 mV on VDD, and the two blocks' terminals at 18.6 and 18.3 mV.
+Its current map shows how a block is fed in the top's analysis: each block's
+current is drawn at the middle of each of its M8 pins, so it runs along the
+block's M8 straps (0.8 µm wide) from the nearest M9 strap of the rail. On
+VDD that strap stood 6.9 µm to the left of the middle, and 4.6 mA on one pin
+over that length accounts for about 14 of the 18.6 mV. The path from the
+bump to the M9 strap and along M9 holds the rest.
+
+The flow's own analysis (``flow/twolane/drop_analysis.tcl``, the kit's
+sheet resistances and sign-off's workload power) was then run over the
+whole period of the bump array. On the first pass's grid it read 3.40% on
+VDD and 2.81% on VSS at the least favourable alignments, where the short leg
+gets two columns and two rows of each rail's bumps and the row that would
+feed its top falls just inside the notch. With a layer made near ideal at
+one of those alignments, M8 held about three quarters of the drop at the
+blocks and M9 about two thirds (the layers form one mesh, so the parts do
+not add). The V8 cuts held under a tenth, and M1 to M7 a third of the drop
+at the worst top cells but little at the blocks.
+
+Grids
+-----
+
+================  ====================================================  =========================  =========================
+grid              change                                                flow's analysis, worst      sign-off, worst
+                                                                        VDD / VSS                   VDD / VSS
+================  ====================================================  =========================  =========================
+first pass        release 1.0's M9 (2 µm at 10.8 µm), M8 0.8 µm at      3.40% / 2.81%              2.66% / 2.07% at release
+                  3.6 µm in both levels                                                            1.3's alignment
+A                 M9 2 µm straps 1 µm apart (6 µm pairs), a strap of   2.34% / 2.37%              2.59% / 2.64%
+                  each rail 1.5 µm from the blocks' centre line
+B                 A, and M8 2 µm straps 1 µm apart at both levels,     1.97% / 2.07%              1.91% / 2.22%
+                  the block hardened again with the wider pins
+================  ====================================================  =========================  =========================
+
+Grid A was judged on the routed tap of the first pass with its grid taken
+up and laid again (M8 and M9 carry no signal), and grid B by the flow. The
+sign-off figures of A come from ``signoff run --only power,ir`` on that trial
+at A's worst alignments (VDD array at 32.4 and 35.0 µm, VSS at 5.4 and
+35.0 µm), and those of B from the whole sign-off run below. A first sign-off
+run of grid B read 1.09% and 1.37%, but it had started before the block's
+own run and took the block's power as 0 W, so it is not counted.
+
+M8 and M9 are now at the deck's densest on both rails (width at most 2 µm,
+1 µm between long edges). The top is within sign-off's 2.3% on both rails,
+but on VSS it stays over the project's bound of 1.9%, and the added drop on
+VSS is over the tap's 2.23%.
+
+Alignment search
+----------------
+
+``make tap-feed-alignment`` searches the whole period of the array (43.2 by
+50 µm) in steps of 2.7 and 2.5 µm, then a window of one step either side of
+each rail's worst in steps of 0.3 and 0.25 µm, in four sessions side by side
+(about 15 minutes). On grid B:
+
+======  ========================  ================  ========================
+rail    first column, first row   flow's analysis   sign-off
+======  ========================  ================  ========================
+VDD     34.5 µm, 31.0 µm          1.97%             1.91%, at lane[0].back
+VSS     2.7 + 18 µm, 31.0 µm      2.07%             2.22%, at lane[0].back
+======  ========================  ================  ========================
+
+The flow's analysis ranks the alignments but reads the blocks' terminals
+differently from sign-off: on grid A it read about a tenth below sign-off,
+on grid B 3% above on VDD and 7% below on VSS. With the blocks' power left
+out, the search puts the worst top cells at other alignments (VSS at a first
+row of 2.5 µm, 1.93% in the flow's analysis), which sign-off has not been
+run at.
+
+Sign-off on grid B
+------------------
+
+``make signoff-lane SIGNOFF_FLAGS=--record`` and ``make signoff-tap
+SIGNOFF_FLAGS=--record`` on the layouts of grid B::
+
+    SIGNOFF PASS mdr_lane_back: 26 passed
+    SIGNOFF PASS sutlej_mdr_2lane: 29 passed
+
+=======================================  ================  ==================
+figure                                   mdr_lane_back     sutlej_mdr_2lane
+=======================================  ================  ==================
+setup at SS, hold at FF (sign-off)       +18.9, +6.8 ps    +5.9, +7.9 ps
+static drop VDD / VSS                    0.14%, 0.15%      1.91%, 2.22%
+added drop at the blocks VDD / VSS                         2.05%, 2.37%
+power at TT                              26.27 mW          216.5 mW
+cells: synthesized, placed                27,180, 29,773    72,837, 87,221
+utilization                              70.7%             64.1%
+=======================================  ================  ==================
+
+The project's checks of the hierarchy pass but two:
+
+::
+
+    VSS        0.1507           2.2201     2.3708     2.23  FAIL
+    FAIL  VSS of the top alone: 2.2201%, above 1.90%
+    FAIL  func slow: flat setup slack -0.08 ps, below 0
+
+The flat timing of the tap misses setup by 0.08 ps on one path inside die
+2's column sums, a path of the top that sign-off times at +5.9 ps through
+the same netlist. The flow's last repair aims at 0 ps, and the hold buffers
+and wires that follow it took the path below.
+
+Stage times
+-----------
+
+=============  ==========  ========
+stage          block       tap
+=============  ==========  ========
+synthesis      0.7 min     1.6 min
+floorplan      0.1 min     0.1 min
+placement      0.5 min     1.3 min
+clock tree     0.5 min     1.6 min
+routing        0.4 min     1.3 min
+ECO            1.6 min     6.8 min
+views and GDS  4.3 min     1.6 min
+sign-off       13 min      32 min
+=============  ==========  ========
