@@ -96,7 +96,7 @@ $(TAP)/eco.sums: $(TAP)/routed.odb flow/twolane/stage.tcl flow/eco.tcl flow/chec
 	$(call tap_stamp,$(TAP_BLOCK_VIEWS))
 
 $(TAP)/final.odb $(TAP)/final.def $(TAP)/final.v &: $(TAP)/eco.sums
-	$(call tap_run,TAP_STAGE=flow/eco.tcl $(LAYOUT) flow/twolane/stage.tcl,eco)
+	$(call tap_run,TAP_STAGE=flow/eco.tcl TAP_SETUP_MARGIN=5 $(LAYOUT) flow/twolane/stage.tcl,eco)
 
 tap-eco: $(TAP)/final.def
 

@@ -12,4 +12,16 @@ proc read_db {args} {
     }
   }
 }
+
+# The last setup repair of release 1.0's ECO stage aims at 0 ps, and the hold buffers and wires
+# after it took the tap to -0.08 ps. At the tap that repair keeps a margin instead.
+if {[info exists ::env(TAP_SETUP_MARGIN)]} {
+  rename repair_timing flow_repair_timing
+  proc repair_timing {args} {
+    if {$args eq {-setup -setup_margin 0}} {
+      set args [list -setup -setup_margin $::env(TAP_SETUP_MARGIN)]
+    }
+    flow_repair_timing {*}$args
+  }
+}
 source $::env(TAP_STAGE)
