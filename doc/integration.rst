@@ -252,6 +252,16 @@ grids. Each lane block takes 0.3% on both rails and the top 2.3% on VDD
 and 1.9% on VSS (the specification's section The two-lane tap
 (release 2.0)).
 
+The tap is signed off with each rail at its least favourable alignment of
+the bump array, found by ``make tap-feed-alignment``: VDD with its first
+column at 34.5 µm, VSS at 2.7 µm (its columns 18 µm to the right), both
+with the first row at 31.0 µm, where the row that would feed the top of
+the short leg falls just inside the notch. There the top's own drop is
+1.91% on VDD and 2.22% on VSS, both at ``lane[0].back``, and with the
+block's own drop added 2.05% and 2.37%. VSS is over the tap's share by
+0.14 points (``runs/release-2.0.rst``), so at that alignment the chip's grid
+would have to bring VSS within 0.63% instead of 0.77%.
+
 Clock, reset and scan
 =====================
 
@@ -416,8 +426,8 @@ Release 2.0 (level ``sutlej_mdr_2lane``) is the tap at two lanes, module
 top places the hardened lane block ``mdr_lane_back`` twice, as
 ``lane[0].back`` and ``lane[1].back``. A chip places the tap as one hard block, with release
 1.3's ports, clock and modes and a latency of 41 cycles (interface
-specification). The figures in this section come from the layouts of
-commit d41cc94.
+specification). The figures in this section come from the layouts of the
+closing grid (``runs/release-2.0.rst``) unless they name another run.
 
 Hand-off views of the two-lane tap
 ----------------------------------
@@ -515,7 +525,7 @@ fails on a bad input (``make tap-handoff-bad``).
      - The block's cell in the GDS holds the same shapes and cell instances
        as the block's own GDS, at both places of the top's DEF. No placed
        cell is empty except the memories.
-     - 245,094 shapes and 374,470 cell instances, at (207.792, 8.640) and
+     - 243,411 shapes and 373,215 cell instances, at (207.792, 8.640) and
        (207.792, 69.120) µm. Fails on a copy with the block's cell emptied.
    * - ``make tap-abstract-notch``
      - Release 1.0's trial top with the abstract and a ``fakeram_256x64``
@@ -528,9 +538,8 @@ fails on a bad input (``make tap-handoff-bad``).
        netlist and SPEF, both blocks as their Liberty views of the same mode
        and corner. Worst setup and hold slack at every timed port (216 in
        each mode), in both modes at SS and FF, within 6 ps.
-     - The largest difference is 1.44 ps (SS setup at ``s_axis_tdata[94]``).
-       The Liberty hold slack is at most 1.13 ps more optimistic than flat.
-       Fails with the FF view read at SS.
+     - The largest difference is 2.59 ps (FF hold at ``rst_n``, where the
+       Liberty is the more optimistic). Fails with the FF view read at SS.
 
 The leakage in ``sutlej_mdr_vt_leakage.rpt`` is the kit's Liberty leakage
 at TT: for each cell, the mean over the logic states that its TT view
@@ -547,24 +556,24 @@ which have no threshold class. The threshold mix is judged over the whole tap.
      - leakage at TT
      - share of leakage
    * - SLVT
-     - 11,467
+     - 11,604
      - 7.9%
-     - 152.6 µW
-     - 68.1%
+     - 154.9 µW
+     - 68.2%
    * - LVT
-     - 28,051
-     - 19.2%
-     - 55.0 µW
-     - 24.5%
+     - 28,453
+     - 19.4%
+     - 55.4 µW
+     - 24.4%
    * - RVT
-     - 106,240
-     - 72.9%
+     - 106,709
+     - 72.7%
      - 16.6 µW
-     - 7.4%
+     - 7.3%
    * - all
-     - 145,758
+     - 146,766
      -
-     - 224.1 µW
+     - 226.9 µW
      -
 
 Outline and pins of the tap
@@ -597,8 +606,8 @@ technology LEF with the OVERLAP layer enabled (see Footprint).
      - the left edge, from y = 87.2 to 156.2 µm
      - M4
    * - ``VDD``, ``VSS``
-     - straps over the whole L, 2 µm wide at a 10.8 µm pitch (29 of VDD,
-       30 of VSS)
+     - straps over the whole L, 2 µm wide and 1 µm apart, a pair every 6 µm
+       (53 of each rail)
      - M9
 
 Clock and scan of the tap
@@ -607,7 +616,8 @@ Clock and scan of the tap
 ``clk`` reaches the tap's registers after a mean of about 347 ps at SS (322
 to 372 ps, early to late with OCV) and 207 ps at FF (193 to 221 ps),
 measured at the reference register of the views' constraints in the trial
-top of ``make tap-views-check``. The top's tree reaches each block's
+top of ``make tap-views-check`` on the layouts of commit d41cc94. It was
+not measured again on the closing grid. The top's tree reaches each block's
 ``clk`` pin earlier than the top's registers by the block's own insertion
 delay, so that the blocks' registers are clocked with the top's. The
 Liberty views carry the insertion delay in their arcs, so a chip needs no

@@ -46,6 +46,8 @@ A                 M9 2 µm straps 1 µm apart (6 µm pairs), a strap of   2.34% 
                   each rail 1.5 µm from the blocks' centre line
 B                 A, and M8 2 µm straps 1 µm apart at both levels,     1.97% / 2.07%              1.91% / 2.22%
                   the block hardened again with the wider pins
+C                 B with M9 in the order VSS, VDD, VSS, VDD, VSS every  2.28% / 1.96%              not run
+                  15 µm, so VSS has three straps to VDD's two
 ================  ====================================================  =========================  =========================
 
 Grid A was judged on the routed tap of the first pass with its grid taken
@@ -60,6 +62,18 @@ M8 and M9 are now at the deck's densest on both rails (width at most 2 µm,
 1 µm between long edges). The top is within sign-off's 2.3% on both rails,
 but on VSS it stays over the project's bound of 1.9%, and the added drop on
 VSS is over the tap's 2.23%.
+
+Grid C gives VSS the larger part of M9, since VSS has the smaller share.
+It was judged on the routed tap of grid B with M9 laid again, by the flow's
+analysis with the same search. VSS gained 5% and VDD lost 16%, which by the
+ratios of grid B to sign-off puts the top at about 2.2% on VDD and 2.1% on
+VSS: still over 1.9% on VSS, and near 2.3% on VDD. The same split on the
+blocks' M8 would take VDD past 2.3%. Grid C was not built, and grid B is the
+release's grid. The drop at the blocks is set by the short leg's two columns
+and two rows of bumps at the least favourable alignment and by the M8 and M9
+that can cross a block, both at the deck's limits, so a further gain on VSS
+needs more than the top's grid can give (fewer watts in the blocks, or bumps
+that the chip keeps over the short leg).
 
 Alignment search
 ----------------
