@@ -47,18 +47,18 @@ sutlej_mdr_1p5g,wire_length_um,421393
 sutlej_mdr_2lane,bench_cycles,4274
 sutlej_mdr_2lane,bench_latency_cycles,41
 sutlej_mdr_2lane,bench_positions_per_lane_cycle,1
-sutlej_mdr_2lane,cell_area_um2,13563.7
+sutlej_mdr_2lane,cell_area_um2,13563.9
 sutlej_mdr_2lane,core_area_um2,63817.8
 sutlej_mdr_2lane,die_area_um2,64944.7
 sutlej_mdr_2lane,excepted_endpoints,0
 sutlej_mdr_2lane,exceptions,2
-sutlej_mdr_2lane,hold_slack_ns,0.007916
+sutlej_mdr_2lane,hold_slack_ns,0.008114
 sutlej_mdr_2lane,period_ns,0.7407
-sutlej_mdr_2lane,power_mw,216.49
-sutlej_mdr_2lane,setup_slack_ns,0.005907
+sutlej_mdr_2lane,power_mw,216.493
+sutlej_mdr_2lane,setup_slack_ns,0.011078
 sutlej_mdr_2lane,synth_cells,72837
 sutlej_mdr_2lane,timed_endpoints,88356
-sutlej_mdr_2lane,wire_length_um,545315
+sutlej_mdr_2lane,wire_length_um,545320
 sutlej_mdr_eco,bench_cycles,8372
 sutlej_mdr_eco,bench_latency_cycles,42
 sutlej_mdr_eco,bench_positions_per_lane_cycle,1
