@@ -111,11 +111,15 @@ tap-gds: $(TAP)/final.gds
 
 tap-flow: tap-gds
 
-# views of the tap: Liberty of each mode at SS and FF, one corner a session, netlist, SPEF, SDC, GDS, LEF
+# views of the tap: Liberty of each mode at SS and FF, one corner a session with the block's view of
+# the same mode and corner, netlist, SPEF, SDC, GDS, LEF
 TAP_VIEW_FILES := $(addprefix $(TAP_VIEWS)/sutlej_mdr,_ss.lib _ff.lib _shift_ss.lib _shift_ff.lib _func.sdc _shift.sdc .v .spef)
 
-$(TAP)/views.sums: $(TAP)/final.odb flow/twolane/stage.tcl flow/mode_sdc.tcl flow/views.tcl $(TAP_MODE_SDC) $(TAP_INPUTS) FORCE | $(TAP_BLOCK_VIEWS)
-	$(call tap_stamp,$(TAP_BLOCK_VIEWS))
+TAP_BLOCK_SHIFT_VIEWS := $(LANE_VIEWS)/mdr_lane_back_shift_ss.lib $(LANE_VIEWS)/mdr_lane_back_shift_ff.lib
+
+$(TAP)/views.sums: $(TAP)/final.odb flow/twolane/stage.tcl flow/mode_sdc.tcl flow/views.tcl $(TAP_MODE_SDC) $(TAP_INPUTS) FORCE \
+		| $(TAP_BLOCK_VIEWS) $(TAP_BLOCK_SHIFT_VIEWS)
+	$(call tap_stamp,$(TAP_BLOCK_VIEWS) $(TAP_BLOCK_SHIFT_VIEWS))
 
 # Release 1.0's view scripts write into the stage folder, and the views are copied out from there.
 $(TAP_VIEW_FILES) &: $(TAP)/views.sums
@@ -123,7 +127,9 @@ $(TAP_VIEW_FILES) &: $(TAP)/views.sums
 	$(call tap_run,TAP_STAGE=flow/mode_sdc.tcl VIEW_MODE=func VIEW_SDC=constraints/twolane/func.sdc $(LAYOUT) flow/twolane/stage.tcl,views_func)
 	$(call tap_run,TAP_STAGE=flow/mode_sdc.tcl VIEW_MODE=shift VIEW_SDC=constraints/twolane/shift.sdc $(LAYOUT) flow/twolane/stage.tcl,views_shift)
 	for mode in func shift; do for corner in slow fast; do \
-		$(TAP_ENV) TAP_STAGE=flow/views.tcl VIEW_MODE=$$mode VIEW_CORNER=$$corner $(LAYOUT) flow/twolane/stage.tcl \
+		view=$$(test $$mode = func || echo $${mode}_); \
+		$(TAP_ENV) BLOCK_LIB_SLOW=$(LANE_VIEWS)/mdr_lane_back_$${view}ss.lib BLOCK_LIB_FAST=$(LANE_VIEWS)/mdr_lane_back_$${view}ff.lib \
+			TAP_STAGE=flow/views.tcl VIEW_MODE=$$mode VIEW_CORNER=$$corner $(LAYOUT) flow/twolane/stage.tcl \
 			> $(TAP)/views_$${mode}_$$corner.log 2>&1 || { tail -20 $(TAP)/views_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	cp $(TAP)/views/sutlej_mdr_ss.lib $(TAP)/views/sutlej_mdr_ff.lib $(TAP)/views/sutlej_mdr_shift_ss.lib \
