@@ -316,6 +316,51 @@ macros) of the stage's netlist.
      - 0
      - 13,514
      - twolane-first-pass.rst
+   * - release 2.0, tap, grid A (dense M9) laid on the first pass's routed tap, ``--only power,ir`` at its worst alignments
+     - ir of ``sutlej_mdr_2lane``, 2.59% and 2.64% against 2.3%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 13,514
+     - release-2.0.rst
+   * - release 2.0, lane block on grid B, whole sign-off with --record (c1ea6f6)
+     - sign-off of ``mdr_lane_back``, PASS, drop 0.14% and 0.15%
+     - +18.9
+     - 0
+     - +6.8
+     - none reported
+     - 0
+     - 4,474
+     - release-2.0.rst
+   * - release 2.0, tap on grid B, whole sign-off with --record (617a0ec)
+     - sign-off of ``sutlej_mdr_2lane``, PASS, drop 1.91% and 2.22%; flat timing -0.08 and added drop fail
+     - +5.9
+     - 0
+     - +7.9
+     - none reported
+     - 0
+     - not recorded
+     - release-2.0.rst
+   * - release 2.0, tap with the ECO stage's 5 ps margin, whole sign-off with --record (0d41750)
+     - sign-off of ``sutlej_mdr_2lane``, PASS; flat timing +5.93 and +7.77, added drop fails on VSS (listed)
+     - +11.1
+     - 0
+     - +8.1
+     - none reported
+     - 0
+     - 13,564
+     - release-2.0.rst
+   * - release 2.0, lane block, ``signoff run --release`` (c1ea6f6)
+     - release of ``mdr_lane_back``, PASS, 27 passed
+     - +18.9
+     - 0
+     - +6.8
+     - none reported
+     - 0
+     - 4,474
+     - release-2.0.rst
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures of the release run, against which the record check

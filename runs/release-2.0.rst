@@ -100,8 +100,15 @@ run at.
 Sign-off on grid B
 ------------------
 
-``make signoff-lane SIGNOFF_FLAGS=--record`` and ``make signoff-tap
-SIGNOFF_FLAGS=--record`` on the layouts of grid B::
+The first whole run of the tap on grid B read SIGNOFF PASS, 29 passed, but
+the project's flat timing missed setup by 0.08 ps on one path inside die 2's
+column sums, which sign-off timed at +5.9 ps through the blocks' Liberty.
+The flow's last setup repair aims at 0 ps, and the hold buffers and wires
+that follow it took the path below. The tap's ECO stage now keeps a 5 ps
+margin in that repair (the flow read +5.93 ps after it), and both levels
+were signed off again with ``make signoff-lane`` and ``make signoff-tap``
+(``SIGNOFF_FLAGS=--record``, the block's layout of commit c1ea6f6, the
+tap's of commit 0d41750)::
 
     SIGNOFF PASS mdr_lane_back: 26 passed
     SIGNOFF PASS sutlej_mdr_2lane: 29 passed
@@ -109,26 +116,34 @@ SIGNOFF_FLAGS=--record`` on the layouts of grid B::
 =======================================  ================  ==================
 figure                                   mdr_lane_back     sutlej_mdr_2lane
 =======================================  ================  ==================
-setup at SS, hold at FF (sign-off)       +18.9, +6.8 ps    +5.9, +7.9 ps
+setup at SS, hold at FF (sign-off)       +18.9, +6.8 ps    +11.1, +8.1 ps
+flat setup at SS, hold at FF                               +5.93, +7.77 ps
+Liberty against flat at the block pins                     within 2.81 ps
 static drop VDD / VSS                    0.14%, 0.15%      1.91%, 2.22%
 added drop at the blocks VDD / VSS                         2.05%, 2.37%
 power at TT                              26.27 mW          216.5 mW
-cells: synthesized, placed                27,180, 29,773    72,837, 87,221
+cells: synthesized, placed                27,180, 29,773    72,837, 87,220
+SLVT, RVT over the tap                                     7.9%, 72.7%
 utilization                              70.7%             64.1%
 =======================================  ================  ==================
 
-The project's checks of the hierarchy pass but two:
+Every project check of the hierarchy passes, each bad input fails as it
+must, and the floorplan, equivalence and mutant-test lines pass, but one:
 
 ::
 
+    VDD        0.1391           1.9146     2.0537     2.63  PASS
     VSS        0.1507           2.2201     2.3708     2.23  FAIL
+    FAIL  VSS: 2.3708% added at the blocks, above the tap's share of 2.23%
     FAIL  VSS of the top alone: 2.2201%, above 1.90%
-    FAIL  func slow: flat setup slack -0.08 ps, below 0
 
-The flat timing of the tap misses setup by 0.08 ps on one path inside die
-2's column sums, a path of the top that sign-off times at +5.9 ps through
-the same netlist. The flow's last repair aims at 0 ps, and the hold buffers
-and wires that follow it took the path below.
+It stays listed in ``tb/pending``, so release 2.0 is not signed off.
+
+The hand-off (``make tap-handoff``) was rebuilt on these layouts and its
+checks pass: the block's cell in the tap's GDS matches the block's GDS at
+both places, the abstract routes 218 of 218 pins with a memory in the notch,
+and the Liberty views agree with the tap's own timing at its ports within
+2.59 ps in both modes at SS and FF.
 
 Stage times
 -----------
@@ -141,7 +156,7 @@ floorplan      0.1 min     0.1 min
 placement      0.5 min     1.3 min
 clock tree     0.5 min     1.6 min
 routing        0.4 min     1.3 min
-ECO            1.6 min     6.8 min
+ECO            1.6 min     6.8 min (7 min with the margin)
 views and GDS  4.3 min     1.6 min
 sign-off       13 min      32 min
 =============  ==========  ========

@@ -6,21 +6,57 @@ inspection image processor. For every pixel position it takes the aligned
 local noise of each die from its gradient and from leaky per-column sums
 held in SRAM, weights each die by the reciprocal of that noise, and returns
 the weighted mean (12.4) and the weighted residual variance (20.4,
-saturating) on a second stream. It is a flat ASAP7 hard block with 12
-single-port SRAM macros and about 75,000 standard cells, built with
-`LANES = 1`. The specification is [doc/plan.rst](doc/plan.rst), the ports
-and registers are in [doc/interface.rst](doc/interface.rst), the chip-level
-notes in [doc/integration.rst](doc/integration.rst), and the reviews in
+saturating) on a second stream. The specification is
+[doc/plan.rst](doc/plan.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), the chip-level notes and hand-off
+views in [doc/integration.rst](doc/integration.rst), and the reviews in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed layout of the 1.5 GHz grade](doc/images/sutlej_mdr_1p5g_routed.png)
+Release 2.0 is the two-lane tap at the planned rate: two positions in every
+cycle at 1.35 GHz at SS, with the ports, clock and function of release 1.3.
+The lane back end is hardened as a block of its own (level
+`mdr_lane_back`), and the tap (level `sutlej_mdr_2lane`) places it twice in
+the short leg of the L, with the 12 SRAMs and about 73,000 cells of its
+own.
 
-The picture is the routed 1.5 GHz grade (`make grade-picture`): the
-column-sum memories stand in four mirrored pairs on the bottom edge, the
-line memories in two pairs on the top edge, and the notch at the top right
-is left to the aligner's frame-store macros.
+<img src="doc/images/sutlej_mdr_2lane_routed.png" alt="Routed two-lane tap" width="480">
 
-**Status.** Two grades of the tap are released side by side:
+The picture is the routed tap (`make tap-picture`): the column-sum memories
+on the bottom edge, the line memories on the top edge of the long leg, the
+two lane blocks in the short leg under the notch, which is left to the
+aligner's frame-store macros.
+
+**Status.** Release 2.0 is not signed off. Sign-off reads SIGNOFF PASS at
+both new levels (the block's layout of commit c1ea6f6 and the tap's of
+commit 0d41750, recorded in `runs/signoff.csv`), but the project's own drop
+check fails on VSS: the top reads 2.22% at `lane[0].back` at the least favourable
+alignment of the bump array, over its 1.9%, and 2.37% added with the
+block's own drop, over the tap's 2.23%. M8 and M9 are already at the deck's
+densest at both levels, and a third grid that gave VSS more of M9 stayed
+over 1.9% ([runs/release-2.0.rst](runs/release-2.0.rst)). The miss is listed
+in `tb/pending`. The released levels (below) are unchanged.
+
+| target | required | `mdr_lane_back` | `sutlej_mdr_2lane` | source |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 26 passed | PASS, 29 passed | sign-off (`runs/signoff.csv`) |
+| clock at SS | 740.7 ps | 740.7 ps | 740.7 ps | constraints |
+| setup at SS with 5% OCV, hold at FF | >= 0 | +18.9 ps, +6.8 ps | +11.1 ps, +8.1 ps | sign-off slack |
+| flat timing of the tap, setup and hold; Liberty against flat | >= 0; within 6 ps | | +5.93 ps, +7.77 ps; within 2.81 ps | `make tap-flat-timing` |
+| positions per lane and cycle, latency | 1.0 per lane, <= 48 cycles | | 1.0, 41 cycles | bench (sign-off goals) |
+| static drop VDD / VSS at the least favourable alignment | block 0.3%, top 2.3% / 1.9% | 0.14%, 0.15% | 1.91%, 2.22% (VSS over) | sign-off ir, `make tap-added-drop` |
+| added drop at the blocks VDD / VSS | 2.63% / 2.23% | | 2.05%, 2.37% (VSS over) | `make tap-added-drop` |
+| SLVT, RVT share over the tap | <= 32%, >= 30% | | SLVT 7.9%, RVT 72.7% | `make tap-vt-mix` |
+| die area (bounding rectangle of the L) | <= 64,944.7 µm² | 6,550.5 µm² | 64,944.7 µm² | sign-off size and goals |
+| scan | 16 chains within one flop, every flop | 8 segments of 563 or 564 | 16 chains of 1,626 or 1,627, 26,024 flops | `make tap-scan-chains tap-full-scan` |
+| cells: synthesized, placed | about 75,000 + 2 x 26,000 (estimate) | 27,180, 29,773 | 72,837 (sign-off's count of the synthesized top), 87,220 placed; 146,766 over both levels | sign-off size |
+| power at the workload, TT | | 26.27 mW | 216.5 mW | sign-off power |
+| mutants caught, all and control | >= 85%, >= 70% | 100%, 95% | 100%, 85% | sign-off mutants |
+
+## Released levels
+
+Four levels of the tap at one lane are released and keep building byte for
+byte. It is a flat ASAP7 hard block with 12 single-port SRAM macros and
+about 75,000 standard cells, built with `LANES = 1`.
 
 - Release 1.3, 1.35 GHz (level `sutlej_mdr_eco2`, commit 1df595a): release
   1.1 with its four FLOOR flags put on the scan chains in metal and vias
@@ -31,41 +67,12 @@ is left to the aligner's frame-store macros.
   commit 94d9af0, unchanged): release 1.1's function, ports, outline and
   latency, placed and routed anew and closed at 666.7 ps at SS
   ([runs/release-1.2.rst](runs/release-1.2.rst)).
+- Release 1.1 (level `sutlej_mdr_eco`, commit 76bab3a) and release 1.0
+  (level `sutlej_mdr`, commit a723272) are the bases of release 1.3.
+  Release 1.1 keeps one listed miss, its four unscanned flags. The verdicts
+  of every level are in the release record of release 1.3.
 
-Release 2.0, the two-lane tap at the planned rate of two positions in every
-cycle, is in progress. It hardens the lane back end as a block of its own
-(level `mdr_lane_back`) that the tap (level `sutlej_mdr_2lane`) places twice,
-and has reached its first full pass: both levels are built from sources to
-GDS and views and signed off whole, with the layouts of commit d41cc94
-([runs/twolane-first-pass.rst](runs/twolane-first-pass.rst)). The block reads
-SIGNOFF PASS. The tap reads SIGNOFF FAIL on one check, its static drop at the
-blocks (2.66% on VDD and 2.07% on VSS against 1.9%), and the project's
-added-drop check fails with it; both are listed in `tb/pending`. Closure and
-the release follow.
-
-![Routed two-lane tap](doc/images/sutlej_mdr_2lane_routed.png)
-
-The picture is the routed two-lane tap (`make tap-picture`): the two lane
-blocks stand in the short leg under the notch, `lane[0].back` above
-`lane[1].back`, between the band of estimators and the output pins.
-
-| figure | `mdr_lane_back` | `sutlej_mdr_2lane` |
-|---|---|---|
-| sign-off | SIGNOFF PASS, 26 passed | SIGNOFF FAIL, 28 passed, ir open |
-| cells: synthesized, final | 27,180 (synthesis report and sign-off's record alike), 29,582 | 72,778 after synthesis (the synthesis report of the d41cc94 build, which counts the 12 memories and the two block instances), 72,764 standard cells in sign-off's record of that netlist, 86,594 final, and 126,897 over both levels in sign-off's count without buffers and ties |
-| outline, utilization | 112.32 by 58.32 µm, 67.1% | 322.434 by 201.420 µm, 64.0% |
-| setup at SS, hold at FF (sign-off) | +16.8 ps, +6.0 ps | +7.7 ps, +5.1 ps |
-| flat timing of the tap, setup and hold | | +4.89 ps, +2.22 ps; Liberty within 2.77 ps |
-| static drop, VDD / VSS | 0.19%, 0.18% (limit 0.6%) | 2.66%, 2.07% (limit 1.9%); added 2.85%, 2.24% |
-| latency, positions per lane and cycle | | 41 cycles, 1.0 |
-| power at TT | 26.1 mW | 215.6 mW |
-
-Release 1.1 (level `sutlej_mdr_eco`, commit 76bab3a) and release 1.0 (level
-`sutlej_mdr`, commit a723272) keep building byte for byte as the bases of
-release 1.3. Release 1.1 keeps one listed miss, its four unscanned flags.
-The verdicts of every level are in the release record of release 1.3.
-
-## Targets and results
+### Targets and results of the released levels
 
 Sign-off figures of each level from the release run of commit 1df595a
 (`make signoff SIGNOFF_FLAGS=--record` from a clean clone), unless the
@@ -150,11 +157,18 @@ counts as signed off.
 
 ## Open items and known limits
 
-- Release 2.0: the tap's static drop at the lane blocks is over the top's
-  1.9% on both rails, and the added drop over the tap's share; the bump
-  array's least favourable alignment over the tap was not searched;
-  the reset-from-X bench cannot see a missing reset on lane 1
-  ([runs/twolane-first-pass.rst](runs/twolane-first-pass.rst)).
+- Release 2.0: the top's static drop on VSS at the least favourable
+  alignment (2.22%) is over its 1.9%, and the added drop at the blocks
+  (2.37%) over the tap's 2.23%, with M8 and M9 at the deck's densest; the
+  release is not signed off ([runs/release-2.0.rst](runs/release-2.0.rst)).
+- Release 2.0: the alignment search ranks by the flow's own drop analysis,
+  which reads the blocks' terminals up to a tenth apart from sign-off, and
+  sign-off was run at the worst alignment of each rail that it found. The
+  worst alignments for the top's cells alone were not signed off.
+- Release 2.0: the clean-clone run of `make signoff` over all six levels
+  has not been made; the new levels were signed off in the working build.
+- Release 2.0: the reset-from-X check sees a block that misses the reset
+  from X, not one that misses only a later reset.
 
 - Release 1.1's four zero-test flags are spare flops outside the scan
   chains, so its full-scan check fails as a listed miss; release 1.3 scans
