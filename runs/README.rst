@@ -361,6 +361,15 @@ macros) of the stage's netlist.
      - 0
      - 4,474
      - release-2.0.rst
+   * - release 2.0, tap, ``signoff run --release`` (0d41750)
+     - release of ``sutlej_mdr_2lane``, PASS, 30 passed
+     - +11.1
+     - 0
+     - +8.1
+     - none reported
+     - 0
+     - 13,564
+     - release-2.0.rst
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures of the release run, against which the record check

@@ -145,6 +145,22 @@ both places, the abstract routes 218 of 218 pins with a memory in the notch,
 and the Liberty views agree with the tap's own timing at its ports within
 2.59 ps in both modes at SS and FF.
 
+Release runs
+------------
+
+``signoff run --release`` was run at both new levels on the same layouts,
+the block's after its recorded run and the tap's after its own::
+
+    SIGNOFF PASS mdr_lane_back: 27 passed
+    SIGNOFF PASS sutlej_mdr_2lane: 30 passed
+
+Both include the record check against ``runs/signoff.csv``. Sign-off holds
+nothing open at either level. The project's added-drop check is not one of
+sign-off's, so these verdicts do not close it, and release 2.0 stays
+unreleased while it is listed. The clean-clone run of ``make signoff`` over
+all six levels was not made in this closure, and the released levels were
+not signed off again (their flows and databases are unchanged).
+
 Stage times
 -----------
 

@@ -38,7 +38,7 @@ in `tb/pending`. The released levels (below) are unchanged.
 
 | target | required | `mdr_lane_back` | `sutlej_mdr_2lane` | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 26 passed | PASS, 29 passed | sign-off (`runs/signoff.csv`) |
+| sign-off, recorded and `--release` | SIGNOFF PASS | PASS, 26 and 27 passed | PASS, 29 and 30 passed | sign-off (`runs/signoff.csv`, `runs/release-2.0.rst`) |
 | clock at SS | 740.7 ps | 740.7 ps | 740.7 ps | constraints |
 | setup at SS with 5% OCV, hold at FF | >= 0 | +18.9 ps, +6.8 ps | +11.1 ps, +8.1 ps | sign-off slack |
 | flat timing of the tap, setup and hold; Liberty against flat | >= 0; within 6 ps | | +5.93 ps, +7.77 ps; within 2.81 ps | `make tap-flat-timing` |
