@@ -38,3 +38,38 @@ add_pdn_connect -grid memories -layers {M4 M5}
 
 # rails that run past the last strap at the edges of the L get short straps of their own
 pdngen -feed_rail_ends
+
+# M8 slivers above the upper block
+# Between the upper block's halo and the short leg's top edge there is room for only 1.35 um of M8,
+# where both rails' straps are cut to 0.5 um strips 0.06 um apart, which breaks the M8 spacing. The
+# strips carry nothing that the M7 straps under them don't, so they go with their vias.
+set m8 [[ord::get_db_tech] findLayer M8]
+set slivers {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m8 && min([$box getDX], [$box getDY]) < $dbu} {
+        lappend slivers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} continue
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      if {[$via getBottomLayer] ne $m8 && [$via getTopLayer] ne $m8} continue
+      lassign [$box getViaXY] x y
+      foreach sliver $slivers {
+        lassign $sliver x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          odb::dbSBox_destroy $box
+          break
+        }
+      }
+    }
+  }
+}
+puts "removed [llength $slivers] M8 slivers"
