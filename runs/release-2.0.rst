@@ -145,6 +145,18 @@ both places, the abstract routes 218 of 218 pins with a memory in the notch,
 and the Liberty views agree with the tap's own timing at its ports within
 2.59 ps in both modes at SS and FF.
 
+M8 slivers
+----------
+
+The first CI run of the closing code failed in the tap's flow gate on one
+router violation, M8 spacing between two 0.5 µm strips that the grid cut
+from both rails' straps into the 1.35 µm between the upper block's halo and
+the short leg's top edge, 0.06 µm apart. Sign-off's routing check leaves
+supply spacing to its DRC, whose windows missed the spot. The grid script
+now takes the strips out with their vias (commit 9c291e9), the router
+reports none, and the tap's timing is unchanged (+5.93 ps setup, +10.35 ps
+hold in the flow). The tap was then signed off again (below).
+
 Release runs
 ------------
 
