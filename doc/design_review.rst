@@ -668,7 +668,7 @@ of the first pass's review.
      - CI took 72.5 and 76.6 minutes beside other runs, and its time alone was not known.
      - minor
      - CI builds the sources once, then runs the block's flow first and the tap after it, with the released flows, the proofs and the tests in parallel streams of their own.
-     - CI's time alone (``runs/release-2.0.rst``)
+     - CI alone from a clean clone of commit 9c291e9: 29.3 minutes (``runs/release-2.0.rst``)
    * - F5
      - The README gave 72,778 synthesized cells at the top and sign-off's record 72,764.
      - minor

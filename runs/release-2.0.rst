@@ -173,6 +173,19 @@ unreleased while it is listed. The clean-clone run of ``make signoff`` over
 all six levels was not made in this closure, and the released levels were
 not signed off again (their flows and databases are unchanged).
 
+CI
+--
+
+``.ci/run`` from a clean clone of commit 9c291e9, with an empty HOME and
+nothing else running on the machine, passed in 1,755 s (29.3 minutes), with
+at most 16.7 GB in use and a load of up to 16. The block's flow and views
+start first and the tap follows them, while the released flows, the proofs
+and the tests run in their own streams. The clone rebuilt the DEFs of
+releases 1.0 (2648c584...), 1.1 (d01c311a...), 1.2 (97dcdcd3...) and 1.3
+(c93516a9...) byte for byte as recorded, and the block's (28990e6d...) and
+the tap's (87e7a796...) equal to the working build. The run of commit
+0d41750 before it failed in the tap's flow gate on the M8 slivers above.
+
 Stage times
 -----------
 

@@ -118,8 +118,8 @@ netlists, release 1.1's patched sources, FLOOR cases, metal-only stage,
 its gate and sign-off's equivalence checks of its netlist, and beside those
 checks release 1.3's metal-only stage, its gate, `signoff run --early` and
 sign-off's equivalence checks of its netlist. For release 2.0 it builds the
-lane block beside the released flows and the tap beside the released checks,
-with the early look, gate and floorplan check of each level, the scan chains
+lane block first and the tap after it, with the released flows, the proofs
+and the tests in parallel streams of their own, and runs the early look, gate and floorplan check of each level, the scan chains
 and full scan across both, and the proofs of both final netlists.
 
 `make signoff` rebuilds every level from synthesis to the hand-off views,
@@ -131,10 +131,10 @@ and `make signoff-eco2` run one level, `make signoff-2lane` runs the lane block 
 two-lane tap, and `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. Every
 stage keeps a database and a DEF in its level's build folder (`build/flow`,
 `build/eco`, `build/grade`, `build/eco2`, `build/lane`, `build/twolane/flow`) and reruns only when the content of its inputs
-changes. On this machine CI took 28 minutes for commit 909abc2, 72.5 minutes
-for commit d41cc94 with both release 2.0 flows (beside whole sign-off runs of
-the tap), and `make signoff` 94 minutes for commit 1df595a
-(`runs/release-1.3.rst`).
+changes. On this machine CI took 29.3 minutes alone for commit 9c291e9,
+from a clean clone with an empty HOME and a peak of 16.7 GB
+(`runs/release-2.0.rst`), and `make signoff` 94 minutes for commit 1df595a
+(`runs/release-1.3.rst`). `make signoff` now also fails on an OPEN line.
 
 The project needs the installed tools for synthesis, place and route,
 simulation and equivalence (their command lines and versions are in
