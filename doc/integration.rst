@@ -257,10 +257,10 @@ the bump array, found by ``make tap-feed-alignment``: VDD with its first
 column at 34.5 µm, VSS at 2.7 µm (its columns 18 µm to the right), both
 with the first row at 31.0 µm, where the row that would feed the top of
 the short leg falls just inside the notch. There the top's own drop is
-1.91% on VDD and 2.22% on VSS, both at ``lane[0].back``, and with the
-block's own drop added 2.05% and 2.37%. VSS is over the tap's share by
-0.14 points (``runs/release-2.0.rst``), so at that alignment the chip's grid
-would have to bring VSS within 0.63% instead of 0.77%.
+1.93% on VDD and 2.29% on VSS, both at ``lane[0].back``, and with the
+block's own drop added 2.07% and 2.44%. VSS is over the tap's share by
+0.21 points (``runs/release-2.0.rst``), so at that alignment the chip's grid
+would have to bring VSS within 0.56% instead of 0.77%.
 
 Clock, reset and scan
 =====================

@@ -155,7 +155,13 @@ the short leg's top edge, 0.06 µm apart. Sign-off's routing check leaves
 supply spacing to its DRC, whose windows missed the spot. The grid script
 now takes the strips out with their vias (commit 9c291e9), the router
 reports none, and the tap's timing is unchanged (+5.93 ps setup, +10.35 ps
-hold in the flow). The tap was then signed off again (below).
+hold in the flow). The tap was then signed off again with ``make
+signoff-tap SIGNOFF_FLAGS=--record`` on that layout: SIGNOFF PASS, 29
+passed, setup +11.1 ps and hold +8.1 ps as before, and the drop at
+``lane[0].back`` 1.93% on VDD and 2.29% on VSS (the strips had fed the cells
+above the block), so 2.44% on VSS added with the block's own. These are the
+release figures. The ``--release`` runs below were made on the layout of
+commit 0d41750 and were not repeated on this one.
 
 Release runs
 ------------

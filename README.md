@@ -28,9 +28,9 @@ aligner's frame-store macros.
 
 **Status.** Release 2.0 is not signed off. Sign-off reads SIGNOFF PASS at
 both new levels (the block's layout of commit c1ea6f6 and the tap's of
-commit 0d41750, recorded in `runs/signoff.csv`), but the project's own drop
-check fails on VSS: the top reads 2.22% at `lane[0].back` at the least favourable
-alignment of the bump array, over its 1.9%, and 2.37% added with the
+commit 9c291e9, recorded in `runs/signoff.csv`), but the project's own drop
+check fails on VSS: the top reads 2.29% at `lane[0].back` at the least favourable
+alignment of the bump array, over its 1.9%, and 2.44% added with the
 block's own drop, over the tap's 2.23%. M8 and M9 are already at the deck's
 densest at both levels, and a third grid that gave VSS more of M9 stayed
 over 1.9% ([runs/release-2.0.rst](runs/release-2.0.rst)). The miss is listed
@@ -43,8 +43,8 @@ in `tb/pending`. The released levels (below) are unchanged.
 | setup at SS with 5% OCV, hold at FF | >= 0 | +18.9 ps, +6.8 ps | +11.1 ps, +8.1 ps | sign-off slack |
 | flat timing of the tap, setup and hold; Liberty against flat | >= 0; within 6 ps | | +5.93 ps, +7.77 ps; within 2.81 ps | `make tap-flat-timing` |
 | positions per lane and cycle, latency | 1.0 per lane, <= 48 cycles | | 1.0, 41 cycles | bench (sign-off goals) |
-| static drop VDD / VSS at the least favourable alignment | block 0.3%, top 2.3% / 1.9% | 0.14%, 0.15% | 1.91%, 2.22% (VSS over) | sign-off ir, `make tap-added-drop` |
-| added drop at the blocks VDD / VSS | 2.63% / 2.23% | | 2.05%, 2.37% (VSS over) | `make tap-added-drop` |
+| static drop VDD / VSS at the least favourable alignment | block 0.3%, top 2.3% / 1.9% | 0.14%, 0.15% | 1.93%, 2.29% (VSS over) | sign-off ir, `make tap-added-drop` |
+| added drop at the blocks VDD / VSS | 2.63% / 2.23% | | 2.07%, 2.44% (VSS over) | `make tap-added-drop` |
 | SLVT, RVT share over the tap | <= 32%, >= 30% | | SLVT 7.9%, RVT 72.7% | `make tap-vt-mix` |
 | die area (bounding rectangle of the L) | <= 64,944.7 µm² | 6,550.5 µm² | 64,944.7 µm² | sign-off size and goals |
 | scan | 16 chains within one flop, every flop | 8 segments of 563 or 564 | 16 chains of 1,626 or 1,627, 26,024 flops | `make tap-scan-chains tap-full-scan` |
@@ -158,8 +158,8 @@ counts as signed off.
 ## Open items and known limits
 
 - Release 2.0: the top's static drop on VSS at the least favourable
-  alignment (2.22%) is over its 1.9%, and the added drop at the blocks
-  (2.37%) over the tap's 2.23%, with M8 and M9 at the deck's densest; the
+  alignment (2.29%) is over its 1.9%, and the added drop at the blocks
+  (2.44%) over the tap's 2.23%, with M8 and M9 at the deck's densest; the
   release is not signed off ([runs/release-2.0.rst](runs/release-2.0.rst)).
 - Release 2.0: the alignment search ranks by the flow's own drop analysis,
   which reads the blocks' terminals up to a tenth apart from sign-off, and
