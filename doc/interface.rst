@@ -199,22 +199,22 @@ the tables below, edge 0 is the rising clock edge at which ``rst_n`` is first
 sampled at the new level, and cycle n is the clock period that begins at edge n.
 The figures are the same at both lane counts.
 
-=================================================================  =======================
+=================================================================  =======================================================
 event                                                              when
-=================================================================  =======================
+=================================================================  =======================================================
 ``rst_n`` first sampled low                                        edge 0
 ``s_axis_tready`` low                                              from cycle 0
 control registers load their reset values (reset takes effect)     edge 3
 ``m_axis_tvalid`` low                                              from cycle 0
-``m_axis_tlast`` low, FIFO empty                                   from edge 3 on
-=================================================================  =======================
+``m_axis_tlast`` low, FIFO empty                                   from edge 3 until the first output beat after the reset
+=================================================================  =======================================================
 
-=================================================================  =======================
+=================================================================  =======================================================
 event                                                              when
-=================================================================  =======================
+=================================================================  =======================================================
 ``rst_n`` first sampled high                                       edge 0
 ``s_axis_tready`` high for the first time                          cycle 3
-=================================================================  =======================
+=================================================================  =======================================================
 
 ``s_axis_tready`` stays low from cycle 0 until the block leaves reset, so no
 beat is accepted while a reset is on its way or in effect. ``m_axis_tvalid``
@@ -224,7 +224,8 @@ reset pulse. One cycle
 of ``rst_n`` low is a full reset. Reset returns the configuration registers to
 their reset values, discards an open packet, ends a resync and starts the
 column count at 0. The next pixel beat accepted is column 0 of a restart line.
-``rst_n`` must be held high in shift mode.
+``rst_n`` must be held high in shift mode, and the block must be reset after
+shift mode before functional traffic.
 
 Beats accepted before the reset takes effect are discarded if their output
 beats have not been transferred. An output beat transferred at edge 0 is

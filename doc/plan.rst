@@ -190,8 +190,8 @@ Per lane, over the four dies:
   ps is the position of its leading one (16 to 18). n19 = Si * 2^(18 - ps)
   lies in [2^18, 2^19), and r = RNE(2^38 / n19) lies in (2^19, 2^20], so r
   is carried in 21 bits. r = 2^20 for n19 = 2^18 alone, which is the case
-  whenever S is exactly 1, 2 or 4 (four equal weights). Then
-  1/S = r * 2^(-4 - ps).
+  whenever S is exactly 1, 2 or 4 (for example four weights of exactly 1).
+  Then 1/S = r * 2^(-4 - ps).
 * The mean is Mq = RNE(P * r / 2^(16 + ps)) in 12.4 (16 bits). It cannot exceed
   65520 (4095 in 12.4) and needs no saturation.
 
