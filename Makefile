@@ -388,13 +388,13 @@ ci-grade:
 ci-tests:
 	$(MAKE) --no-print-directory -j1 names model-test unit-test test-checks eco-test tap-check-tests
 
-# release 2.0 in CI: the block's flow and views, its early look and gate, the unit test and bench of
-# the block, and the equivalence of its final netlist; then the tap's flow with its early look,
-# gate, floorplan check, scan chains across both levels, full scan and the equivalence of its final
-# netlist
+# release 2.0 in CI: the block's flow and views, its early look, gate and floorplan check, the unit
+# test and bench of the block, and the equivalence of its final netlist; then the tap's flow with its
+# early look, gate, floorplan check, scan chains across both levels, full scan and the equivalence of
+# its final netlist
 lane-ci:
 	$(MAKE) --no-print-directory lane-eco lane-views
-	$(MAKE) --no-print-directory lane-gate lane-early twolane-unit-test twolane-lane-bench
+	$(MAKE) --no-print-directory lane-gate lane-check-floorplan lane-early twolane-unit-test twolane-lane-bench
 	$(MAKE) --no-print-directory twolane-equiv-lane-final twolane-equiv-final-bad
 
 tap-ci:
@@ -519,11 +519,12 @@ signoff-grade: grade-gds grade-views
 # constraints, the scan chain description and the threshold mix, with its manifest
 tap-handoff: tap-handoff-folder
 
-# release 2.0, the lane block: sign-off, then the equivalence of its final netlist, its input stage's
-# unit test and its own bench
+# release 2.0, the lane block: sign-off, then its floorplan check, the equivalence of its final
+# netlist, its input stage's unit test and its own bench
 signoff-lane: lane-gds lane-views
 	@rm -f $(LANE)/signoff.verdicts
 	$(call signoff_verdict,$(LANE)/signoff.verdicts,mdr_lane_back,signoff/mdr_lane_back.toml)
+	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,floorplan,$(MAKE) --no-print-directory lane-check-floorplan)
 	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,equiv,$(MAKE) --no-print-directory twolane-equiv-lane-final)
 	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,equiv-bad,$(MAKE) --no-print-directory twolane-equiv-lane-bad twolane-equiv-final-bad)
 	$(call verdict,$(LANE)/signoff.verdicts,mdr_lane_back,unit-test,$(MAKE) --no-print-directory twolane-unit-test twolane-lane-bench)

@@ -1324,7 +1324,12 @@ The first synthesis gives the figures below, with the top synthesized
 against the block's SS Liberty. The floorplan script of the tap computes the
 outline from the netlists with this rule, snaps H to the row and W to the
 site, and writes the derivation into its report. The tap's floorplan check
-holds the DEF to the same figures.
+(``make tap-check-floorplan``, in CI) holds the DEF to the same figures. It
+also measures the utilization from the floorplan and placed DEFs, counting
+each block by the standard cells of its own DEF at the same stage as the rule
+does, and holds it to 63 to 65% at the floorplan and 63 to 75% once placed,
+and it holds the signal pins, the routed DEF's signal wires and the layout
+scripts' routing layers to M7 and below.
 
 =====================================  =====================================
 figure                                 value
@@ -1387,6 +1392,13 @@ after scan and 24.8 µm² of taps, a starting utilization of 67.1%, above the
 tap's 64% because the short leg has no more room. The placed trial of the
 top confirmed the fit before the outline froze, with placed setup at +13.4 ps
 and one overflowed global-route edge (``runs/twolane-first-pass.rst``).
+The block's floorplan check (``make lane-check-floorplan``, in CI) holds its
+placed DEF to this outline and core margin, with no cell outside the core,
+and measures its utilization from the DEF, within 66.6 to 75% once placed
+(67.1% within half a point at the floorplan). It also holds the pins of the
+section Block pins, with the outputs clear of the M5 straps' columns by
+0.2 µm, the supply pins to M8 alone, and the routed DEF's signal wires and
+the layout scripts' routing layers to M7 and below.
 
 =============  ============  ============  ==============
 level          area          utilization   aspect ratio

@@ -21,6 +21,7 @@ class Pin:
     use: str
     layers: list = field(default_factory=list)
     boxes: list = field(default_factory=list)
+    direction: str = ""
 
 
 @dataclass
@@ -83,6 +84,8 @@ def read_def(path):
             continue
         use = re.search(r"\+\s+USE\s+(\S+)", entry)
         pin = Pin(_unescape(match.group(1)), _unescape(match.group(2)), use.group(1) if use else "SIGNAL")
+        direction = re.search(r"\+\s+DIRECTION\s+(\S+)", entry)
+        pin.direction = direction.group(1) if direction else ""
         ports = re.split(r"\+\s+PORT", entry)
         for port in ports:
             places = re.findall(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", port)

@@ -117,16 +117,53 @@ def check_lanes(report, design, sizes, width, notch):
         len(intruders), ", such as " + intruders[0] if intruders else ""))
 
 
+def block_cells(design, sizes):
+    """Standard-cell area of one block instance, taps and physical cells left out, as the derivation counts it."""
+    unknown = sorted({c.master for c in design.components.values() if c.master not in sizes})
+    if unknown:
+        raise ValueError("no LEF size for " + ", ".join(unknown))
+    return sum(sizes[c.master][0] * sizes[c.master][1] for c in design.components.values()
+               if not c.master.startswith(utilization.PHYSICAL + ("TAPCELL",)))
+
+
+def check_utilization(report, label, design, block, sizes, bounds):
+    """Utilization of the L measured from the DEF, each block counted by its own cells as the specification counts it."""
+    try:
+        core, areas = utilization.measure(design, sizes)
+        lanes = [c for c in design.components.values() if c.master == "mdr_lane_back"]
+        outline = sizes["mdr_lane_back"][0] * sizes["mdr_lane_back"][1]
+        cells = block_cells(block, sizes)
+    except (ValueError, KeyError) as error:
+        report.check(label, False, "cannot measure: %s" % error)
+        return
+    used = areas["cells"] + areas["taps"] + areas["macros"] - len(lanes) * outline + len(lanes) * cells
+    share = used / core
+    low, high = bounds
+    report.check(label, len(lanes) == 2 and low <= share <= high,
+                 "%.1f%% of the L core, measured with %d blocks of %.1f um2 of cells (%.0f to %.0f%%)" % (
+                     100 * share, len(lanes), cells, 100 * low, 100 * high))
+
+
 def main():
-    parser = argparse.ArgumentParser(description="the tap's outline as derived, its blocks, memories and pins")
-    parser.add_argument("def_file")
+    parser = argparse.ArgumentParser(description="the tap's outline as derived, its utilization, blocks, memories, "
+                                     "pins and layers")
+    parser.add_argument("def_file", help="the placed DEF")
     parser.add_argument("--derivation", required=True, help="the floorplan report")
     parser.add_argument("--lef", required=True, help="the block's LEF")
+    parser.add_argument("--floorplan", required=True, help="the tap's floorplan DEF")
+    parser.add_argument("--block-floorplan", required=True, help="the block's floorplan DEF")
+    parser.add_argument("--block-placed", required=True, help="the block's placed DEF")
+    parser.add_argument("--routed", required=True, help="the routed DEF, whose signal wires are checked")
+    parser.add_argument("--flow", nargs="+", required=True, help="the tap's layout scripts")
     args = parser.parse_args()
 
     design = layout_files.read_def(args.def_file)
     sizes = layout_files.read_lef_sizes(layout_files.platform_lefs() + [args.lef])
     report = check_floorplan.Report()
+    check_utilization(report, "starting util", layout_files.read_def(args.floorplan),
+                      layout_files.read_def(args.block_floorplan), sizes, check_floorplan.STARTING_UTILIZATION)
+    check_utilization(report, "placed util", design, layout_files.read_def(args.block_placed), sizes,
+                      check_floorplan.PLACED_UTILIZATION)
 
     width, height, notch = utilization.outline(design)
     check_floorplan.check_outline(report, width, height, notch)
@@ -136,6 +173,7 @@ def main():
         check_floorplan.check_notch_empty(report, design, sizes, notch)
         boxes = check_floorplan.check_macros(report, design, sizes, width, height, notch)
         check_floorplan.check_pins(report, design, width, height, notch, boxes)
+    check_floorplan.check_layers(report, layout_files.read_def(args.routed), args.flow)
 
     print("%d checks failed" % report.failed if report.failed else "all checks passed")
     return 1 if report.failed else 0

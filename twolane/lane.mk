@@ -11,7 +11,7 @@ LANE_INPUTS := $(LANE_SDC) $(LIBRARIES)
 LANE_CONFIG := signoff/mdr_lane_back.toml
 
 .PHONY: lane-synth lane-floorplan lane-place lane-clock-tree lane-route lane-eco lane-gds lane-views lane-early-views \
-	lane-early lane-slack lane-signoff lane-gate lane-flow
+	lane-early lane-slack lane-signoff lane-gate lane-check-floorplan lane-flow
 
 define lane_run
 	$(LANE_ENV) $(1) > $(LANE)/$(2).log 2>&1 || (tail -20 $(LANE)/$(2).log; exit 1)
@@ -140,3 +140,10 @@ lane-signoff: $(LANE)/final.gds $(LANE)/synth.v
 # the flow's own checks at the last stage reached
 lane-gate: $(LANE)/final.def
 	python3 scripts/flow_gate.py $(LANE)
+
+# the block's outline, core margin, utilization measured from the placed DEF, pin edges and layers,
+# supply pins, and signal layers of the routed DEF and the layout scripts
+LANE_ROUTING_SCRIPTS := $(wildcard flow/lane/*.tcl) flow/route.tcl flow/eco.tcl
+
+lane-check-floorplan: $(LANE)/placed.def $(LANE)/final.def scripts/lane_check_floorplan.py scripts/check_floorplan.py
+	python3 scripts/lane_check_floorplan.py $(LANE)/placed.def --routed $(LANE)/final.def --flow $(LANE_ROUTING_SCRIPTS)

@@ -174,8 +174,15 @@ $(TAP)/routed.png $(TAP)/routed_gds.png &: $(TAP)/picture.sums
 tap-picture: $(TAP)/routed.png $(TAP)/routed_gds.png
 
 # the outline as derived, the blocks' places and the pins, on the placed DEF
-tap-check-floorplan: $(TAP)/placed.def $(TAP)/floorplan.rpt
-	python3 scripts/tap_check_floorplan.py $(TAP)/placed.def --derivation $(TAP)/floorplan.rpt --lef $(TAP_BLOCK_LEF)
+# outline and derivation, utilization measured from the floorplan and placed DEFs, blocks, memories,
+# pins, and signal layers of the routed DEF and the layout scripts
+TAP_ROUTING_SCRIPTS := $(wildcard flow/twolane/*.tcl) flow/route.tcl flow/eco.tcl
+
+tap-check-floorplan: $(TAP)/placed.def $(TAP)/floorplan.rpt $(TAP)/floorplan.def $(TAP)/final.def $(LANE)/floorplan.def \
+		$(LANE)/placed.def scripts/tap_check_floorplan.py scripts/check_floorplan.py
+	python3 scripts/tap_check_floorplan.py $(TAP)/placed.def --derivation $(TAP)/floorplan.rpt --lef $(TAP_BLOCK_LEF) \
+		--floorplan $(TAP)/floorplan.def --block-floorplan $(LANE)/floorplan.def --block-placed $(LANE)/placed.def \
+		--routed $(TAP)/final.def --flow $(TAP_ROUTING_SCRIPTS)
 
 # memory and block clock arrivals at SS on the final design
 # The block's lines come with the memories', since the report takes every macro.
