@@ -18,7 +18,7 @@ include tools/top_bench.mk
 include grade/flow.mk
 include grade/views.mk
 
-.PHONY: metal-eco metal-eco-derive metal-eco-gate eco-equiv eco-proof eco-views eco-top-timing eco-memory-clocks eco-cases-netlist signoff-eco names \
+.PHONY: metal-eco metal-eco-derive metal-eco-gate eco-check-layers eco-equiv eco-proof eco-views eco-top-timing eco-memory-clocks eco-cases-netlist signoff-eco names \
 	signoff-1.0 signoff-grade signoff-2lane signoff-lane signoff-tap ci-released lane-ci tap-ci tap-handoff
 .PHONY: all synth floorplan place clock-tree route eco gds lef abstract-check views picture check-floorplan utilization vt-mix \
 	flow-gate early model-test bench test-checks memory-clocks worst-paths top-timing feed-alignment ci signoff clean FORCE
@@ -302,8 +302,8 @@ feed-alignment: $(FLOW)/final.odb
 	@cat $(FLOW)/feed_alignment.rpt
 
 # checks of the placed design
-check-floorplan: $(FLOW)/placed.def
-	python3 scripts/check_floorplan.py $<
+check-floorplan: $(FLOW)/placed.def $(FLOW)/final.def
+	python3 scripts/check_floorplan.py $< --routed $(FLOW)/final.def
 
 utilization: $(FLOW)/placed.def
 	python3 scripts/utilization.py $<
@@ -368,7 +368,7 @@ ci-eco-proof: ci-flow ci-eco-synth
 	$(MAKE) --no-print-directory -j1 eco-proof
 
 ci-eco2: ci-flow
-	$(MAKE) --no-print-directory -j1 metal-eco2 metal-eco2-gate
+	$(MAKE) --no-print-directory -j1 metal-eco2 metal-eco2-gate eco2-check-layers
 
 ci-eco2-proof: ci-eco2 ci-eco-synth
 	$(MAKE) --no-print-directory -j1 eco2-proof
@@ -378,11 +378,11 @@ ci-eco2-early: ci-eco2
 
 ci-released: ci-flow ci-eco-synth
 	$(MAKE) --no-print-directory -j1 bench abstract-check memory-clocks flow-gate check-floorplan early equiv eco-bench \
-		metal-eco-gate eco-cases-netlist
+		metal-eco-gate eco-check-layers eco-cases-netlist
 
 # release 1.2
 ci-grade:
-	$(MAKE) --no-print-directory -j1 grade-eco grade-gate grade-early grade-equiv
+	$(MAKE) --no-print-directory -j1 grade-eco grade-gate grade-check-floorplan grade-early grade-equiv
 
 # checks that need no layout
 ci-tests:
@@ -413,6 +413,10 @@ names:
 # the metal-only stage's own reports against signoff/pending
 metal-eco-gate: $(ECO)/final.def
 	python3 scripts/flow_gate.py $(ECO) --metal-eco
+
+# release 1.1 keeps release 1.0's placement: its floorplan check holds the new wires' layers
+eco-check-layers: $(ECO)/final.def
+	python3 scripts/check_floorplan.py $< --layers-only
 
 # whole sign-off of every level, one verdict line for each level and each of its parts
 # Each level's target also runs alone. A level whose build stops before its verdicts are written

@@ -4,7 +4,7 @@ ECO2 := build/eco2
 ECO2_VIEWS := $(ECO2)/views
 ECO2_SCAN := $(ECO2_VIEWS)/sutlej_mdr_scan.txt
 
-.PHONY: eco2-ci metal-eco2 metal-eco2-gate eco2-early eco2-proof eco2-views eco2-top-timing eco2-memory-clocks signoff-eco2
+.PHONY: eco2-ci metal-eco2 metal-eco2-gate eco2-check-layers eco2-early eco2-proof eco2-views eco2-top-timing eco2-memory-clocks signoff-eco2
 
 $(ECO2)/metal_eco2.sums: $(ECO)/final.odb flow/metal_eco2.tcl flow/checks.tcl constraints/flow.sdc \
 		constraints/functional.sdc $(LIBRARIES) FORCE
@@ -40,6 +40,10 @@ metal-eco2: $(ECO2)/final.def $(ECO2)/final.gds $(ECO2)/touched_timing.rpt
 # the stage's own reports against signoff/pending
 metal-eco2-gate: $(ECO2)/final.def
 	python3 scripts/flow_gate.py $(ECO2) --metal-eco2
+
+# release 1.3 keeps release 1.0's placement: its floorplan check holds the new wires' layers
+eco2-check-layers: $(ECO2)/final.def
+	python3 scripts/check_floorplan.py $< --layers-only
 
 eco2-early: $(ECO2)/final.def
 	$(SIGNOFF) run signoff/sutlej_mdr_eco2.toml --early $< --out $(ECO2)/signoff-early

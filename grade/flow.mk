@@ -14,7 +14,7 @@ GRADE_ENV := BUILD_DIR=$(GRADE) FLOW_SDC=constraints/grade/flow.sdc SYNTH_SDC=co
 GRADE_INPUTS := $(GRADE_SDC) $(LIBRARIES) grade/flow.mk
 
 .PHONY: grade-sources grade-synth grade-floorplan grade-place grade-clock-tree grade-route grade-eco grade-gds \
-	grade-flow grade-early grade-gate grade-picture grade-feed-alignment
+	grade-flow grade-early grade-gate grade-check-floorplan grade-picture grade-feed-alignment
 
 define grade_run
 	$(GRADE_ENV) $(1) > $(GRADE)/$(2).log 2>&1 || (tail -20 $(GRADE)/$(2).log; exit 1)
@@ -102,6 +102,10 @@ grade-early: $(GRADE)/placed.def
 
 grade-gate: $(GRADE)/final.def
 	python3 scripts/flow_gate.py $(GRADE)
+
+# floorplan and scan targets of the placed grade, signal layers of its routed DEF
+grade-check-floorplan: $(GRADE)/placed.def $(GRADE)/final.def
+	python3 scripts/check_floorplan.py $< --routed $(GRADE)/final.def
 
 # picture of the final layout
 $(GRADE)/picture.sums: $(GRADE)/final.def flow/picture.tcl tools/tools.mk FORCE

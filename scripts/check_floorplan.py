@@ -346,11 +346,20 @@ def main():
     parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
     parser.add_argument("--lef", nargs="*", default=None)
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
+    parser.add_argument("--routed", help="the routed DEF, whose signal wires are checked")
+    parser.add_argument("--layers-only", action="store_true",
+                        help="only the signal layers of def_file, which is then the routed DEF of a metal-only level")
     args = parser.parse_args()
+    if not args.layers_only and not args.routed:
+        parser.error("--routed is needed unless --layers-only is given")
 
     design = layout_files.read_def(args.def_file)
-    sizes = layout_files.read_lef_sizes(args.lef or layout_files.platform_lefs())
     report = Report()
+    if args.layers_only:
+        check_layers(report, design, sorted(glob.glob(args.flow + "/*.tcl")))
+        print("%d checks failed" % report.failed if report.failed else "all checks passed")
+        return 1 if report.failed else 0
+    sizes = layout_files.read_lef_sizes(args.lef or layout_files.platform_lefs())
 
     width, height, notch = utilization.outline(design)
     check_outline(report, width, height, notch)
@@ -367,7 +376,7 @@ def main():
         check_notch_empty(report, design, sizes, notch)
         boxes = check_macros(report, design, sizes, width, height, notch)
         check_pins(report, design, width, height, notch, boxes)
-    check_layers(report, design, sorted(glob.glob(args.flow + "/*.tcl")))
+    check_layers(report, layout_files.read_def(args.routed), sorted(glob.glob(args.flow + "/*.tcl")))
     if args.stage == "placed":
         check_chains(report, design)
         check_spares(report, design, sizes, spare_regions(design, boxes, notch) if notch else {})

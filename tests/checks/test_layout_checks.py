@@ -89,7 +89,7 @@ class LayoutChecks(unittest.TestCase):
 
     def test_floorplan_fails_on_a_rectangle(self):
         path = self.write("box.def", design([(0, 0), (160000, 100000)], [("u1", "INVx1_ASAP7_75t_R", 2000, 2000)]))
-        code, output = self.run_script(os.path.join(SCRIPTS, "check_floorplan.py"), path,
+        code, output = self.run_script(os.path.join(SCRIPTS, "check_floorplan.py"), path, "--routed", path,
                                        "--stage", "floorplan", "--lef", self.lef, "--flow", self.flow)
         self.assertEqual(code, 1)
         self.assertIn("FAIL  outline", output)
@@ -98,10 +98,28 @@ class LayoutChecks(unittest.TestCase):
     def test_floorplan_fails_on_a_cell_in_the_notch(self):
         die = [(0, 0), (160000, 0), (160000, 65000), (96000, 65000), (96000, 100000), (0, 100000)]
         path = self.write("notch.def", design(die, [("u1", "INVx1_ASAP7_75t_R", 120000, 80000)]))
-        code, output = self.run_script(os.path.join(SCRIPTS, "check_floorplan.py"), path,
+        code, output = self.run_script(os.path.join(SCRIPTS, "check_floorplan.py"), path, "--routed", path,
                                        "--stage", "floorplan", "--lef", self.lef, "--flow", self.flow)
         self.assertEqual(code, 1)
         self.assertIn("FAIL  notch cells", output)
+
+    def test_floorplan_fails_on_a_signal_wire_on_m8(self):
+        die = [(0, 0), (160000, 0), (160000, 65000), (96000, 65000), (96000, 100000), (0, 100000)]
+        placed = design(die, [("u1", "INVx1_ASAP7_75t_R", 2000, 2000)])
+        path = self.write("placed.def", placed)
+        routed = self.write("routed.def", placed.replace("END DESIGN", "NETS 1 ;\n- n1 ( u1 A )\n"
+                                                          "  + ROUTED M8 ( 3000 3000 ) ( 9000 * ) ;\nEND NETS\nEND DESIGN"))
+        self.write("flow/place.tcl", "set_routing_layers -signal M2-M7\n")
+        outputs = []
+        for words in (("--routed", path), ("--routed", routed), ("--layers-only",)):
+            target = routed if words == ("--layers-only",) else path
+            outputs.append(self.run_script(os.path.join(SCRIPTS, "check_floorplan.py"), target, *words,
+                                           "--stage", "floorplan", "--lef", self.lef, "--flow", self.flow))
+        self.assertIn("PASS  wire layers", outputs[0][1])
+        for code, output in outputs[1:]:
+            self.assertEqual(code, 1, output)
+            self.assertIn("FAIL  wire layers    signal wires on M8", output)
+        self.assertNotIn("outline", outputs[2][1])
 
     def test_utilization_fails_on_an_unknown_cell(self):
         path = self.write("unknown.def", design([(0, 0), (160000, 100000)], [("u1", "NOSUCHCELL", 2000, 2000)]))
