@@ -370,6 +370,42 @@ macros) of the stage's netlist.
      - 0
      - 13,564
      - release-2.0.rst
+   * - release 2.0, tap with the M8 slivers taken out, whole sign-off with --record (9c291e9)
+     - sign-off of ``sutlej_mdr_2lane``, PASS, 29 passed; drop 1.93% VDD, 2.29% VSS
+     - +11.1
+     - 0
+     - +8.1
+     - none reported
+     - 0
+     - 13,564
+     - release-2.0.rst
+   * - release 2.0, tap, ``signoff run --release`` without the block's own run in that build (layout of 9c291e9, run at 137942f)
+     - SIGNOFF FAIL, 28 passed: levels (no run had judged the block's GDS) and record (163.95 mW, the blocks' power missing)
+     - +11.1
+     - 0
+     - +8.1
+     - none reported
+     - 0
+     - 13,564
+     - release-2.0.rst
+   * - release 2.0, lane block, ``signoff run --release`` (layout of c1ea6f6, run at 137942f)
+     - release of ``mdr_lane_back``, PASS, 27 passed
+     - +18.9
+     - 0
+     - +6.8
+     - none reported
+     - 0
+     - 4,474
+     - release-2.0.rst
+   * - release 2.0, tap, ``signoff run --release`` (layout of 9c291e9, run at 137942f)
+     - release of ``sutlej_mdr_2lane``, PASS, 30 passed
+     - +11.1
+     - 0
+     - +8.1
+     - none reported
+     - 0
+     - 13,564
+     - release-2.0.rst
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 and holds the figures of the release run, against which the record check

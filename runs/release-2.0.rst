@@ -160,17 +160,31 @@ signoff-tap SIGNOFF_FLAGS=--record`` on that layout: SIGNOFF PASS, 29
 passed, setup +11.1 ps and hold +8.1 ps as before, and the drop at
 ``lane[0].back`` 1.93% on VDD and 2.29% on VSS (the strips had fed the cells
 above the block), so 2.44% on VSS added with the block's own. These are the
-release figures. The ``--release`` runs below were made on the layout of
-commit 0d41750 and were not repeated on this one.
+release figures.
 
 Release runs
 ------------
 
-``signoff run --release`` was run at both new levels on the same layouts,
-the block's after its recorded run and the tap's after its own::
+``signoff run --release`` was first run at both new levels on the layouts
+of commits c1ea6f6 and 0d41750: SIGNOFF PASS, 27 and 30 passed. The tap's
+layout then changed at commit 9c291e9, so both were run again in a working
+build of commit 137942f, whose flows rebuilt the block's final DEF
+(28990e6d...) and the tap's (87e7a796...) byte for byte as handed off. The
+first attempt at the tap in that build, before the block had a run of its
+own there, read SIGNOFF FAIL: ``levels`` found no run that had judged the
+block's GDS, and the record check read 163.95 mW for the recorded
+216.49 mW, the tap's power without its blocks'. With the block's release
+run first and the tap's after it::
 
-    SIGNOFF PASS mdr_lane_back: 27 passed
-    SIGNOFF PASS sutlej_mdr_2lane: 30 passed
+    SIGNOFF PASS mdr_lane_back: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS sutlej_mdr_2lane: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures equal the recorded ones: setup +18.9 and +11.1 ps, hold +6.8
+and +8.1 ps, 26.27 and 216.49 mW, and the worst drop 0.15% and 2.29%.
+Sign-off's router count is 0 at both levels, and its DRC ran on 36 of the
+block's 72 windows and 139 of the tap's 693 (the default draw), with 0
+violations in the judged rules. The block's run took 4 minutes and the
+tap's 12 on this machine.
 
 Both include the record check against ``runs/signoff.csv``. Sign-off holds
 nothing open at either level. The project's added-drop check is not one of

@@ -27,8 +27,9 @@ two lane blocks in the short leg under the notch, which is left to the
 aligner's frame-store macros.
 
 **Status.** Release 2.0 is not signed off. Sign-off reads SIGNOFF PASS at
-both new levels (the block's layout of commit c1ea6f6 and the tap's of
-commit 9c291e9, recorded in `runs/signoff.csv`), but the project's own drop
+both new levels, recorded (`runs/signoff.csv`) and under `--release`, each
+on the layout that is handed off: the block's of commit c1ea6f6 and the
+tap's of commit 9c291e9. But the project's own drop
 check fails on VSS: the top reads 2.29% at `lane[0].back` at the least favourable
 alignment of the bump array, over its 1.9%, and 2.44% added with the
 block's own drop, over the tap's 2.23%. M8 and M9 are already at the deck's
@@ -38,7 +39,9 @@ in `tb/pending`. The released levels (below) are unchanged.
 
 | target | required | `mdr_lane_back` | `sutlej_mdr_2lane` | source |
 |---|---|---|---|---|
-| sign-off, recorded and `--release` | SIGNOFF PASS | PASS, 26 and 27 passed | PASS, 29 and 30 passed | sign-off (`runs/signoff.csv`, `runs/release-2.0.rst`) |
+| sign-off, recorded and `--release` | SIGNOFF PASS | PASS, 26 and 27 passed, both on the layout of commit c1ea6f6 | PASS, 29 and 30 passed, both on the layout of commit 9c291e9 | sign-off (`runs/signoff.csv`, `runs/release-2.0.rst`) |
+| router violations; DRC, judged rules | 0; 0 | 0; 0 on 36 of the die's 72 windows | 0; 0 on 139 of the die's 693 windows | the flow gate (router's count of the final layout), sign-off routing and drc |
+| utilization measured from the DEF, at the floorplan and placed | block 67.1% and 66.6 to 75%, tap 63 to 65% and 63 to 75% | 67.1%, 68.6% | 64.1%, 65.1% | `make lane-check-floorplan tap-check-floorplan` |
 | clock at SS | 740.7 ps | 740.7 ps | 740.7 ps | constraints |
 | setup at SS with 5% OCV, hold at FF | >= 0 | +18.9 ps, +6.8 ps | +11.1 ps, +8.1 ps | sign-off slack |
 | flat timing of the tap, setup and hold; Liberty against flat | >= 0; within 6 ps | | +5.93 ps, +7.77 ps; within 2.81 ps | `make tap-flat-timing` |
@@ -112,15 +115,22 @@ It runs the name check, the model's and units' own tests, the tests of the
 project's checks, sign-off's lock, design, bench, mutation and coverage
 checks, the flows of release 1.0 and of the grade side by side through
 detailed routing and the last repair, the memory clock check, the notch
-trial, the flow gate of each level, the floorplan and scan check,
-`signoff run --early` on the placed designs, the equivalence of both final
-netlists, release 1.1's patched sources, FLOOR cases, metal-only stage,
-its gate and sign-off's equivalence checks of its netlist, and beside those
-checks release 1.3's metal-only stage, its gate, `signoff run --early` and
-sign-off's equivalence checks of its netlist. For release 2.0 it builds the
-lane block first and the tap after it, with the released flows, the proofs
-and the tests in parallel streams of their own, and runs the early look, gate and floorplan check of each level, the scan chains
-and full scan across both, and the proofs of both final netlists.
+trial, the flow gate of each level, the floorplan and scan check of release
+1.0 and of the grade on their placed designs, `signoff run --early` on the
+placed designs, the equivalence of both final netlists, release 1.1's
+patched sources, FLOOR cases, metal-only stage, its gate and sign-off's
+equivalence checks of its netlist, and beside those checks release 1.3's
+metal-only stage, its gate, `signoff run --early` and sign-off's
+equivalence checks of its netlist. Releases 1.1 and 1.3 keep release 1.0's
+placement, so their floorplan check holds only the layers of their new
+wires. For release 2.0 it builds the lane block first and the tap after it,
+with the released flows, the proofs and the tests in parallel streams of
+their own, and runs the early look, gate and floorplan check of each level
+(`make lane-check-floorplan`, `make tap-check-floorplan`), the scan chains
+and full scan across both, and the proofs of both final netlists. Every
+floorplan check measures utilization from the DEF and holds the signal
+wires of the routed DEF and the layout scripts' routing layers to M7 and
+below.
 
 `make signoff` rebuilds every level from synthesis to the hand-off views,
 runs the whole sign-off of each and then the project's own scripts on its
@@ -194,7 +204,10 @@ counts as signed off.
 - A die in a rounding dead band keeps a small stuck variance
   ([doc/plan.rst](doc/plan.rst)).
 - The kit has no LVS deck and no memory layout, and sign-off's DRC runs on
-  101 of the die's 504 windows ([runs/drc-windows.rst](runs/drc-windows.rst)).
+  a draw of windows: 101 of the die's 504 at the released levels
+  ([runs/drc-windows.rst](runs/drc-windows.rst)), 36 of 72 at the lane block
+  and 139 of 693 at the tap. Outside the draw, spacing rests on the router's
+  own count, 0 violations on every handed-off layout (the flow gate in CI).
 - Timing and power through the memories rest on typical-only views.
 - The specification's spare-cell wire estimate was low by about a factor of
   two against release 1.1's routed change.
