@@ -582,7 +582,7 @@ findings of the review of the two-lane tap as a hierarchy. Closure and the relea
      - The outline and the block's size had to follow from the first synthesis.
      - major
      - The tap's floorplan script solves the L at 64% over every cell of the tap (322.434 by 201.420 µm), and the block is 112.32 by 58.32 µm at 67.1%. The placed trial fitted both blocks with placed setup at +13.4 ps.
-     - ``make tap-check-floorplan`` (fails on a moved block and a taller die), sign-off's ``size`` and ``placement``
+     - ``make tap-check-floorplan`` (seen to fail on a moved block and a taller die, ``runs/twolane-first-pass.rst``) and ``make lane-check-floorplan``, both in CI, which measure utilization from the DEFs and are tested on bad DEFs in ``tests/checks/test_floorplan_levels.py``; sign-off's ``size`` and ``placement``
    * - T4
      - The block had to be built to GDS with its views.
      - serious
